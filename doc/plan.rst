@@ -1,0 +1,319 @@
+================
+koper-fma plan
+================
+
+koper-fma is the ganged FP64 fused multiply-add lane pair of the shader core, hardened on ASAP7 at 1.067 GHz. It holds
+two VLIW processors. Each processor has four FP32 FMA slots and eight register banks, takes one bundle at most every
+other cycle for an even/odd thread pair, and completes four FP32 FMAs per cycle, or one FP64 FMA per cycle with its
+four slots ganged. FP64 therefore runs at a quarter of the FP32 rate. The port behaviour, the bundle, the forwarding
+contract, the arithmetic and the resets are specified in the interface specification.
+
+Design
+======
+
+The block is hardened in two levels. The slot tile ``fma_slot`` is an FP32 FMA whose significand multiplier is widened
+to 27 x 27, so that for an FP64 FMA each of a processor's four slots forms one quarter of the 53 x 53 product. It is
+placed eight times (``u_proc0_slot0`` to ``u_proc1_slot3``). The top ``koper_fma`` holds the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - unit
+     - level
+     - contents
+   * - ``fma_slot``
+     - tile
+     - 27 x 27 Booth multiplier, addend aligner, adder with leading-zero anticipation, normalizer, rounder. Slice mode
+       for FP64 with the quarter product in carry-save and a 41-bit carry-select section adder. Bypass entries and
+       status counters
+   * - ``decode``
+     - top, per processor
+     - bundle capture, spacing, format and bank checks, read-cycle assignment, FP64 reservation
+   * - ``operand_feeder``
+     - top, per processor
+     - capture registers beside the banks, crossbar from eight 64-bit bank words to twelve operand registers, thread
+       serializer, FP64 unpack and slicing
+   * - ``gang_network``
+     - top, per processor
+     - addend alignment, compression of four quarter products with the addend, wide add across the slots' section
+       adders, normalize, round, pack and special values
+   * - ``writeback``
+     - top, per processor
+     - result registers, bank write multiplexers for results, loads and debug writes, export capture
+   * - ``load_path``
+     - top
+     - input registers in the middle of the spine, a queue of three loads at each bank end, in-flight counters, ready
+   * - ``export_unit``
+     - top, east end
+     - buffer of 8, credit counter, output register
+   * - ``debug_slave``, ``status_regs``
+     - top, west end and spine
+     - AXI4-Lite slave on ``ctl_clk``, handshake into the ``clk`` domain, bank and status access
+   * - ``regfile_bank``
+     - top, 16 copies
+     - wrapper of the 1R1W 128 x 64 masked macro with write-first bypass of the read data
+
+The banks are ``fakeregfile_128x64`` macros of 8.36 x 33.6 um with all pins on one long edge on M4. Sixteen hold 64
+threads x 32 registers x 32 bits, banked by register number with one 64-bit word per thread pair. The kit gives them a
+typical timing view only, so their timing is derated by 10% and every figure below that rests on that view is marked
+as an estimate.
+
+Pipeline
+========
+
+A bundle reads its banks in two cycles (R0 and R1), reaches the slot at edge 4 after R0, multiplies at 5, merges the
+addend at 6, adds at 7, normalizes at 8, rounds the even thread at 9 and the odd thread at 10, and writes both threads
+at 11. The full table is in the interface specification.
+
+Both formats write at edge 11 and use the slot adder at edge 7 on purpose. A processor's bundles are at least two cycles
+apart and each holds a stage for two edges (even and odd thread). When every bundle uses every shared resource at the
+same offset from its R0 edge, two bundles can never claim one resource at one edge. An FP64 write at 12 would meet the
+write of an FP32 bundle issued two cycles later at the same bank port, and an FP64 add at 8 would meet that bundle in
+the slot adder. FP32 therefore gains an addend-merge stage at 6 so that its add comes at 7, and FP64 reaches the slot
+adders at 7 through the gang compressor at 6. FP32 at 11 cycles meets its target with nothing in hand, so a further FP32
+stage is a redesign. FP64 has a target of 15 but takes 11. If the gang network ever needs a spare stage, it may only
+follow the slot adders and must carry its own FP64 result registers, because a stage before the adder would again meet
+the next FP32 bundle there.
+
+The slot's Booth tree leaves its sign-extension constants out in slice mode, so that the two carry-save vectors of a
+quarter product add up to the product plus a fixed constant exactly and not modulo 2^54. The gang network removes the
+constant once per quarter. The vectors are 56 bits wide as a result.
+
+Clocking
+========
+
+``clk`` (0.9375 ns) and ``ctl_clk`` (1.875 ns) are both input ports. The chip's clock generator divides ``ctl_clk``
+from ``clk`` and delivers the two with aligned rising edges, so the constraints declare two clocks with aligned
+waveforms and every path between them is timed as a synchronous path. No synchronizer stands between them.
+
+Each reset pin passes through the wrapper ``reset_sync``, which is two flip-flops without asynchronous clear on the
+reset's own clock. Assertion and release are therefore both synchronous, and the reset that the other domain samples
+through its one crossing register never changes between edges. A synchronizer with asynchronous assertion would let
+that crossing register go metastable and could leave a debug transfer without an end. Only the synchronized resets are
+used inside.
+
+Every pipeline register group is gated by its stage valid through the wrapper ``clock_gate``, which instantiates the
+kit's ``ICGx1_ASAP7_75t_R`` with its test enable (``SE``) tied to ``scan_en``. Datapath registers have no reset. Every
+flip-flop is a scan flip-flop.
+
+Each tile builds its own clock tree from its ``clk`` pin. The top's ``clk`` tree drives the eight tile clock pins, the
+top's registers and the banks' ``rclk`` and ``wclk`` pins. It allows for each tile's insertion delay as the tile's
+Liberty view gives it, so that the registers on both sides of a tile pin are balanced. ``ctl_clk`` has its own small
+tree at the west end, built to the latency of the ``clk`` register tree (a delay at its root or one balancing group),
+because every debug request and response bit is timed between the two clocks and an early ``ctl_clk`` would need
+hundreds of hold buffers. Flat timing of both levels, with the crossings in both directions at the slow and fast
+corners, is the measure of this balance.
+
+Scan
+----
+
+The tile has 4 chains. The top has 33. Chains 0 to 31 are in the ``clk`` domain and each runs through one chain of one
+tile (four per tile), with the top's own ``clk`` flip-flops stitched into them by placement. Chain 32 holds the
+``ctl_clk`` flip-flops. Chains stay within one clock domain. Scan ports are on the south edge, and shift runs at
+100 MHz with every clock at 10 ns.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is a 2:1 rectangle sized for 62% starting utilization, as die cost sets it. The first estimate is about
+22,000 cells and about 3,000 um\ :sup:`2` of cell area, so the core needs 3,000 / 0.62 = 4,840 um\ :sup:`2`, and a
+2:1 rectangle of that area is 98 x 49 um. The measured cell area of the first synthesis replaces this estimate, and
+the tile is resized from it at the same ratio and utilization.
+
+The spine pins sit on the south long edge (operands, results, gang buses, status, clock, reset, scan) in slot data
+order. ``cy_in`` is on the west edge and ``cy_out`` on the east edge at the same height, so abutting neighbours connect
+straight across. The tile routes on M1 to M6 and has its supply pins on M6.
+
+Top
+---
+
+The top holds two rows of four tiles, slot 0 at the west. Processor 0 is the north row, placed R0, and processor 1 is
+the south row, mirrored about the spine (MX), so both rows face the spine. Tiles in a row stand 2 um apart, inside
+the 8 um limit for plain channels, with their carry pins facing. Processor 0's eight banks stand in two columns of four
+at the west end of the spine and processor 1's at the east end, with their pin edges facing the tiles and a channel of
+6 um between the columns. Each processor's decode, feeder and writeback sit beside its banks, and its gang network runs
+along the spine beside its row, bit-sliced so that the wide sum's low bits are next to slot 0. The load pins sit at the
+middle of the north edge, and their wires drop on M7 over the north row to input registers in the middle of the spine.
+The export unit is at the east end and the AXI slave at the west end. Bundle and AXI pins are on the west edge, load
+pins on the north edge, export pins on the east edge and scan pins on the south edge.
+
+The slot status counters are read through a read chain that runs along the spine beside the tiles and joins the debug
+response there, so the 37 status wires of a slot stay at that slot. A status read has no latency target, so the chain
+may take several cycles.
+
+The spine's height is set by its horizontal wires, because the top uses only M7, which is vertical, over the tiles. The
+worst cut is at the middle of the die, between slot 1 and slot 2. There each processor's feeder and writeback still
+reach two slots, and the long buses pass. Widths follow the ports in the interface specification.
+
+.. list-table:: Wires across the middle of the spine
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - bus
+     - per copy
+     - wires
+   * - operands with tags and read cycles (``op_``), two slots of each processor
+     - 129
+     - 516
+   * - results with tags and flags (``res_``), two slots of each processor
+     - 48
+     - 192
+   * - gang network, both processors (estimate, below)
+     - 400
+     - 800
+   * - export entries of processor 0 to the east end
+     - 267
+     - 267
+   * - loads from the middle registers to one bank end
+     - 273
+     - 273
+   * - bundle 1 from the west edge to the east end
+     - 102
+     - 102
+   * - debug request (52) and response (34)
+     - 86
+     - 86
+   * - resets and control
+     - 10
+     - 10
+   * - total
+     -
+     - 2,246
+
+The gang network's wires across the cut are an estimate from its bit-sliced layout. The quarter products of slots 2 and
+3 that belong to sections 0 and 1 give about 168, the aligned addend for the two upper sections about 82, the upper
+sections' sums and leading-zero counts on their way to the normalizer about 106, and exponent, sign and control about
+44, which is about 400 for one processor.
+
+ASAP7 offers 27.8 tracks per um on M2 (36 nm pitch), 20.8 on M4 (48 nm) and 15.6 on M6 (64 nm), 64 in all. About 29
+per um are taken as usable, because the spine's own cells use most of M2 and power straps and local wiring take part of
+M4 and M6. The wires need 2,246 / 29 = 77 um of spine, and with 8% routing margin the spine is 84 um tall
+(2,436 tracks). The floorplan scripts keep this bus table so that the height follows the design.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - size
+     - derivation
+   * - die height 185 um
+     - two tile rows of 49 um, the 84 um spine and 1.5 um from each row to the die edge
+   * - row length 398 um
+     - four tiles of 98 um and three gaps of 2 um
+   * - bank end 51 um
+     - two bank columns of 8.36 um, a 6 um channel and a 28 um strip for decode, feeder and writeback
+   * - die width 500 um
+     - 398 um of tiles and two bank ends of 51 um
+   * - bank column height 137 um
+     - four macros of 33.6 um with 1 um gaps, within the die height
+
+Layers
+------
+
+The tile routes on M1 to M6 with its supply pins on M6. The top routes signals on M1 to M7, over the tiles on M7 only,
+and uses M8 and M9 for its power mesh.
+
+Power
+=====
+
+The top's M8 and M9 mesh carries both rails and is fed at bump positions. It connects to the tiles' M6 supply pins
+and to the spine's lower straps and rails. Static IR drop is at most 2% per rail, and because the drops of the two
+levels add, it is shared out as 0.5% inside the tile and 1.5% at the top. Each SRAM macro is assumed to draw 1.5 mW
+(an estimate, because the macros have no power model), 24 mW for the sixteen. The logic's power comes from the
+activity of the sustained workload run of the testbench, which the IR-drop analysis of both levels uses. Every IR-drop
+figure that includes the macros is an estimate.
+
+Tile boundary budgets
+=====================
+
+The tile's constraints use the following budgets, measured from the clock edge at the tile pin within the 937.5 ps
+period, of which 28 ps is setup uncertainty. The side that carries the long wire gets most of the cycle. These are
+proposals for the first tile run and are checked by flat timing of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 23 55
+
+   * - ports
+     - budget at the tile pin
+     - reason
+   * - ``op_`` in
+     - arrives by 600 ps
+     - launched from the feeder registers at the bank end and carried up to about 400 um along the spine to slot 3,
+       captured by the slot input register right at the pin
+   * - ``res_`` out
+     - leaves by 200 ps
+     - the odd result goes from the slot register to the bank write port in the next cycle, up to about 400 um away
+       through the write multiplexer (an estimate, because it rests on the macro's setup time)
+   * - ``gang_pp_`` out
+     - leaves by 150 ps
+     - the gang network compresses four 112-bit pairs and the aligned addend in the same cycle
+   * - ``gang_sec_a``, ``gang_sec_b`` in
+     - arrive by 300 ps
+     - the slot needs the rest of the cycle for its 41-bit adder and the carry chain through four slots
+   * - ``gang_sec_`` out
+     - leave by 150 ps
+     - the gang network normalizes the 164-bit sum in the next cycle
+   * - ``cy_`` (carry chain)
+     - ``cy_out`` by 650 ps from the section operands, 45 ps from ``cy_in`` to ``cy_out``, ``cy_in`` of slot 3 by
+       800 ps
+     - slot 0's carry leaves at 695 ps and slot 3's arrives near 785 ps, leaving about 100 ps for the sum select and
+       setup
+   * - ``stat_`` out
+     - leaves by 200 ps
+     - read by the status chain, no further timing need
+
+Vt plan
+=======
+
+Both levels are synthesized on LVT cells. SLVT cells are swapped in on the paths that miss at the slow corner, chiefly
+the Booth array, the gang compressor and the carry chain, up to at most 28% of the cells at each level and in the
+whole block. LVT is unrestricted.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - target
+   * - main clock
+     - 1.067 GHz (937.5 ps), met at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+   * - control clock
+     - 533 MHz, divided from the main clock and synchronous to it
+   * - uncertainty
+     - 28 ps setup, 8 ps hold
+   * - bundle ports
+     - 375 ps input delay
+   * - load port
+     - 515 ps in and out
+   * - export port
+     - 420 ps out and on the returning credit
+   * - AXI4-Lite
+     - 940 ps in and out
+   * - modes
+     - functional, and scan shift at 100 MHz, full scan and clock gating throughout
+   * - Vt
+     - SLVT at most 28% of cells, LVT unrestricted
+   * - tile
+     - 2:1 rectangle at 62% starting utilization, M1 to M6
+   * - top
+     - two rows of four tiles mirrored about the spine, banks at the spine ends, M1 to M7 with M8 and M9 for power,
+       plain channels at most 8 um
+   * - static IR drop
+     - at most 2% per rail, 1.5 mW per SRAM macro (an estimate)
+   * - latency, bank read to bank write
+     - FP32 at most 11 cycles, FP64 at most 15
+   * - throughput
+     - 8 FP32 FMAs or 2 FP64 FMAs per cycle for the block
+   * - size
+     - about 22,000 cells per tile and 17,000 of top logic, about 193,000 placed cells and 16 SRAM macros in all
+
+The sustained workload run of the testbench measures the throughput over its steady-state windows and the latency as
+the smallest bundle distance at which a dependent R0 operand on another slot reads the new value.
