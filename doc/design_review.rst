@@ -1,0 +1,116 @@
+=======================
+koper-fma design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it.
+Every finding below was shown with a failing case. Findings 1 to 9 came from the review of the first plan and findings
+10 to 13 from the review of the fixed plan. The fix is what the design does now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 32 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - An FP64 bundle issued at edge 0 wrote its pair at 12, and an FP32 bundle issued at 2 wrote a register of the same
+       bank at 12. Both writes had top priority on one write port. The two bundles also met in the slot adder at 8.
+     - critical
+     - Both formats write at 11 and use the slot adder at 7, with an addend-merge stage added to FP32 at 6.
+     - Alternating FP32 and FP64 bundles at spacings 2 and 3 with destinations in shared banks, checked against the
+       model.
+   * - 2
+     - A Booth carry-save pair cut to 54 bits sums to the product or the product plus 2^54. At weight 54 the gang network
+       then adds 2^108, so 1.5 x 1.5 + 0 gave 18.25, and every random FP64 product in a bit-level model was wrong.
+     - critical
+     - The slot leaves the Booth sign-extension constants out in slice mode, so its 56-bit vectors sum exactly to the
+       product plus a fixed constant, which the gang network removes once per quarter.
+     - Directed FP64 cases (1.5 x 1.5, all-ones significands, subnormal operands) and random FP64 FMAs against the
+       model, on the RTL and the netlist.
+   * - 3
+     - A result written at 10 was still needed by readers at 13 and 14 after two newer results had displaced it at depth
+       2. A read on the write edge had no defined value, and the slot could not tell which cycle an operand was read
+       in.
+     - critical
+     - Forwarding is a stated rule over the newest entries and the operand's read edge, ``op_`` carries the read cycle,
+       the bank wrapper is write-first, and the specification lists the visible distances for each depth.
+     - Dependent bundle pairs at every distance from 2 to 12 with irregular gaps, on the same slot and across slots,
+       FP32 and FP64.
+   * - 4
+     - The macro's read data changes about 240 ps after every read edge (an estimate from the typical view), so R0
+       words captured at 2 were already R1 words.
+     - minor
+     - R0 words are captured beside the banks at 1 and R1 words at 2.
+     - The random bundle run with operands in one bank in both read cycles.
+   * - 5
+     - With 515 ps in and 515 ps out the ready cannot see the load's target. With the processors one cycle apart some
+       bank is written at every edge, so a ready that waited for free target banks never rose and loads and debug
+       starved.
+     - major
+     - A queue of three loads at each bank end, a registered ready, and a drain at any edge with no result write to the
+       load's four banks.
+     - Loads during the sustained workload with the processors one cycle apart, each checked against its write bound.
+   * - 6
+     - Both processors exporting every other cycle fill the port exactly, so one withheld credit left a backlog that
+       never drained and results were lost without a stated outcome. ``rst_n`` alone with k credits outstanding
+       reloaded the counter and let k entries too many be sent.
+     - major
+     - The receiver's return bound and reset are specified, the credit count covers the round trip, the sequencer
+       keeps a stated export rate, overflow drops the entry with an error bit and a counter, and a surplus credit is
+       ignored and flagged.
+     - Credits withheld past the credit count plus the buffer depth, and ``rst_n`` alone with credits outstanding.
+   * - 7
+     - ``rst_n`` alone while an AXI write waited in the ``clk`` domain left ``s_axi_bvalid`` low for ever, and the slave
+       kept accepting transfers while the banks were in reset. ``ctl_rst_n`` alone during a read made the next read
+       return the old data. Bundles could hold a bank's read port without limit.
+     - major
+     - Each synchronized reset reaches the other domain through one register, the readies are low while either domain
+       is in reset, a pending request ends with SLVERR on ``rst_n``, either reset clears both sides of the handshake, a
+       debug access that waits too long ends with SLVERR, and the minimum reset lengths follow from these.
+     - Each reset alone and both together at the minimum length, from a random start state, in every cycle of a debug
+       transfer, and an access in the first cycle after each reset.
+   * - 8
+     - The first spine count gave 72 um against 70 um and left out bundle 1 to the east end, the debug bus and the
+       operand tags, which give about 2,200 wires at the worst cut and 76 um with no margin.
+     - major
+     - The spine is sized from a bus table kept with the floorplan scripts and counted from the final port widths, which
+       gives 84 um and a die of about 500 x 185 um.
+     - Top global route at the milestone placement, overflow and congestion map.
+   * - 9
+     - The top's ``clk`` registers are balanced to the tiles' insertion delay of about 290 ps while a small ``ctl_clk``
+       tree reaches its flip-flops in 60 to 90 ps, so every debug bit between the clocks needed about 200 ps of hold
+       repair at SS.
+     - minor
+     - The ``ctl_clk`` tree is built to the latency of the ``clk`` register tree.
+     - Flat timing of the crossings in both directions at SS and FF, and the hold buffer count.
+   * - 10
+     - A reset with asynchronous assertion, passed into the running domain through one register, can change just
+       before that register's edge. The register can go metastable and a pending debug read may never end.
+     - major
+     - Each reset pin goes through two flip-flops without asynchronous clear, so assertion and release are both
+       synchronous. Only that reset is used inside and sampled by the other domain's register.
+     - Each reset alone, applied in every cycle of a debug transfer.
+   * - 11
+     - A spare FP64 stage placed before the slot adders would bring an FP64 bundle to the adder at 8, where the FP32
+       bundle issued two cycles later arrives too.
+     - major
+     - FP64 reaches the slot adders at 7. A spare stage may only follow the adders, with its own FP64 result registers.
+       FP64 writes at 11 with no spare stage.
+     - The alternating FP32 and FP64 run, and placed timing of the gang compressor stage.
+   * - 12
+     - A ready taken from queue occupancy alone ignores loads accepted but not yet queued, so with the ready still high
+       a fourth load can reach a full queue and be lost.
+     - major
+     - Each load is counted from its acceptance to its bank write, and the ready is high only while every queue can
+       hold all loads that can still arrive.
+     - Loads during the workload with the processors one cycle apart and result writes blocking the drains.
+   * - 13
+     - Whether an operand saw a new result depended on more than the bundle distance, namely on whether it was read at
+       R0 or R1 and on how many results came in between.
+     - major
+     - The read-cycle assignment rule is specified, visibility follows from the operand's read edge and the number of
+       later FP32 results on the slot, and latency is measured with an R0 operand.
+     - Dependent pairs at every distance from 2 to 12 with irregular gaps, with R0 and R1 operands.
