@@ -16,15 +16,16 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
      - fix
      - covered by
    * - 1
-     - An FP64 bundle issued at edge 0 wrote its pair at 12, and an FP32 bundle issued at 2 wrote a register of the same
-       bank at 12. Both writes had top priority on one write port. The two bundles also met in the slot adder at 8.
+     - An FP64 bundle issued at edge 0 wrote its pair at 12, and an FP32 bundle issued at 2 wrote a register of the
+       same bank at 12. Both writes had top priority on one write port. The two bundles also met in the slot adder at 8.
      - critical
      - Both formats write at 11 and use the slot adder at 7, with an addend-merge stage added to FP32 at 6.
      - Alternating FP32 and FP64 bundles at spacings 2 and 3 with destinations in shared banks, checked against the
        model.
    * - 2
-     - A Booth carry-save pair cut to 54 bits sums to the product or the product plus 2^54. At weight 54 the gang network
-       then adds 2^108, so 1.5 x 1.5 + 0 gave 18.25, and every random FP64 product in a bit-level model was wrong.
+     - A Booth carry-save pair cut to 54 bits sums to the product or the product plus 2^54. At weight 54 the gang
+       network then adds 2^108, so 1.5 x 1.5 + 0 gave 18.25, and every random FP64 product in a bit-level model was
+       wrong.
      - critical
      - The slot leaves the Booth sign-extension constants out in slice mode, so its 56-bit vectors sum exactly to the
        product plus a fixed constant, which the gang network removes once per quarter.

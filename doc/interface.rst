@@ -8,9 +8,9 @@ or one FP64 FMA per cycle with its four slots ganged. Registers are written by b
 debug writes over AXI4-Lite. Results of bundles that carry the export flag leave through a credit-controlled export
 port.
 
-The top is ``koper_fma`` and the slot tile is ``fma_slot``. Cycle numbers count rising edges of ``clk``. A port signal is sampled at an edge when the register
-behind it captures it at that edge, and an output is driven after an edge when a register loaded at that edge drives
-it.
+The top is ``koper_fma`` and the slot tile is ``fma_slot``. Cycle numbers count rising edges of ``clk``. A port signal
+is sampled at an edge when the register behind it captures it at that edge, and an output is driven after an edge when
+a register loaded at that edge drives it.
 
 Clocks and resets
 =================
@@ -642,13 +642,14 @@ with a clear mask changes nothing but is handled like any other.
 An accepted load is held in the input register in the middle of the spine at edge n and enters the queue of its
 processor at edge n+1. Each processor's queue holds three loads. The oldest load of a queue is written, all four lanes
 at one edge, at the first edge with no result write to any of its four banks. Result writes of one processor come at
-most every other edge, so a load is written at an edge from n+2 to n+7. Loads of one processor are written in the
-order they were accepted.
+most every other edge and at most two loads are ahead of a new one in its queue, so a load is written at an edge from
+n+2 to n+7. Loads of one processor are written in the order they were accepted.
 
 For each processor a counter counts the loads from the edge that accepts them until the edge after their bank write.
-``load_ready`` is a registered output. It is high at edge n+1 when, after edge n, both counters are 2 or less and the
-``clk`` domain is not in reset. The rule does not look at ``load_proc``, because the ready must be valid before the
-request is seen, and it counts loads that are still in the spine, so an accepted load always finds room. With no
+``load_ready`` comes from a register and is gated by the synchronized reset. It is high at edge n+1 when both
+counters are 2 or less after edge n and the ``clk`` domain is in reset at neither n nor n+1. The rule does not look
+at ``load_proc``, because the ready must be valid before the request is seen, and it counts loads that are still in
+the spine, so an accepted load always finds room. With no
 result writes in the way, the port takes three loads in every four cycles for one processor, and one load per cycle
 when the loads alternate between the processors.
 
@@ -707,12 +708,13 @@ ignored and the count is set to 8.
 Debug access
 ============
 
-The AXI4-Lite slave runs on ``ctl_clk`` and handles one access at a time. ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are high while the slave is idle, the channel has nothing held, and neither domain is in reset. AW
-and W can be accepted at different edges, and the write starts when both are held. Once an AR is held the slave does
-not accept AW or W, and once an AW or W is held it does not accept AR. When AR and AW are accepted at the same edge the
-write is done first and the read after it. The readies stay low from the edge that accepts a request until the edge
-that completes its response, and the response stays valid until the master takes it.
+The AXI4-Lite slave runs on ``ctl_clk`` and handles one access at a time. While the slave is idle and neither domain
+is in reset, each of ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` is high until its channel has been
+accepted. A write needs both AW and W, which can be accepted at different edges. Once AR is held without a write, AW
+and W are not accepted, and once AW or W is held without a read, AR is not accepted. When AR is accepted at the same
+edge as AW or W, the write is carried out first, its missing half is still accepted, and the read follows. A response
+stays valid until the master takes it, and the readies rise again only after the response of every accepted request
+has been taken.
 
 The request crosses to the ``clk`` domain by a handshake and is carried out there. A bank read takes an edge at which
 that bank has no bundle read. A bank write takes an edge at which that bank has no result write and no load write. An
@@ -913,10 +915,9 @@ Bank contents are kept through either reset, and no bank is written while the ``
   are ignored and the count is 8 after R+1.
 * Bypass entries, status registers and the tiles' counters are cleared.
 * The slave sees the reset at the first ``ctl_clk`` edge X at or after A+2 and sees its end at the first ``ctl_clk``
-  edge Y at or after R+2. Its readies are low at the ``ctl_clk`` edges after X up to and including Y. A request that
-  the ``clk`` domain had not completed before edge A+2, including one accepted at X, ends with SLVERR and no bank
-  access. A write cancelled in this way may or may not have reached its bank, because the bank write and the reset can
-  fall within one ``ctl_clk`` cycle.
+  edge Y at or after R+2. Its readies are low at the ``ctl_clk`` edges after X up to and including Y. A request whose
+  answer has not reached the slave by edge X, including one accepted at X, ends with SLVERR. Such a write may still
+  have reached its bank at an edge up to A+1, so the word holds either value afterwards.
 * The ``ctl_clk`` domain is otherwise unaffected, and a response already complete is delivered normally.
 
 ``ctl_rst_n`` alone
