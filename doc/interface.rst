@@ -642,8 +642,8 @@ with an R1 operand. Depths 3 and 4 behave alike at the ports.
 Latency is measured at the ports as the smallest distance at which an R0 operand on another slot sees the new value,
 which is 11 for both formats. Where the producer is not the last write to X before the consumer, the rule above still
 gives the outcome. An older result of slot s whose write edge is later than r, for example, is taken in place of a
-newer result of another slot or of an FP64 bundle that has not reached the bank either. A value written by a load or a debug write never replaces a forwarded entry, because forwarding
-depends only on the entries and the read edge.
+newer result of another slot or of an FP64 bundle that has not reached the bank either. A value written by a load or a
+debug write never replaces a forwarded entry, because forwarding depends only on the entries and the read edge.
 
 Load port
 =========
