@@ -748,7 +748,8 @@ nothing. Status registers need no bank cycle.
      - unmapped address, no free bank cycle within 16 ``clk`` cycles, or cancelled by ``rst_n``
 
 A read that ends with SLVERR returns 0 on ``s_axi_rdata``. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the
-bytes written in the bank window and is ignored by the registers.
+bytes written in the bank window and is ignored by the registers. A bank write with no strobe set waits for its bank
+cycle like any other and changes nothing.
 
 Address map
 -----------

@@ -66,15 +66,16 @@ A bundle reads its banks in two cycles (R0 and R1), reaches the slot at edge 4 a
 addend at 6, adds at 7, normalizes at 8, rounds the even thread at 9 and the odd thread at 10, and writes both threads
 at 11. The full table is in the interface specification.
 
-Both formats write at edge 11 and use the slot adder at edge 7 on purpose. A processor's bundles are at least two cycles
-apart and each holds a stage for two edges (even and odd thread). When every bundle uses every shared resource at the
-same offset from its R0 edge, two bundles can never claim one resource at one edge. An FP64 write at 12 would meet the
-write of an FP32 bundle issued two cycles later at the same bank port, and an FP64 add at 8 would meet that bundle in
-the slot adder. FP32 therefore gains an addend-merge stage at 6 so that its add comes at 7, and FP64 reaches the slot
-adders at 7 through the gang compressor at 6. FP32 at 11 cycles meets its target with nothing in hand, so a further FP32
-stage is a redesign. FP64 has a target of 15 but takes 11. If the gang network ever needs a spare stage, it may only
-follow the slot adders and must carry its own FP64 result registers, because a stage before the adder would again meet
-the next FP32 bundle there.
+Both formats write at edge 11 and use the slot adder at edge 7 on purpose. A processor's bundles are at least two
+cycles apart and each holds a stage for two edges (even and odd thread). When both formats use every shared resource
+at the same offset from the R0 edge, two bundles of one processor never claim one resource at one edge. In the first
+plan FP32 took 10 cycles and FP64 12, so an FP64 bundle and the FP32 bundle issued two cycles after it wrote one bank
+at the same edge and met in the slot adder. FP32 therefore gained an addend-merge stage at 6, which brings its add to 7
+and its write to 11, and FP64 reaches the slot adders at 7 through the gang compressor at 6 and also writes at 11.
+FP32 at 11 cycles meets its target with nothing in hand, so a further FP32 stage is a redesign. FP64 has a target of
+15 but takes 11. If the gang network ever needs a spare stage, it may only follow the slot adders. Placed before them
+it would move the FP64 add to 8 and 9, where the FP32 bundle issued two cycles later adds at 9. Placed after them it
+only moves the FP64 write to 12, which meets no write of the next bundle, but it needs its own FP64 result registers.
 
 The slot's Booth tree leaves its sign-extension constants out in slice mode, so that the two carry-save vectors of a
 quarter product add up to the product plus a fixed constant exactly and not modulo 2^54. The gang network removes the
