@@ -1,0 +1,62 @@
+set design_top fma_slot
+set clock_port clk
+set reset_ports {rst}
+set hardened_blocks {}
+
+# threshold voltages
+# Synthesis maps to LVT alone. Timing repair after placement may swap to SLVT, up to the share below.
+set synth_vts {LVT}
+set layout_vts {LVT SLVT}
+set slvt_max_share 0.28
+
+# corners by stage
+set place_corners {slow}
+
+# floorplan
+set target_utilization 0.62
+set aspect_height_over_width 0.5
+set core_margin_rows 4
+set min_routing_layer M2
+set max_routing_layer M6
+set clock_min_layer M4
+set routing_adjustment 0.25
+
+# pins by edge
+# The spine groups run west to east along the south edge. Words of one group are interleaved bit by bit
+# (least significant bit westmost), so that each bit slice of the gang network and the operand feeder meets
+# its pins in one column.
+set pin_layer_south M5
+set pin_layer_side M4
+set pin_edges {
+    south {
+        {op_valid op_thread op_fp64 op_variant op_r1 op_pair op_dst op_src_a op_src_b op_src_c}
+        {op_a op_b op_c}
+        {clk rst scan_en scan_in scan_out stat_clear}
+        {gang_pp_sum gang_pp_carry}
+        {gang_sec_a gang_sec_b gang_sec_sum}
+        {gang_sec_lz gang_sec_lo}
+        {res_value}
+        {res_valid res_thread res_pair res_dst res_flags stat_ops stat_flags}
+    }
+    west {{cy_in}}
+    east {{cy_out}}
+}
+set interleaved_groups {{op_a op_b op_c} {gang_pp_sum gang_pp_carry} {gang_sec_a gang_sec_b gang_sec_sum}}
+
+# carry pins sit at this share of the die height, on both short edges
+set carry_pin_height 0.25
+
+# power grid
+set grid_top_layer M6
+set grid_pin_layer M6
+
+# placement
+set place_density 0.70
+set tap_distance 25
+
+# scan
+set scan_chains 4
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_first_stages {}

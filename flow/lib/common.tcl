@@ -1,0 +1,68 @@
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+source flow/lib/reports.tcl
+
+set out $::env(OUT)
+set_thread_count $::env(THREADS)
+
+proc read_kit {corners} {
+    global layout_vts lef_dir
+    foreach lef [kit_lefs $layout_vts] { read_lef $lef }
+    # the RTL's clock gate is RVT until the floorplan swaps it
+    read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set libs [concat [kit_libs $corner $layout_vts] [kit_seq_lib $corner RVT]]
+        foreach lib $libs {
+            if {[llength $corners] > 1} { read_liberty -corner $corner $lib } else { read_liberty $lib }
+        }
+    }
+}
+
+proc apply_dont_use {} {
+    global dont_use_always
+    set_dont_use [concat $dont_use_always {*_ASAP7_75t_R}]
+}
+
+proc read_constraints {mode} {
+    global design_top platform_dir
+    read_sdc constraints/${design_top}_${mode}.sdc
+    source $platform_dir/setRC.tcl
+}
+
+proc apply_routing_layers {} {
+    global min_routing_layer max_routing_layer clock_min_layer routing_adjustment
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+}
+
+proc load_stage {name} {
+    global out
+    read_db $out/$name.odb
+}
+
+proc save_stage {name} {
+    global out
+    file mkdir $out
+    write_db $out/$name.odb
+    write_def $out/$name.def
+    write_verilog $out/$name.v
+}
+
+proc run_hook {name} {
+    set file $::env(FLOW_HOOKS)/$name.tcl
+    if {[file exists $file]} { source $file }
+}
+
+proc stage_area {} {
+    set area 0.0
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE"} { set area [expr {$area + [$master getWidth] * [$master getHeight]}] }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    return [expr {$area / double($dbu * $dbu)}]
+}
