@@ -1,0 +1,60 @@
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+PICTURE_TOOL := openroad
+
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) -version 2>&1 | head -1; $(EQUIV_TOOL) --version 2>&1 | head -1)
+
+# synthesis script and its reference writer
+SYNTH = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_SCRIPT = tools/synth.tcl
+
+# layout steps: one session a stage, pinned to the thread count
+LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+
+# pictures from a DEF
+PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+
+# layout hooks named by the flow's stages
+export FLOW_HOOKS := tools/hooks
+
+# equivalence of the last layout netlist with the RTL
+# The checker refuses linked paths and inputs in its own folder, so it runs in the build folder's real path
+# with each input one folder below. Scan is held off and the scan outputs leave both designs.
+EQUIV_STAGE ?= detail_place
+EQUIV_DIR = $(realpath $(BUILD))/$(LEVEL)/equiv
+EQUIV_LIBS = $(shell printf 'source flow/lib/platform.tcl\nputs [concat [kit_libs slow {LVT SLVT}] [kit_seq_lib slow RVT]]\n' | tclsh)
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+EQUIV_WALL_S ?= 1200
+
+define equiv_job
+input_paths:
+  - ['ref/ref.v', 'ref/ref.v.boxes']
+  - ['net/net.v', 'ref/ref.v.boxes']
+verilog_design1_top: '$(RTL_TOP)'
+verilog_design2_top: '$(RTL_TOP)'
+liberty_files: [$(foreach lib,$(EQUIV_LIBS),'$(lib)',)]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(EQUIV_CLOCKS)]
+constants: {scan_en: 0}
+hints: ['stages']
+budget_wall_s: $(EQUIV_WALL_S)
+threads: $(THREADS)
+report_json: 'report.json'
+endef
+export equiv_job
+
+equiv: $(OUT)/$(EQUIV_STAGE).odb
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/stages
+	$(SYNTH_TOOL) ref --top $(RTL_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	    --remove-port scan_out -o $(EQUIV_DIR)/ref/ref.v --findings $(EQUIV_DIR)/ref/findings.txt $(RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail $(EQUIV_DIR)/ref.log; exit 1; }
+	EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$(EQUIV_DIR)/net/net.v $(LAYOUT) tools/equiv_netlist.tcl > $(EQUIV_DIR)/net.log 2>&1 \
+	    || { tail $(EQUIV_DIR)/net.log; exit 1; }
+	cp -r $(OUT)/synth/stages/. $(EQUIV_DIR)/stages/
+	@echo "$$equiv_job" | sed 's/, *\]/]/' > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; \
+	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, only 0 passes"; exit 1; fi
