@@ -1,0 +1,72 @@
+LEVEL ?= fma_slot
+THREADS ?= 4
+BUILD ?= build
+OUT := $(BUILD)/$(LEVEL)
+DESIGN_JSON ?= designs/$(LEVEL).json
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SHELL := /bin/bash
+
+export LEVEL THREADS OUT PLATFORM_DIR
+export OMP_NUM_THREADS := $(THREADS)
+
+include tools/tools.mk
+
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d$(1)) if isinstance(d$(1), list) else d$(1))')
+RTL_TOP = $(call design,["top"])
+RTL_FILES = $(call design,["files"])
+RTL_INCLUDES = $(call design,["inc"] or [])
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+LEVEL_SETUP := flow/$(LEVEL)/setup.tcl
+SDC_FILES := $(wildcard constraints/$(LEVEL)_*.sdc)
+LAYOUT_INPUTS := $(FLOW_LIB) $(LEVEL_SETUP) $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
+
+.PHONY: all synth floorplan grid place global_place detail_place equiv early check-floorplan check-floorplan-bad ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content sums
+# A stage runs again when the content of its inputs or settings changes, not their dates: each sum file is
+# rewritten only when the new sum differs.
+define content_sum
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(OUT)/sums/synth.sum: $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_LIB) $(LEVEL_SETUP) $(SDC_FILES) FORCE
+	$(call content_sum,$(SYNTH) $(RTL_TOP) $(RTL_FILES) $(RTL_INCLUDES))
+
+$(OUT)/synth/netlist.v: $(OUT)/sums/synth.sum
+	@rm -rf $(@D) && mkdir -p $(@D)
+	SYNTH_OUT=$(@D) SYNTH_TOP=$(RTL_TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	    SYNTH_SDC=constraints/$(LEVEL)_func.sdc $(SYNTH) > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(OUT)/synth.log || true
+
+synth: $(OUT)/synth/netlist.v
+
+# layout stages, each from the database of the one before
+define layout_stage
+$(OUT)/sums/$(1).sum: $(2) flow/$(LEVEL)/$(1).tcl $(LAYOUT_INPUTS) FORCE
+	$$(call content_sum,$(LAYOUT) $(1))
+
+$(OUT)/$(1).odb: $(OUT)/sums/$(1).sum
+	@rm -f $$@
+	$(LAYOUT) flow/$(LEVEL)/$(1).tcl > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }
+	@grep -h "^$(1):\|^floorplan:\|^global place:" $(OUT)/$(1).log || true
+
+$(1): $(OUT)/$(1).odb
+endef
+
+$(eval $(call layout_stage,floorplan,$(OUT)/synth/netlist.v))
+$(eval $(call layout_stage,grid,$(OUT)/floorplan.odb))
+$(eval $(call layout_stage,global_place,$(OUT)/grid.odb))
+$(eval $(call layout_stage,detail_place,$(OUT)/global_place.odb))
+
+place: detail_place
+	@head -2 $(OUT)/reports/detail_place.timing.txt
+
+clean:
+	rm -rf $(OUT)
