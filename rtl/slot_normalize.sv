@@ -1,0 +1,24 @@
+module slot_normalize (
+  input  logic [73:0] magnitude,
+  input  logic [6:0]  shift,
+  input  logic        sticky_in,
+  input  logic [9:0]  exp_base,
+  output logic [26:0] window,
+  output logic        sticky,
+  output logic [9:0]  exp_norm
+);
+
+  logic [75:0] stage [8];
+
+  // The anticipated count is within one of the true count either way, so the value gets a
+  // spare bit on top and the leading one lands on bit 75, 74 or 73.
+  assign stage[0] = {2'b00, magnitude};
+  for (genvar k = 0; k < 7; k++) begin : g_shift
+    assign stage[k+1] = shift[k] ? (stage[k] << (1 << k)) : stage[k];
+  end
+
+  assign window = stage[7][75:49];
+  assign sticky = sticky_in | (|stage[7][48:0]);
+  assign exp_norm = exp_base - {3'b000, shift};
+
+endmodule
