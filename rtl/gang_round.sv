@@ -47,8 +47,9 @@ module gang_round (
   assign exponent = {1'b0, exponent_base} + {11'd0, rounded[53:52]};
   assign overflow = exponent >= 13'd2047;
 
-  // flags, tininess before rounding
-  assign tiny = ~magnitude[53] & ~(carry_in & &magnitude[52:0]);
+  // Tininess is taken before rounding. A carry-in that lifts an all-ones window to the smallest
+  // normal leaves the result exact, so it needs no term here.
+  assign tiny = ~magnitude[53];
   assign inexact = carry_in ? ~magnitude[0] : (magnitude[0] | sticky);
   assign underflow = tiny & inexact;
 
