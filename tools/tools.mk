@@ -25,8 +25,9 @@ export FLOW_HOOKS := tools/hooks
 EQUIV_STAGE ?= detail_place
 EQUIV_DIR = $(realpath $(BUILD))/$(LEVEL)/equiv
 EQUIV_LIBS = $(shell printf 'source flow/lib/platform.tcl\nputs [concat [kit_libs slow {LVT SLVT}] [kit_seq_lib slow RVT]]\n' | tclsh)
-EQUIV_CLOCKS = $(shell python3 -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
+EQUIV_CLOCKS = $(shell python3 -c 'import json; print(", ".join(repr(c["port"]) for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))' 2>/dev/null)
 EQUIV_WALL_S ?= 1200
+comma := ,
 
 define equiv_job
 input_paths:
@@ -45,7 +46,6 @@ budget_wall_s: $(EQUIV_WALL_S)
 threads: $(THREADS)
 report_json: 'report.json'
 endef
-export equiv_job
 
 equiv: $(OUT)/$(EQUIV_STAGE).odb
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/stages
@@ -55,6 +55,7 @@ equiv: $(OUT)/$(EQUIV_STAGE).odb
 	EQUIV_STAGE=$(EQUIV_STAGE) EQUIV_NETLIST=$(EQUIV_DIR)/net/net.v $(LAYOUT) tools/equiv_netlist.tcl > $(EQUIV_DIR)/net.log 2>&1 \
 	    || { tail $(EQUIV_DIR)/net.log; exit 1; }
 	cp -r $(OUT)/synth/stages/. $(EQUIV_DIR)/stages/
-	@echo "$$equiv_job" | sed 's/, *\]/]/' > $(EQUIV_DIR)/job.yaml
+	$(file >$(OUT)/equiv_job.yaml,$(subst $(comma)],],$(equiv_job)))
+	cp $(OUT)/equiv_job.yaml $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, only 0 passes"; exit 1; fi
