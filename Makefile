@@ -11,7 +11,7 @@ export OMP_NUM_THREADS := $(THREADS)
 
 include tools/tools.mk
 
-design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d$(1)) if isinstance(d$(1), list) else d$(1))')
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d$(1)) if isinstance(d$(1), list) else d$(1))' 2>/dev/null)
 RTL_TOP = $(call design,["top"])
 RTL_FILES = $(call design,["files"])
 RTL_INCLUDES = $(call design,["inc"] or [])
@@ -21,7 +21,7 @@ LEVEL_SETUP := flow/$(LEVEL)/setup.tcl
 SDC_FILES := $(wildcard constraints/$(LEVEL)_*.sdc)
 LAYOUT_INPUTS := $(FLOW_LIB) $(LEVEL_SETUP) $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan grid place global_place detail_place equiv early check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all synth floorplan grid place global_place detail_place equiv early check-layout check-layout-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -70,3 +70,24 @@ place: detail_place
 
 clean:
 	rm -rf $(OUT)
+
+# placed design against the floorplan and scan targets
+CHECK_STAGE ?= detail_place
+check-layout: $(OUT)/$(CHECK_STAGE).odb
+	CHECK_SETUP=$(LEVEL_SETUP) CHECK_DEF=$(OUT)/$(CHECK_STAGE).def CHECK_NETLIST=$(OUT)/synth/netlist.v \
+	    CHECK_CHAINS=$(OUT)/scan_chains.txt CHECK_LIMITS=signoff/$(LEVEL).limits.toml \
+	    $(LAYOUT) scripts/check_layout.tcl 2>&1 | grep -E "^(PASS|FAIL|info|[0-9]+ passed)|rror"; exit $${PIPESTATUS[0]}
+
+# the same check on a small layout that breaks the targets, which it must refuse
+BAD_CASE := tests/cases/layout_bad
+BAD_EXPECTED := die/aspect die/utilization pins/edges pins/layers scan/count scan/balance scan/links
+check-layout-bad:
+	@mkdir -p $(OUT)
+	@CHECK_SETUP=$(BAD_CASE)/setup.tcl CHECK_DEF=$(BAD_CASE)/placed.def CHECK_NETLIST=$(BAD_CASE)/netlist.v \
+	    CHECK_CHAINS=$(BAD_CASE)/scan_chains.txt CHECK_LIMITS=signoff/fma_slot.limits.toml \
+	    $(LAYOUT) scripts/check_layout.tcl > $(OUT)/check_layout_bad.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|[0-9]+ passed)" $(OUT)/check_layout_bad.log; \
+	if [ $$status -ne 1 ]; then echo "bad layout: check ended with $$status, not 1"; exit 1; fi; \
+	for item in $(BAD_EXPECTED); do \
+	    grep -q "^FAIL $$item:" $(OUT)/check_layout_bad.log || { echo "bad layout: $$item was not refused"; exit 1; }; \
+	done; echo "bad layout refused as expected"
