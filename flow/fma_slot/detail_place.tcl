@@ -11,7 +11,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+global_connect
+
 check_placement -verbose
+check_macros
+check_supplies
+check_constrained
 
 run_hook detail_place
 estimate_parasitics -placement

@@ -20,6 +20,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
+check_supplies
 
 run_hook grid
 save_stage grid

@@ -3,6 +3,7 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
+source flow/lib/checks.tcl
 
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
