@@ -16,6 +16,9 @@ LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 # pictures from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
+# messages of a layout log that fail the stage: a constraint whose names match nothing
+LAYOUT_FATAL := STA-0366|STA-0349|STA-0350|STA-0351|STA-0352|STA-0363|STA-0471
+
 # layout hooks named by the flow's stages
 export FLOW_HOOKS := tools/hooks
 
@@ -59,3 +62,9 @@ equiv: $(OUT)/$(EQUIV_STAGE).odb
 	cp $(OUT)/equiv_job.yaml $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; \
 	    if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, only 0 passes"; exit 1; fi
+
+# every command that the flow runs is installed
+tools:
+	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(PICTURE_TOOL) signoff tclsh python3 sha256sum; do \
+	    command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
+	@echo "$(TOOL_VERSIONS)"
