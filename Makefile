@@ -3,7 +3,7 @@ THREADS ?= 4
 BUILD ?= build
 OUT := $(BUILD)/$(LEVEL)
 DESIGN_JSON ?= designs/$(LEVEL).json
-PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SHELL := /bin/bash
 
 export LEVEL THREADS OUT PLATFORM_DIR
@@ -21,7 +21,8 @@ LEVEL_SETUP := flow/$(LEVEL)/setup.tcl
 SDC_FILES := $(wildcard constraints/$(LEVEL)_*.sdc)
 LAYOUT_INPUTS := $(FLOW_LIB) $(LEVEL_SETUP) $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: all synth floorplan grid place global_place detail_place equiv early check-layout check-layout-bad ci clean FORCE
+
+.PHONY: all tools synth floorplan grid place global_place detail_place equiv early check-layout check-layout-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -55,6 +56,7 @@ $(OUT)/sums/$(1).sum: $(2) flow/$(LEVEL)/$(1).tcl $(LAYOUT_INPUTS) FORCE
 $(OUT)/$(1).odb: $(OUT)/sums/$(1).sum
 	@rm -f $$@
 	$(LAYOUT) flow/$(LEVEL)/$(1).tcl > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }
+	@if grep -E "$(LAYOUT_FATAL)" $(OUT)/$(1).log; then rm -f $$@; exit 1; fi
 	@grep -h "^$(1):\|^floorplan:\|^global place:" $(OUT)/$(1).log || true
 
 $(1): $(OUT)/$(1).odb
@@ -67,6 +69,16 @@ $(eval $(call layout_stage,detail_place,$(OUT)/global_place.odb))
 
 place: detail_place
 	@head -2 $(OUT)/reports/detail_place.timing.txt
+
+# sign-off's early checks of the constraints, on the placed layout where the level has one
+EARLY_INPUT := $(if $(wildcard flow/$(LEVEL)/detail_place.tcl),$(OUT)/detail_place.def,$(OUT)/synth/netlist.v)
+early: $(EARLY_INPUT)
+	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+
+$(OUT)/detail_place.def: $(OUT)/detail_place.odb
+
+ci:
+	.ci/run
 
 clean:
 	rm -rf $(OUT)
