@@ -1,0 +1,898 @@
+`timescale 1ns / 1ps
+
+module top_tb;
+
+  logic         clk;
+  logic         ctl_clk;
+  logic         rst_n;
+  logic         ctl_rst_n;
+  logic         bundle0_valid;
+  logic [4:0]   bundle0_pair;
+  logic [95:0]  bundle0_data;
+  logic         bundle1_valid;
+  logic [4:0]   bundle1_pair;
+  logic [95:0]  bundle1_data;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [15:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [15:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         load_valid;
+  logic         load_ready;
+  logic         load_proc;
+  logic [4:0]   load_pair;
+  logic [2:0]   load_quad;
+  logic [7:0]   load_mask;
+  logic [255:0] load_data;
+  logic         exp_valid;
+  logic         exp_proc;
+  logic [4:0]   exp_pair;
+  logic         exp_fp64;
+  logic [3:0]   exp_slots;
+  logic [255:0] exp_data;
+  logic         exp_credit;
+  logic         scan_en;
+  logic [32:0]  scan_in;
+  logic [32:0]  scan_out;
+
+  koper_fma dut (.*);
+
+  // clocks: ctl_clk rises on every other clk rising edge
+  logic phase;
+  longint cycle;
+
+  initial begin
+    clk = 1'b0;
+    ctl_clk = 1'b0;
+    phase = 1'b0;
+    cycle = 0;
+    forever begin
+      #0.5;
+      clk = 1'b1;
+      ctl_clk = ~phase;
+      phase = ~phase;
+      cycle++;
+      #0.5;
+      clk = 1'b0;
+    end
+  end
+
+  int errors = 0;
+  int checks = 0;
+  bit reset_done = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      errors++;
+      $display("MISS %0d: %s", cycle, what);
+    end
+  endtask
+
+  // inputs change at the falling edge of clk, outputs are read there too
+  task automatic tick(input int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic ctl_tick();
+    @(posedge ctl_clk);
+    @(negedge clk);
+  endtask
+
+  // register model: value[proc][thread][register]
+  logic [31:0] model [2][64][32];
+
+  function automatic logic [15:0] bank_address(int proc, int thread, int register);
+    return 16'(32'h2000 * proc + 32'h400 * (register % 8) + 32'h20 * (thread / 2) + 8 * (register / 8) + 4 * (thread % 2));
+  endfunction
+
+  // AXI
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int order, output logic [1:0] response);
+    // order 0: address and data together, 1: address first, 2: data first
+    @(posedge ctl_clk);
+    #0.1;
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = 1'b1;
+    s_axi_awvalid = (order != 2);
+    s_axi_wvalid = (order != 1);
+    while (s_axi_awvalid || s_axi_wvalid) begin
+      bit aw_done;
+      bit w_done;
+      @(posedge ctl_clk);
+      aw_done = s_axi_awvalid && s_axi_awready;
+      w_done = s_axi_wvalid && s_axi_wready;
+      #0.1;
+      if (aw_done) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (w_done) begin
+        s_axi_wvalid = 1'b0;
+      end
+      if (aw_done && order == 1) begin
+        @(posedge ctl_clk);
+        @(posedge ctl_clk);
+        #0.1;
+        s_axi_wvalid = 1'b1;
+      end
+      if (w_done && order == 2) begin
+        @(posedge ctl_clk);
+        @(posedge ctl_clk);
+        #0.1;
+        s_axi_awvalid = 1'b1;
+      end
+    end
+    while (1) begin
+      @(posedge ctl_clk);
+      if (s_axi_bvalid) begin
+        response = s_axi_bresp;
+        break;
+      end
+    end
+    #0.1;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
+    @(posedge ctl_clk);
+    #0.1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b1;
+    while (1) begin
+      @(posedge ctl_clk);
+      if (s_axi_arready) begin
+        break;
+      end
+    end
+    #0.1;
+    s_axi_arvalid = 1'b0;
+    while (1) begin
+      @(posedge ctl_clk);
+      if (s_axi_rvalid) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        break;
+      end
+    end
+    #0.1;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic debug_set(int proc, int thread, int register, logic [31:0] value);
+    logic [1:0] response;
+    axi_write(bank_address(proc, thread, register), value, 4'hF, 0, response);
+    check(response == 2'b00, $sformatf("debug write p%0d t%0d r%0d response %0d", proc, thread, register, response));
+    model[proc][thread][register] = value;
+  endtask
+
+  task automatic debug_expect(int proc, int thread, int register, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(bank_address(proc, thread, register), data, response);
+    // an unknown model word is one that no test wrote, or one whose order is free
+    check(response == 2'b00 && ($isunknown(model[proc][thread][register]) || data === model[proc][thread][register]),
+          $sformatf("%s: p%0d t%0d r%0d read %h resp %0d, expected %h", what, proc, thread, register, data, response,
+                    model[proc][thread][register]));
+  endtask
+
+  task automatic status_expect(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    check(response == 2'b00 && data === expected,
+          $sformatf("%s: read %h resp %0d, expected %h", what, data, response, expected));
+  endtask
+
+  // bundles
+  function automatic logic [22:0] slot_field(bit enable, logic [1:0] variant, int dst, int a, int b, int c);
+    return {enable, variant, 5'(dst), 5'(c), 5'(b), 5'(a)};
+  endfunction
+
+  task automatic drive_bundle(int proc, int pair, logic [95:0] data);
+    if (proc == 0) begin
+      bundle0_valid = 1'b1;
+      bundle0_pair = 5'(pair);
+      bundle0_data = data;
+    end else begin
+      bundle1_valid = 1'b1;
+      bundle1_pair = 5'(pair);
+      bundle1_data = data;
+    end
+  endtask
+
+  task automatic idle_bundles();
+    bundle0_valid = 1'b0;
+    bundle1_valid = 1'b0;
+  endtask
+
+  // expected effect of an executed fp32 bundle with the integer stand-in slot
+  task automatic model_fp32(int proc, int pair, logic [95:0] data);
+    for (int k = 0; k < 4; k++) begin
+      logic [22:0] field;
+      field = data[23*k +: 23];
+      if (field[22]) begin
+        for (int t = 0; t < 2; t++) begin
+          model[proc][2*pair+t][field[19:15]] = model[proc][2*pair+t][field[4:0]] + model[proc][2*pair+t][field[9:5]]
+                                              + model[proc][2*pair+t][field[14:10]];
+        end
+      end
+    end
+  endtask
+
+  // export monitor
+  int exported;
+  logic [31:0] last_export [4][2];
+  logic [3:0]  last_slots;
+  logic        last_proc;
+  logic        last_fp64;
+  logic [4:0]  last_pair;
+  longint      last_export_cycle;
+  int credit_delay = 2;
+  int credit_hold = 0;
+  int pending_credits [$];
+
+  always @(negedge clk) begin
+    if (exp_valid) begin
+      exported++;
+      last_slots = exp_slots;
+      last_proc = exp_proc;
+      last_fp64 = exp_fp64;
+      last_pair = exp_pair;
+      last_export_cycle = cycle;
+      for (int k = 0; k < 4; k++) begin
+        last_export[k][0] = exp_data[64*k +: 32];
+        last_export[k][1] = exp_data[64*k+32 +: 32];
+      end
+      pending_credits.push_back(int'(cycle) + credit_delay);
+    end
+    exp_credit = 1'b0;
+    if (credit_hold == 0 && pending_credits.size() > 0 && pending_credits[0] <= cycle) begin
+      void'(pending_credits.pop_front());
+      exp_credit = 1'b1;
+    end
+  end
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    tick(10);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    tick(6);
+  endtask
+
+  // tests
+  task automatic test_debug_access();
+    logic [31:0] data;
+    logic [1:0] response;
+
+    // id, config, unmapped
+    status_expect(16'h4000, 32'h4B46_0001, "ID");
+    status_expect(16'h4004, 32'h0008_0802, "CONFIG");
+    axi_read(16'h4020, data, response);
+    check(response == 2'b10 && data == 0, "unmapped read gives SLVERR and 0");
+    axi_write(16'h4400, 32'h1, 4'hF, 0, response);
+    check(response == 2'b10, "unmapped write gives SLVERR");
+    axi_write(16'h4000, 32'h1, 4'hF, 0, response);
+    check(response == 2'b00, "write to ID ignored with OKAY");
+
+    // bank window, every write order
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 32; r += 5) begin
+        debug_set(p, 6, r, 32'hA000_0000 + 32'(p * 256 + r));
+        debug_set(p, 7, r, 32'hB000_0000 + 32'(p * 256 + r));
+      end
+    end
+    axi_write(bank_address(1, 9, 3), 32'h1234_5678, 4'hF, 1, response);
+    check(response == 0, "write with address first");
+    model[1][9][3] = 32'h1234_5678;
+    axi_write(bank_address(1, 9, 4), 32'h8765_4321, 4'hF, 2, response);
+    check(response == 0, "write with data first");
+    model[1][9][4] = 32'h8765_4321;
+    axi_write(bank_address(1, 9, 4), 32'hFFFF_FFFF, 4'b0101, 0, response);
+    check(response == 0, "write with strobes");
+    model[1][9][4] = 32'h87FF_43FF;
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 32; r += 5) begin
+        debug_expect(p, 6, r, "bank window");
+        debug_expect(p, 7, r, "bank window");
+      end
+    end
+    debug_expect(1, 9, 3, "address first");
+    debug_expect(1, 9, 4, "strobes");
+  endtask
+
+  task automatic test_fp32_bundles();
+    logic [95:0] data;
+    int earlier_count;
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 12; r++) begin
+        debug_set(p, 2, r, 32'h100 * 32'(r + 1) + 32'(p));
+        debug_set(p, 3, r, 32'h10000 * 32'(r + 1) + 32'(p));
+      end
+    end
+    earlier_count = exported;
+
+    // slot k: r(20+k) = r(k) + r(k+8) + r(k+4) ... spread over banks without conflicts
+    data = '0;
+    data[94] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      data[23*k +: 23] = slot_field(1'b1, 2'b00, 20 + k, k, k + 8, 4 + k);
+    end
+    tick();
+    drive_bundle(0, 1, data);
+    drive_bundle(1, 1, data);
+    tick();
+    idle_bundles();
+    model_fp32(0, 1, data);
+    model_fp32(1, 1, data);
+    tick(20);
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        debug_expect(p, 2, 20 + k, "fp32 result even");
+        debug_expect(p, 3, 20 + k, "fp32 result odd");
+      end
+    end
+    check(exported == earlier_count + 2, $sformatf("two exports, saw %0d", exported - earlier_count));
+
+    // dependent bundles back to back at distance 2 on one processor, alternating slots
+    data = '0;
+    data[0 +: 23] = slot_field(1'b1, 2'b00, 24, 0, 1, 2);
+    data[23 +: 23] = slot_field(1'b1, 2'b00, 25, 3, 4, 5);
+    tick();
+    drive_bundle(0, 1, data);
+    tick();
+    idle_bundles();
+    tick();
+    model_fp32(0, 1, data);
+    data = '0;
+    data[46 +: 23] = slot_field(1'b1, 2'b00, 26, 6, 7, 9);
+    drive_bundle(0, 1, data);
+    tick();
+    idle_bundles();
+    model_fp32(0, 1, data);
+    tick(20);
+    debug_expect(0, 2, 24, "back to back");
+    debug_expect(0, 3, 25, "back to back");
+    debug_expect(0, 2, 26, "back to back");
+  endtask
+
+  task automatic test_decode_rules();
+    logic [95:0] data;
+    logic [31:0] errors_word;
+    logic [1:0] response;
+
+    axi_write(16'h4008, 32'hFFFF_FFFF, 4'hF, 0, response);
+    axi_write(16'h4010, 32'h0, 4'hF, 0, response);
+    axi_write(16'h4014, 32'h0, 4'hF, 0, response);
+    status_expect(16'h4008, 32'h0, "errors cleared");
+
+    // conflict: three registers of bank 0 (r0, r8, r16)
+    data = '0;
+    data[0 +: 23] = slot_field(1'b1, 2'b00, 30, 0, 8, 16);
+    tick();
+    drive_bundle(0, 2, data);
+    tick();
+    idle_bundles();
+    tick(3);
+    status_expect(16'h4008, 32'h1, "conflict bit");
+    status_expect(16'h4010, 32'h1, "conflict counted");
+
+    // destinations in one bank
+    data = '0;
+    data[0 +: 23] = slot_field(1'b1, 2'b00, 30, 0, 1, 2);
+    data[23 +: 23] = slot_field(1'b1, 2'b00, 22, 0, 1, 2);
+    tick();
+    drive_bundle(1, 2, data);
+    tick();
+    idle_bundles();
+    tick(3);
+    status_expect(16'h4008, 32'h11, "destination clash bit");
+    status_expect(16'h4014, 32'h1, "destination clash counted");
+
+    // two registers per bank are fine: r0 and r8 in bank 0, r1 and r9 in bank 1
+    data = '0;
+    data[0 +: 23] = slot_field(1'b1, 2'b00, 28, 0, 8, 1);
+    data[23 +: 23] = slot_field(1'b1, 2'b00, 29, 9, 8, 0);
+    tick();
+    drive_bundle(1, 1, data);
+    tick();
+    idle_bundles();
+    model_fp32(1, 1, data);
+    tick(20);
+    debug_expect(1, 2, 28, "two reads per bank");
+    debug_expect(1, 3, 29, "two reads per bank");
+    status_expect(16'h4008, 32'h11, "no new error");
+
+    // format and spacing: valid on three cycles in a row, the second is dropped
+    data = '0;
+    data[93] = 1'b1;
+    tick();
+    drive_bundle(0, 3, data);
+    tick();
+    drive_bundle(0, 3, '0);
+    tick();
+    drive_bundle(0, 3, '0);
+    tick();
+    idle_bundles();
+    tick(3);
+    status_expect(16'h4008, 32'h17, "format and spacing bits");
+    status_expect(16'h4010, 32'h3, "format and spacing counted once each");
+
+    // W1C clears selected bits, counter clears on any write
+    axi_write(16'h4008, 32'h0000_0002, 4'h0, 0, response);
+    status_expect(16'h4008, 32'h15, "spacing bit cleared, strobes ignored");
+    axi_write(16'h4010, 32'h1234, 4'hF, 0, response);
+    status_expect(16'h4010, 32'h0, "counter cleared");
+  endtask
+
+  task automatic test_loads();
+    logic [255:0] data;
+    int accepted;
+    int ready_low;
+    // one load per processor, then a burst of six to processor 0
+    for (int i = 0; i < 8; i++) begin
+      int p;
+      int q;
+      p = (i == 1) ? 1 : 0;
+      q = i % 8;
+      for (int j = 0; j < 4; j++) begin
+        data[64*j +: 64] = {32'hC000_0000 + 32'(i * 16 + j), 32'hD000_0000 + 32'(i * 16 + j)};
+      end
+      load_valid = 1'b1;
+      load_proc = p[0];
+      load_pair = 5'd4;
+      load_quad = 3'(q);
+      load_mask = (i == 7) ? 8'b1001_0110 : 8'hFF;
+      load_data = data;
+      while (1) begin
+        @(posedge clk);
+        if (load_ready) begin
+          break;
+        end
+        ready_low++;
+      end
+      for (int j = 0; j < 4; j++) begin
+        if (load_mask[2*j]) model[p][8][4*q+j] = data[64*j +: 32];
+        if (load_mask[2*j+1]) model[p][9][4*q+j] = data[64*j+32 +: 32];
+      end
+      accepted++;
+      tick();
+    end
+    load_valid = 1'b0;
+    tick(10);
+    for (int r = 0; r < 32; r++) begin
+      debug_expect(0, 8, r, "load even");
+      debug_expect(0, 9, r, "load odd");
+    end
+    debug_expect(1, 8, 4, "load processor 1");
+    check(ready_low > 0, "ready drops during a burst to one processor");
+  endtask
+
+  task automatic test_load_rate();
+    int accepted;
+    int start;
+    // loads with every cycle valid, alternating processors
+    start = int'(cycle);
+    accepted = 0;
+    load_valid = 1'b1;
+    load_pair = 5'd5;
+    load_mask = 8'hFF;
+    load_data = '0;
+    for (int i = 0; i < 40; i++) begin
+      load_proc = accepted[0];
+      load_quad = 3'(accepted % 8);
+      @(posedge clk);
+      if (load_ready) begin
+        accepted++;
+      end
+      #0.1;
+    end
+    load_valid = 1'b0;
+    check(accepted >= 39, $sformatf("alternating loads accepted %0d of 40", accepted));
+    for (int p = 0; p < 2; p++) begin
+      for (int r = 0; r < 32; r++) begin
+        model[p][10][r] = 0;
+        model[p][11][r] = 0;
+      end
+    end
+    // one processor only: three in four
+    tick(10);
+    accepted = 0;
+    load_valid = 1'b1;
+    load_proc = 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      @(posedge clk);
+      if (load_ready) begin
+        accepted++;
+      end
+      #0.1;
+    end
+    load_valid = 1'b0;
+    check(accepted == 30, $sformatf("one-processor loads accepted %0d of 40, expected 30", accepted));
+    tick(10);
+  endtask
+
+  task automatic test_export_credits();
+    logic [95:0] data;
+    int earlier_count;
+    logic [1:0] response;
+    // hold credits: 8 go out, then the buffer fills, then entries drop
+    axi_write(16'h4008, 32'hFFFF_FFFF, 4'hF, 0, response);
+    axi_write(16'h4018, 32'h0, 4'hF, 0, response);
+    credit_hold = 1;
+    earlier_count = exported;
+    data = '0;
+    data[94] = 1'b1;
+    tick();
+    for (int i = 0; i < 20; i++) begin
+      drive_bundle(0, 7, data);
+      drive_bundle(1, 7, data);
+      tick();
+      idle_bundles();
+      tick();
+    end
+    tick(30);
+    check(exported - earlier_count == 8, $sformatf("exports without credit return %0d, expected 8", exported - earlier_count));
+    status_expect(16'h400C, 32'h0000_0800, "no credits, buffer full");
+    status_expect(16'h4018, 32'd24, "drops counted");
+    status_expect(16'h4008, 32'h100, "overflow bit");
+    credit_hold = 0;
+    tick(40);
+    check(exported - earlier_count == 16, $sformatf("exports after credit return %0d, expected 16", exported - earlier_count));
+    status_expect(16'h400C, 32'h0000_0008, "credits back, buffer empty");
+    // surplus credit
+    @(negedge clk);
+    #0.2;
+    force exp_credit = 1'b1;
+    tick();
+    release exp_credit;
+    tick(4);
+    status_expect(16'h4008, 32'h300, "surplus bit");
+    status_expect(16'h400C, 32'h0000_0008, "count stays at 8");
+  endtask
+
+  task automatic test_debug_timeout();
+    logic [95:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    // bundles every other cycle read r0 and r8 of bank 0, so the port is busy on every edge
+    data = '0;
+    data[0 +: 23] = slot_field(1'b1, 2'b00, 31, 0, 8, 0);
+    fork
+      begin
+        for (int i = 0; i < 60; i++) begin
+          drive_bundle(0, 0, data);
+          tick();
+          idle_bundles();
+          tick();
+        end
+      end
+      begin
+        tick(6);
+        axi_read(bank_address(0, 0, 16), value, response);
+        check(response == 2'b10 && value == 0, $sformatf("busy bank read times out, resp %0d", response));
+        axi_read(bank_address(0, 0, 1), value, response);
+        check(response == 2'b00, "other bank readable meanwhile");
+      end
+    join
+    model_fp32(0, 0, data);
+    tick(20);
+    debug_expect(0, 0, 31, "after busy bundles");
+    debug_expect(0, 1, 31, "after busy bundles");
+  endtask
+
+
+  task automatic test_export_content();
+    logic [95:0] data;
+    longint sampled;
+    data = '0;
+    data[94] = 1'b1;
+    data[23 +: 23] = slot_field(1'b1, 2'b00, 27, 1, 2, 3);
+    data[69 +: 23] = slot_field(1'b1, 2'b00, 20, 4, 5, 6);
+    tick(20);
+    drive_bundle(1, 1, data);
+    @(posedge clk);
+    sampled = cycle;
+    #0.1;
+    idle_bundles();
+    model_fp32(1, 1, data);
+    tick(20);
+    check(last_export_cycle == sampled + 14, $sformatf("export shown after c+12: sampled %0d shown %0d", sampled,
+                                                       last_export_cycle));
+    check(last_slots == 4'b1010 && last_proc == 1'b1 && last_fp64 == 1'b0 && last_pair == 5'd1, "export tags");
+    check(last_export[1][0] == model[1][2][27] && last_export[1][1] == model[1][3][27], "export slot 1 data");
+    check(last_export[3][0] == model[1][2][20] && last_export[3][1] == model[1][3][20], "export slot 3 data");
+    check(last_export[0][0] == 0 && last_export[0][1] == 0 && last_export[2][0] == 0 && last_export[2][1] == 0,
+          "export disabled slots zero");
+  endtask
+
+  task automatic test_fp64_bundle();
+    logic [95:0] data;
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] c;
+    // pairs r2:r3, r10:r11, r4:r5 into r12:r13 with the integer stand-in network
+    for (int t = 0; t < 2; t++) begin
+      debug_set(0, 10 + t, 2, 32'h1111_0000 + 32'(t));
+      debug_set(0, 10 + t, 3, 32'h0000_2222 + 32'(t));
+      debug_set(0, 10 + t, 10, 32'hF000_0001);
+      debug_set(0, 10 + t, 11, 32'h0000_0003 + 32'(t));
+      debug_set(0, 10 + t, 4, 32'h2000_0000);
+      debug_set(0, 10 + t, 5, 32'h0000_0100);
+    end
+    data = '0;
+    data[95] = 1'b1;
+    data[94] = 1'b1;
+    data[0 +: 23] = slot_field(1'b1, 2'b00, 13, 3, 10, 4);
+    data[23 +: 23] = slot_field(1'b1, 2'b00, 0, 0, 0, 0);
+    tick();
+    drive_bundle(0, 5, data);
+    tick();
+    idle_bundles();
+    for (int t = 0; t < 2; t++) begin
+      a = {model[0][10+t][3], model[0][10+t][2]};
+      b = {model[0][10+t][11], model[0][10+t][10]};
+      c = {model[0][10+t][5], model[0][10+t][4]};
+      {model[0][10+t][13], model[0][10+t][12]} = a + b + c;
+    end
+    tick(20);
+    for (int t = 0; t < 2; t++) begin
+      debug_expect(0, 10 + t, 12, "fp64 low word");
+      debug_expect(0, 10 + t, 13, "fp64 high word");
+      debug_expect(0, 10 + t, 0, "fp64 ignores slot 1 fields");
+    end
+    check(last_fp64 == 1'b1 && last_slots == 4'b0011, "fp64 export tags");
+    check(last_export[0][0] == model[0][10][12] && last_export[1][0] == model[0][10][13], "fp64 export even");
+    check(last_export[0][1] == model[0][11][12] && last_export[1][1] == model[0][11][13], "fp64 export odd");
+  endtask
+
+  task automatic test_read_and_write_together();
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    // AR and AW with W at one edge: the write is carried out first
+    @(posedge ctl_clk);
+    #0.1;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = bank_address(1, 20, 7);
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'h5A5A_0707;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = bank_address(1, 20, 7);
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    @(posedge ctl_clk);
+    check(s_axi_awready && s_axi_wready && s_axi_arready, "all readies high when idle");
+    #0.1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    while (!s_axi_bvalid) @(posedge ctl_clk);
+    write_response = s_axi_bresp;
+    check(!s_axi_rvalid, "write answered before the read");
+    @(posedge ctl_clk);
+    #0.1;
+    s_axi_bready = 1'b0;
+    while (!s_axi_rvalid) @(posedge ctl_clk);
+    value = s_axi_rdata;
+    read_response = s_axi_rresp;
+    #0.1;
+    s_axi_rready = 1'b0;
+    model[1][20][7] = 32'h5A5A_0707;
+    check(write_response == 0 && read_response == 0 && value == 32'h5A5A_0707, "read after write returns new word");
+
+    // AR alone holds off AW and W
+    @(posedge ctl_clk);
+    #0.1;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = 16'h4000;
+    @(posedge ctl_clk);
+    #0.1;
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = 16'h4010;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 0;
+    @(posedge ctl_clk);
+    check(!s_axi_awready && !s_axi_wready, "AW and W held off during a read");
+    #0.1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    while (!s_axi_rvalid) @(posedge ctl_clk);
+    check(s_axi_rdata == 32'h4B46_0001, "read of ID");
+    #0.1;
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    logic [95:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    // rst_n alone while a debug read waits for a busy bank
+    data = '0;
+    data[0 +: 23] = slot_field(1'b1, 2'b00, 31, 0, 8, 0);
+    fork
+      begin
+        for (int i = 0; i < 12; i++) begin
+          drive_bundle(0, 0, data);
+          tick();
+          idle_bundles();
+          tick();
+        end
+      end
+      begin
+        tick(4);
+        axi_read(bank_address(0, 0, 16), value, response);
+        check(response == 2'b10 && value == 0, $sformatf("read cancelled by rst_n, resp %0d", response));
+      end
+      begin
+        tick(12);
+        rst_n = 1'b0;
+        tick(2);
+        check(!load_ready, "load_ready low in reset");
+        tick(8);
+        rst_n = 1'b1;
+      end
+    join
+    tick(2);
+    check(!exp_valid, "no export after reset");
+    tick(4);
+    // a bundle cut by the reset may or may not have written r31 of pair 0
+    model[0][0][31] = 'x;
+    model[0][1][31] = 'x;
+    debug_expect(0, 0, 16, "read after rst_n");
+    status_expect(16'h4008, 32'h0, "status cleared by rst_n");
+    status_expect(16'h400C, 32'h0000_0008, "credits reloaded");
+
+    // ctl_rst_n alone during a read that waits: no response, then a fresh read works
+    fork
+      begin
+        for (int i = 0; i < 12; i++) begin
+          drive_bundle(0, 0, data);
+          tick();
+          idle_bundles();
+          tick();
+        end
+      end
+      begin
+        @(posedge ctl_clk);
+        #0.1;
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = bank_address(0, 0, 16);
+        s_axi_rready = 1'b1;
+        @(posedge ctl_clk);
+        #0.1;
+        s_axi_arvalid = 1'b0;
+        tick(4);
+        ctl_rst_n = 1'b0;
+        tick(8);
+        ctl_rst_n = 1'b1;
+      end
+      begin
+        int saw;
+        saw = 0;
+        repeat (40) begin
+          @(negedge clk);
+          if (s_axi_rvalid) saw++;
+        end
+        check(saw == 0, "no response after ctl_rst_n");
+      end
+    join
+    s_axi_rready = 1'b0;
+    model[0][0][31] = 'x;
+    tick(20);
+    debug_expect(0, 0, 16, "read after ctl_rst_n");
+    status_expect(16'h4000, 32'h4B46_0001, "ID after ctl_rst_n");
+  endtask
+
+  initial begin
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    bundle0_valid = 0;
+    bundle1_valid = 0;
+    bundle0_pair = 0;
+    bundle1_pair = 0;
+    bundle0_data = 0;
+    bundle1_data = 0;
+    s_axi_awvalid = 0;
+    s_axi_awaddr = 0;
+    s_axi_wvalid = 0;
+    s_axi_wdata = 0;
+    s_axi_wstrb = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_araddr = 0;
+    s_axi_rready = 0;
+    load_valid = 0;
+    load_proc = 0;
+    load_pair = 0;
+    load_quad = 0;
+    load_mask = 0;
+    load_data = 0;
+    exp_credit = 0;
+    scan_en = 0;
+    scan_in = 0;
+    exported = 0;
+    for (int p = 0; p < 2; p++) for (int t = 0; t < 64; t++) for (int r = 0; r < 32; r++) model[p][t][r] = 'x;
+    reset_all();
+    reset_done = 1;
+
+    $display("-- test_debug_access at %0d", cycle);
+    test_debug_access();
+    $display("-- test_fp32_bundles at %0d", cycle);
+    test_fp32_bundles();
+    $display("-- test_decode_rules at %0d", cycle);
+    test_decode_rules();
+    $display("-- test_loads at %0d", cycle);
+    test_loads();
+    $display("-- test_load_rate at %0d", cycle);
+    test_load_rate();
+    $display("-- test_export_credits at %0d", cycle);
+    test_export_credits();
+    $display("-- test_debug_timeout at %0d", cycle);
+    test_debug_timeout();
+    $display("-- test_export_content at %0d", cycle);
+    test_export_content();
+    $display("-- test_fp64_bundle at %0d", cycle);
+    test_fp64_bundle();
+    $display("-- test_read_and_write_together at %0d", cycle);
+    test_read_and_write_together();
+    $display("-- test_resets at %0d", cycle);
+    test_resets();
+
+    if (errors == 0) begin
+      $display("TOP DEV PASS, %0d checks", checks);
+    end else begin
+      $display("TOP DEV FAIL, %0d of %0d checks missed", errors, checks);
+    end
+    $finish;
+  end
+
+  // control outputs are known from the end of the first reset on
+
+  always @(negedge clk) begin
+    if (reset_done && $isunknown({load_ready, exp_valid, exp_proc, exp_pair, exp_fp64, exp_slots, s_axi_awready,
+                                  s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp,
+                                  scan_out})) begin
+      check(1'b0, "control output unknown");
+    end
+  end
+
+  // cycle trace of the debug slave, with +trace
+  initial begin
+    if ($test$plusargs("trace")) begin
+      repeat (90) begin
+        @(negedge clk);
+        $display("%0d rst=%b ctl_rst=%b seen=%b/%b ar=%b/%b aw=%b/%b w=%b/%b b=%b st=%0d toggles=%b%b access=%0d rvalid=%b", cycle,
+                 dut.rst, dut.ctl_rst, dut.rst_in_ctl, dut.ctl_rst_in_clk, s_axi_arvalid, s_axi_arready, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid,
+                 dut.u_debug.slave_state, dut.u_debug.request_toggle, dut.u_debug.response_toggle,
+                 dut.u_debug.access_state, s_axi_rvalid);
+      end
+    end
+  end
+
+  initial begin
+    #200000;
+    $display("TOP DEV FAIL watchdog");
+    $finish;
+  end
+
+endmodule
