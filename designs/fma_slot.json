@@ -1,0 +1,90 @@
+{
+  "top": "fma_slot",
+  "files": [
+    "rtl/koper_pkg.sv",
+    "rtl/fma_slot_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/slot_align.sv",
+    "rtl/slot_booth_tree.sv",
+    "rtl/slot_bypass.sv",
+    "rtl/slot_csa32.sv",
+    "rtl/slot_csa42.sv",
+    "rtl/slot_lza.sv",
+    "rtl/slot_lzc.sv",
+    "rtl/slot_normalize.sv",
+    "rtl/slot_prefix_adder.sv",
+    "rtl/slot_round.sv",
+    "rtl/slot_special.sv",
+    "rtl/slot_status.sv",
+    "rtl/fma_slot.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "koper_fma_tb",
+    "files": [
+      "rtl/debug_slave.sv",
+      "rtl/decode.sv",
+      "rtl/export_unit.sv",
+      "rtl/gang_align.sv",
+      "rtl/gang_compress.sv",
+      "rtl/gang_csa42.sv",
+      "rtl/gang_limit.sv",
+      "rtl/gang_network.sv",
+      "rtl/gang_normalize.sv",
+      "rtl/gang_round.sv",
+      "rtl/gang_trailing_zeros.sv",
+      "rtl/gang_unpack.sv",
+      "rtl/koper_fma.sv",
+      "rtl/load_path.sv",
+      "rtl/load_queue.sv",
+      "rtl/operand_feeder.sv",
+      "rtl/regfile_bank.sv",
+      "rtl/reset_sync.sv",
+      "rtl/status_regs.sv",
+      "rtl/writeback.sv",
+      "model/fakeregfile_128x64.sv",
+      "model/koper_model_pkg.sv",
+      "tb/koper_tb_pkg.sv",
+      "tb/koper_fma_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_proc0_slot0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/koper_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fma_slot/setup.tcl",
+    "sdc": [
+      "constraints/fma_slot_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
