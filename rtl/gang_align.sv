@@ -1,21 +1,31 @@
 module gang_align (
-  input  logic [52:0]  significand,
-  input  logic [7:0]   shift,
-  input  logic [5:0]   trailing_zeros,
-  input  logic         invert,
-  output logic [163:0] addend,
-  output logic         sticky
+  input  logic [52:0]        significand,
+  input  logic signed [13:0] shift,
+  input  logic               hold,
+  input  logic [5:0]         trailing_zeros,
+  input  logic               invert,
+  output logic [163:0]       addend,
+  output logic               sticky
 );
 
+  logic         stay;
+  logic         beyond;
+  logic [7:0]   amount;
   logic [163:0] placed;
   logic [163:0] shifted;
 
+  // An addend above the product, or beside a zero product, stays at the top and anchors the sum.
+  // An addend below the whole sum is cleared beside the shifter rather than ahead of it.
+  assign stay = hold | shift[13];
+  assign beyond = ~stay & shift > 14'sd163;
+  assign amount = stay ? 8'd0 : shift[7:0];
+
   // right shift from the top of the sum
   assign placed = {significand, 111'd0};
-  assign shifted = placed >> shift;
-  assign addend = invert ? ~shifted : shifted;
+  assign shifted = placed >> amount;
+  assign addend = (beyond ? 164'd0 : shifted) ^ {164{invert}};
 
-  // bits shifted out below the sum
-  assign sticky = ({2'b00, trailing_zeros} + 8'd111) < shift;
+  // bits shifted out below the sum; a zero addend counts 53 trailing zeros
+  assign sticky = ~stay & trailing_zeros != 6'd53 & $signed({8'd0, trailing_zeros}) + 14'sd111 < shift;
 
 endmodule

@@ -136,14 +136,19 @@ module gang_network #(
     .gated_clk   (status_clk)
   );
 
-  // unpack, exponent arithmetic and special values (edge c+3 to c+4)
-  logic [52:0] unpacked_significand;
-  logic [7:0]  unpacked_shift;
-  logic [5:0]  unpacked_trailing;
-  logic [11:0] unpacked_limit;
-  logic        unpacked_subtract;
-  logic        unpacked_sign;
-  special_t    unpacked_special;
+  // unpack, exponent arithmetic and special values (edge c+4)
+  logic [52:0]        unpacked_significand;
+  logic signed [13:0] unpacked_shift;
+  logic               unpacked_product_zero;
+  logic [5:0]         unpacked_trailing;
+  logic [11:0]        unpacked_product_limit;
+  logic [10:0]        unpacked_addend_exponent;
+  logic               unpacked_subtract;
+  logic               unpacked_sign;
+  logic               unpacked_tiny_candidate;
+  special_t           unpacked_special;
+
+  assign unpacked_special.underflow = 1'b0;
 
   gang_unpack u_unpack (
     .variant               (f64_variant),
@@ -152,72 +157,81 @@ module gang_network #(
     .c                     (f64_c),
     .addend_significand    (unpacked_significand),
     .align_shift           (unpacked_shift),
+    .product_zero          (unpacked_product_zero),
     .addend_trailing_zeros (unpacked_trailing),
-    .shift_limit           (unpacked_limit),
+    .product_limit         (unpacked_product_limit),
+    .addend_exponent       (unpacked_addend_exponent),
     .effective_subtract    (unpacked_subtract),
     .product_sign          (unpacked_sign),
     .special               (unpacked_special.active),
     .special_kind          (unpacked_special.kind),
     .special_sign          (unpacked_special.sign),
     .special_invalid       (unpacked_special.invalid),
-    .special_underflow     (unpacked_special.underflow)
+    .tiny_candidate        (unpacked_tiny_candidate)
   );
 
-  tag_t        unpack_tag;
-  logic [52:0] unpack_significand;
-  logic [7:0]  unpack_shift;
-  logic [5:0]  unpack_trailing;
-  logic [11:0] unpack_limit;
-  logic        unpack_subtract;
-  logic        unpack_sign;
-  special_t    unpack_special;
+  tag_t               unpack_tag;
+  logic [52:0]        unpack_significand;
+  logic signed [13:0] unpack_shift;
+  logic               unpack_product_zero;
+  logic [5:0]         unpack_trailing;
+  logic [11:0]        unpack_product_limit;
+  logic [10:0]        unpack_addend_exponent;
+  logic               unpack_subtract;
+  logic               unpack_sign;
+  logic               unpack_tiny_candidate;
+  special_t           unpack_special;
 
   always_ff @(posedge unpack_clk) begin
     unpack_tag <= '{thread: f64_thread, pair: f64_pair, dst: f64_dst};
     unpack_significand <= unpacked_significand;
     unpack_shift <= unpacked_shift;
+    unpack_product_zero <= unpacked_product_zero;
     unpack_trailing <= unpacked_trailing;
-    unpack_limit <= unpacked_limit;
+    unpack_product_limit <= unpacked_product_limit;
+    unpack_addend_exponent <= unpacked_addend_exponent;
     unpack_subtract <= unpacked_subtract;
     unpack_sign <= unpacked_sign;
+    unpack_tiny_candidate <= unpacked_tiny_candidate;
     unpack_special <= unpacked_special;
   end
 
-  // addend alignment (edge c+5)
+  // addend alignment and subnormal limit (edge c+5)
   logic [163:0] aligned_addend;
   logic         aligned_sticky;
-  logic [7:0]   limit_saturated;
+  logic         anchored_by_addend;
+  logic [11:0]  limit;
   logic [4:0]   limit_section;
   logic [5:0]   limit_fine;
+  special_t     aligned_special;
 
   gang_align u_align (
     .significand    (unpack_significand),
     .shift          (unpack_shift),
+    .hold           (unpack_product_zero),
     .trailing_zeros (unpack_trailing),
     .invert         (unpack_subtract),
     .addend         (aligned_addend),
     .sticky         (aligned_sticky)
   );
 
-  // subnormal limit split into whole sections and a rest
-  assign limit_saturated = unpack_limit >= 12'd164 ? 8'd164 : unpack_limit[7:0];
+  assign anchored_by_addend = unpack_product_zero | unpack_shift[13];
 
+  gang_limit u_limit (
+    .anchored_by_addend (anchored_by_addend),
+    .product_limit      (unpack_product_limit),
+    .addend_exponent    (unpack_addend_exponent),
+    .limit              (limit),
+    .limit_section      (limit_section),
+    .limit_fine         (limit_fine)
+  );
+
+  // A product below the subnormal range with a zero addend would need a right shift, so it is
+  // given as a signed zero. It lies below half the smallest subnormal, so it never rounds up.
   always_comb begin
-    if (limit_saturated >= 8'd164) begin
-      limit_section = 5'b10000;
-      limit_fine = 6'd0;
-    end else if (limit_saturated >= 8'd123) begin
-      limit_section = 5'b01000;
-      limit_fine = 6'(limit_saturated - 8'd123);
-    end else if (limit_saturated >= 8'd82) begin
-      limit_section = 5'b00100;
-      limit_fine = 6'(limit_saturated - 8'd82);
-    end else if (limit_saturated >= 8'd41) begin
-      limit_section = 5'b00010;
-      limit_fine = 6'(limit_saturated - 8'd41);
-    end else begin
-      limit_section = 5'b00001;
-      limit_fine = limit_saturated[5:0];
+    aligned_special = unpack_special;
+    if (unpack_tiny_candidate & unpack_shift[13]) begin
+      aligned_special = '{active: 1'b1, kind: SPECIAL_ZERO, sign: unpack_sign, invalid: 1'b0, underflow: 1'b1};
     end
   end
 
@@ -237,12 +251,12 @@ module gang_network #(
     align_addend <= aligned_addend;
     align_sticky <= aligned_sticky;
     align_carry_in <= unpack_subtract & ~aligned_sticky;
-    align_limit <= unpack_limit;
+    align_limit <= limit;
     align_limit_section <= limit_section;
     align_limit_fine <= limit_fine;
     align_subtract <= unpack_subtract;
     align_sign <= unpack_sign;
-    align_special <= unpack_special;
+    align_special <= aligned_special;
   end
 
   // compression of four products and the addend (edge c+6)

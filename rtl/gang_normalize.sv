@@ -11,62 +11,69 @@ module gang_normalize (
   output logic             zero
 );
 
-  logic [163:0]     total;
-  logic [3:0][5:0]  count;
-  logic [3:0]       full;
-  logic [3:0]       step;
-  logic [3:0][5:0]  step_fine;
-  logic [3:0][7:0]  step_shift;
-  logic [93:0]      coarse;
-  logic [5:0]       fine;
+  logic [163:0]         total;
+  logic [1:0][3:0][5:0]  count;
+  logic [1:0][3:0]       full;
+  logic [1:0][3:0]       polarity_step;
+  logic [1:0][5:0]       polarity_fine;
+  logic [1:0][7:0]       polarity_shift;
+  logic [3:0]            step;
+  logic [93:0]           coarse;
+  logic [5:0]            fine;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [93:0]      fine_shifted;
+  logic [93:0]           fine_shifted;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0][5:0]  section_trailing;
 
   assign total = {section_sum[3], section_sum[2], section_sum[1], section_sum[0]};
 
-  // leading digits: zeros of a positive sum, ones of a negative one
+  // Leading digits are zeros of a positive sum and ones of a negative one. Both cases are decided
+  // side by side, so that the sign, with its wide fan-out, only picks between finished results.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      count[k] = negative ? section_ones[k] : section_zeros[k];
-      full[k] = count[k] == 6'd41;
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      for (int k = 0; k < 4; k++) begin
+        count[polarity][k] = polarity == 1 ? section_ones[k] : section_zeros[k];
+        full[polarity][k] = count[polarity][k] == 6'd41;
+      end
     end
   end
 
   // Step k shifts by k whole sections. It is taken when the k sections above are full and either
   // the next one holds the leading digit or the subnormal limit falls in it.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      logic above_full;
-      logic limit_allows;
-      logic [5:0] fine_bound;
-      above_full = 1'b1;
-      for (int i = 0; i < k; i++) begin
-        above_full = above_full & full[3 - i];
+    for (int polarity = 0; polarity < 2; polarity++) begin
+      polarity_fine[polarity] = '0;
+      polarity_shift[polarity] = '0;
+      for (int k = 0; k < 4; k++) begin
+        logic above_full;
+        logic limit_allows;
+        logic [5:0] fine_bound;
+        logic [5:0] step_fine;
+        above_full = 1'b1;
+        for (int i = 0; i < k; i++) begin
+          above_full = above_full & full[polarity][3 - i];
+        end
+        limit_allows = 1'b0;
+        for (int i = k; i < 5; i++) begin
+          limit_allows = limit_allows | limit_section[i];
+        end
+        polarity_step[polarity][k] = above_full & limit_allows & (~full[polarity][3 - k] | limit_section[k]);
+        fine_bound = limit_section[k] ? limit_fine : 6'd41;
+        step_fine = count[polarity][3 - k] < fine_bound ? count[polarity][3 - k] : fine_bound;
+        if (polarity_step[polarity][k]) begin
+          polarity_fine[polarity] = polarity_fine[polarity] | step_fine;
+          polarity_shift[polarity] = polarity_shift[polarity] | (8'(41 * k) + {2'b00, step_fine});
+        end
       end
-      limit_allows = 1'b0;
-      for (int i = k; i < 5; i++) begin
-        limit_allows = limit_allows | limit_section[i];
-      end
-      step[k] = above_full & limit_allows & (~full[3 - k] | limit_section[k]);
-      fine_bound = limit_section[k] ? limit_fine : 6'd41;
-      step_fine[k] = count[3 - k] < fine_bound ? count[3 - k] : fine_bound;
-      step_shift[k] = 8'(41 * k) + {2'b00, step_fine[k]};
     end
   end
+
+  assign step = negative ? polarity_step[1] : polarity_step[0];
+  assign fine = negative ? polarity_fine[1] : polarity_fine[0];
+  assign shift = negative ? polarity_shift[1] : polarity_shift[0];
 
   // coarse shift, top 94 bits only
   always_comb begin
     coarse = '0;
-    fine = '0;
-    shift = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (step[k]) begin
-        fine = fine | step_fine[k];
-        shift = shift | step_shift[k];
-      end
-    end
     if (step[0]) begin
       coarse = coarse | total[163:70];
     end
@@ -85,27 +92,12 @@ module gang_normalize (
   assign fine_shifted = coarse << fine;
   assign window = fine_shifted[93:40];
 
-  assign zero = &full & ~negative;
+  assign zero = &full[0] & ~negative;
 
   // trailing zeros of the sum, for the bits below the window
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      section_trailing[k] = 6'd41;
-      for (int i = 40; i >= 0; i--) begin
-        if (section_sum[k][i]) begin
-          section_trailing[k] = 6'(i);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    trailing_zeros = 8'd164;
-    for (int k = 3; k >= 0; k--) begin
-      if (section_trailing[k] != 6'd41) begin
-        trailing_zeros = 8'(41 * k) + {2'b00, section_trailing[k]};
-      end
-    end
-  end
+  gang_trailing_zeros u_trailing (
+    .value (total),
+    .count (trailing_zeros)
+  );
 
 endmodule
