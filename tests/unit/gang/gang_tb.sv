@@ -31,13 +31,14 @@ module gang_tb;
   logic [63:0]       res_value;
   logic [3:0]        res_flags;
   logic              stat_clear;
+  logic              scan_en;
   logic [31:0]       stat_ops;
   logic [3:0]        stat_flags;
 
   gang_network #(.BOOTH_K(TB_BOOTH_K)) dut (
     .clk         (clk),
     .rst         (rst),
-    .scan_en     (1'b0),
+    .scan_en     (scan_en),
     .f64_valid   (f64_valid),
     .f64_thread  (f64_thread),
     .f64_variant (f64_variant),
@@ -118,6 +119,8 @@ module gang_tb;
     string path;
     int gap_max;
     int clear_at;
+    int reset_at;
+    int scan;
     if (!$value$plusargs("vectors=%s", path)) begin
       path = "build/gang/vectors.hex";
     end
@@ -127,6 +130,13 @@ module gang_tb;
     if (!$value$plusargs("gap=%d", gap_max)) begin
       gap_max = 3;
     end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = -1;
+    end
+    if (!$value$plusargs("scan=%d", scan)) begin
+      scan = 0;
+    end
+    scan_en = scan != 0;
     clear_at = vector_count / 2;
     $readmemh(path, vectors, 0, vector_count - 1);
     issued = 0;
@@ -136,6 +146,22 @@ module gang_tb;
     repeat (5) @(negedge clk);
     rst = 1'b0;
     while (issued < vector_count) begin
+      // a reset between bundles drops every result still in the pipeline
+      if (reset_at >= 0 && issued >= reset_at) begin
+        reset_at = -1;
+        f64_valid = 1'b0;
+        rst = 1'b1;
+        repeat (3) @(negedge clk);
+        tag_queue.delete();
+        result_queue.delete();
+        ops_since_clear = 0;
+        expected_sticky = 4'd0;
+        if (stat_ops != 32'd0 || stat_flags != 4'd0 || res_valid) begin
+          $display("BENCH FAIL: state left after reset");
+          errors++;
+        end
+        rst = 1'b0;
+      end
       for (int thread = 0; thread < 2 && issued < vector_count; thread++) begin
         logic [263:0] vector;
         logic [10:0] tag;
@@ -207,7 +233,7 @@ module gang_tb;
         ops_since_clear = 0;
         expected_sticky = 4'd0;
       end
-      if (!rst && res_valid) begin
+      if (res_valid) begin
         logic [10:0] tag;
         logic [67:0] expected;
         if (result_queue.size() == 0) begin

@@ -147,6 +147,56 @@ def cross_check(count, rng):
     print(f'cross-check: {checked} values equal to math.fma')
 
 
+def datapath_classes(variant, a, b, c):
+    """Classes of the wide sum as the gang network forms it, for a coverage count."""
+    _, result_flags = fma(variant, a, b, c)
+    if is_nan(a) or is_nan(b) or is_nan(c) or is_inf(a) or is_inf(b) or is_inf(c):
+        return ['special']
+    product_zero = is_zero(a) or is_zero(b)
+    if product_zero and is_zero(c):
+        return ['special']
+    exponent = [max((x >> 52) & 0x7FF, 1) for x in (a, b, c)]
+    shift = exponent[0] + exponent[1] - exponent[2] - 967
+    if is_zero(c) and not product_zero and shift < 0:
+        return ['tiny product']
+    sig_a, _ = significand(a)
+    sig_b, _ = significand(b)
+    sig_c, _ = significand(c)
+    subtract = ((a >> 63) ^ (b >> 63) ^ (variant >> 1)) != ((c >> 63) ^ (variant & 1))
+    anchored = product_zero or shift < 0
+    place = 111 if anchored else 111 - shift
+    placed = sig_c << place if place >= 0 else sig_c >> -place
+    sticky = place < 0 and sig_c & ((1 << -place) - 1) != 0
+    product = (sig_a * sig_b) << 3
+    total = product - placed - (1 if subtract and sticky else 0) if subtract else product + placed
+    limit = exponent[2] - 1 if anchored else exponent[0] + exponent[1] - 968
+    classes = ['subtract' if subtract else 'add']
+    classes.append('anchored by addend' if anchored else 'sticky addend' if sticky else 'addend in sum')
+    if total < 0:
+        classes.append('negative')
+        magnitude = -total
+    else:
+        magnitude = total
+    if magnitude == 0:
+        return classes + ['exact zero']
+    leading = 164 - magnitude.bit_length()
+    applied = min(leading, limit)
+    if applied < leading:
+        classes.append(f'limit in section step {min(limit, 164) // 41}, leading in {leading // 41}')
+    else:
+        classes.append(f'shift step {applied // 41}')
+    low_zero = magnitude & ((1 << max(110 - applied, 0)) - 1) == 0 if total < 0 else False
+    if total < 0 and low_zero:
+        classes.append('carry into window')
+    if result_flags & FLAG_UF:
+        classes.append('underflow')
+    if result_flags & FLAG_OF:
+        classes.append('overflow')
+    if leading >= 110:
+        classes.append('massive cancellation')
+    return classes
+
+
 def random_double(rng, low=0, high=0x7FF):
     exponent = rng.randint(low, high)
     return pack(rng.getrandbits(1), exponent, rng.getrandbits(52))
@@ -203,9 +253,23 @@ def cancelling_addend(rng, variant, a, b):
     return (sign << 63) | magnitude
 
 
+def short_cancellation(rng, variant, product_exponent):
+    """Operands with short significands, so that the product has few bits and an addend near it
+    cancels down to the lowest sections of the sum, or to zero."""
+    width_a = rng.randint(1, 40)
+    width_b = rng.randint(1, 53 - width_a if rng.random() < 0.5 else 40)
+    fraction_a = (rng.getrandbits(width_a) << (52 - width_a)) & MASK52
+    fraction_b = (rng.getrandbits(width_b) << (52 - width_b)) & MASK52
+    exponent_a = rng.randint(max(1, product_exponent - 1022), min(0x7FE, product_exponent + 1022))
+    exponent_b = min(max(product_exponent - exponent_a + 1023, 1), 0x7FE)
+    a = pack(rng.getrandbits(1), exponent_a, fraction_a)
+    b = pack(rng.getrandbits(1), exponent_b, fraction_b)
+    return a, b, cancelling_addend(rng, variant, a, b)
+
+
 def random_case(rng):
     variant = rng.randrange(4)
-    kind = rng.randrange(12)
+    kind = rng.randrange(15)
     if kind == 0:
         a, b, c = (rng.getrandbits(64) for _ in range(3))
     elif kind == 1:
@@ -262,11 +326,23 @@ def random_case(rng):
         a = pack(rng.getrandbits(1), rng.randint(900, 1100), edge_fraction(rng))
         b = pack(rng.getrandbits(1), rng.randint(900, 1100), edge_fraction(rng))
         c = pack(rng.getrandbits(1), rng.randint(850, 1200), edge_fraction(rng))
-    else:
+    elif kind == 11:
         a = random_double(rng, 1, 0x7FE)
         b = random_double(rng, 1, 0x7FE)
         c = cancelling_addend(rng, variant, a, b)
         a = a ^ rng.getrandbits(2)
+    elif kind == 12:
+        a, b, c = short_cancellation(rng, variant, rng.randint(200, 1800))
+    elif kind == 13:
+        # cancellation that ends below the smallest normal
+        a, b, c = short_cancellation(rng, variant, rng.randint(-60, 80))
+    else:
+        # a subnormal multiplicand leaves the product in the low sections, and an addend cancels it
+        a = pack(rng.getrandbits(1), 0, rng.getrandbits(rng.randint(1, 52)) or 1)
+        b = pack(rng.getrandbits(1), rng.randint(1000, 1250), edge_fraction(rng))
+        if rng.random() < 0.5:
+            a, b = b, a
+        c = cancelling_addend(rng, variant, a, b)
     return variant, a, b, c
 
 
@@ -292,6 +368,10 @@ def directed_cases():
         cases.append((variant, 0x4340000000000000, 0x3FF0000000000000, 0xBFF0000000000000))
         cases.append((variant, 0x3FF0000000000000, 0x0010000000000000, 0x8000000000000001))
         cases.append((variant, 0x0008000000000000, 0x4000000000000000, 0x8010000000000000))
+        cases.append((variant, 0x0010000000000000, 0x3FF0000000000000, 0x8020000000000000))
+        cases.append((variant, 0x0008000000000000, 0x4000000000000000, 0x8020000000000000))
+        cases.append((variant, 0x4008000000000000, 0x3FF0000000000000, 0xC010000000000000))
+        cases.append((variant, 0x3FF0000000000001, 0x3FF0000000000001, 0xBFF0000000000000))
     return cases
 
 
@@ -301,6 +381,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--out', required=True)
     parser.add_argument('--cross-check', type=int, default=0)
+    parser.add_argument('--report', action='store_true')
     args = parser.parse_args()
     rng = random.Random(args.seed)
     if args.cross_check:
@@ -313,6 +394,13 @@ def main():
             value, flags = fma(variant, a, b, c)
             out.write(f'{variant:x}{a:016x}{b:016x}{c:016x}{value:016x}{flags:x}\n')
     print(f'{len(cases)} vectors in {args.out}')
+    if args.report:
+        counts = {}
+        for case in cases:
+            for name in datapath_classes(*case):
+                counts[name] = counts.get(name, 0) + 1
+        for name in sorted(counts):
+            print(f'{counts[name]:8d}  {name}')
 
 
 if __name__ == '__main__':

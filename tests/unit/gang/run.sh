@@ -15,4 +15,5 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
 seed=${SEED:-1}
 count=${COUNT:-20000}
 python3 tests/unit/gang/gang_vectors.py --count "$count" --seed "$seed" --out "$out/vectors_$seed.hex"
-"$out/$name/Vgang_tb" +vectors="$out/vectors_$seed.hex" +count="$count" +gap="${GAP:-3}" +verilator+seed+"$seed"
+"$out/$name/Vgang_tb" +vectors="$out/vectors_$seed.hex" +count="$count" +gap="${GAP:-3}" +reset_at="${RESET_AT:--1}" +scan="${SCAN:-0}" \
+  +verilator+seed+"$seed"
