@@ -37,6 +37,12 @@ set_output_delay {*}$outside -min 0 [get_ports cy_out]
 set_output_delay {*}$outside -max 600 [get_ports {gang_pp_* gang_sec_sum* gang_sec_lz* gang_sec_lo*}]
 set_output_delay {*}$outside -min 0 [get_ports {gang_pp_* gang_sec_sum* gang_sec_lz* gang_sec_lo*}]
 
+# scan enable from the top, timed only where the layout flow leaves it free
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    set_input_delay {*}$outside -max 500 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
+
 # results and status to the bank end
 set_output_delay {*}$outside -max 500 [get_ports {res_* stat_ops* stat_flags* scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_* stat_ops* stat_flags* scan_out*}]
