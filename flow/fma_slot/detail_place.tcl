@@ -10,6 +10,12 @@ apply_routing_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# SLVT where LVT misses, within its share
+unset_dont_use *_ASAP7_75t_SL
+apply_dont_use
+repair_timing -setup -sequence vt_swap
+puts "detail place: [limit_vt_share SL L $slvt_max_share] SLVT cells of [lindex [vt_count SL] 1]"
 detailed_placement
 global_connect
 

@@ -4,6 +4,7 @@ source flow/lib/pins.tcl
 source flow/lib/scan.tcl
 source flow/lib/reports.tcl
 source flow/lib/checks.tcl
+source flow/lib/vt.tcl
 
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
@@ -27,8 +28,10 @@ proc apply_dont_use {} {
     set_dont_use [concat $dont_use_always {*_ASAP7_75t_R}]
 }
 
+# the flow times scan_en as an input, where sign-off holds it by case analysis
 proc read_constraints {mode} {
     global design_top platform_dir
+    set ::flow_scan_free 1
     read_sdc constraints/${design_top}_${mode}.sdc
     source $platform_dir/setRC.tcl
 }

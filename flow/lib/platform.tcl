@@ -34,6 +34,17 @@ proc kit_seq_lib {corner vt} {
     return $lib_dir/asap7sc7p5t_SEQ_${vt}_$corner_tag($corner)_nldm_220123.lib
 }
 
+# macros of the kit have one typical view
+proc macro_lib {name} {
+    global lib_dir
+    return $lib_dir/$name.lib
+}
+
+proc macro_lef {name} {
+    global lef_dir
+    return $lef_dir/$name.lef
+}
+
 proc kit_lefs {vts} {
     global lef_dir tech_lef vt_suffix
     set files [list $tech_lef]
