@@ -7,9 +7,10 @@ set_thread_count $::env(THREADS)
 
 # libraries
 # The slow corner's LVT cells come first and set the units. The RVT sequential library is read only for the
-# clock gate that the RTL instantiates.
+# clock gate that the RTL instantiates, and macros come last.
 set libs [kit_libs slow $synth_vts]
 lappend libs [kit_seq_lib slow RVT]
+if {[info exists macros]} { foreach macro $macros { lappend libs [macro_lib $macro] } }
 foreach lib $libs { read_liberty $lib }
 set_dont_use [concat $dont_use_always {*_ASAP7_75t_R}]
 set_tie_cells -per_port -high [lrange $tie_cells 0 1] -low [lrange $tie_cells 2 3]
