@@ -103,3 +103,46 @@ check-layout-bad:
 	for item in $(BAD_EXPECTED); do \
 	    grep -q "^FAIL $$item:" $(OUT)/check_layout_bad.log || { echo "bad layout: $$item was not refused"; exit 1; }; \
 	done; echo "bad layout refused as expected"
+
+# top level
+# The top reads the tile's hand-off views: its abstract and one Liberty view a corner, each written in a
+# session of its own from the tile's layout at TILE_STAGE and its functional constraints without driving cells.
+ifeq ($(LEVEL),koper_fma)
+TILE_STAGE ?= detail_place
+TILE_DESIGN_JSON ?= designs/fma_slot.json
+TILE_OUT := $(BUILD)/fma_slot
+TILE_VIEWS := $(TILE_OUT)/views
+VIEW_CORNERS := slow typical fast
+TILE_VIEW_FILES := $(TILE_VIEWS)/fma_slot.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/fma_slot_$(corner).lib)
+TOP_FLOW := flow/koper_fma/blocks.tcl flow/koper_fma/top.tcl
+
+.PHONY: tile tile_views global_route congestion
+
+tile:
+	$(MAKE) LEVEL=fma_slot DESIGN_JSON=$(TILE_DESIGN_JSON) $(TILE_STAGE)
+
+$(TILE_OUT)/$(TILE_STAGE).odb: tile ;
+
+$(TILE_VIEWS)/sums/views.sum: $(TILE_OUT)/$(TILE_STAGE).odb flow/koper_fma/tile_views.tcl $(FLOW_LIB) \
+    flow/fma_slot/setup.tcl $(wildcard constraints/fma_slot_*.sdc) tools/tools.mk FORCE
+	$(call content_sum,views $(TILE_STAGE) $(VIEW_CORNERS))
+
+$(TILE_VIEWS)/fma_slot_%.lib: $(TILE_VIEWS)/sums/views.sum
+	LEVEL=fma_slot OUT=$(TILE_OUT) TILE_STAGE=$(TILE_STAGE) VIEW_CORNER=$* VIEW_DIR=$(TILE_VIEWS) \
+	    $(LAYOUT) flow/koper_fma/tile_views.tcl > $(TILE_VIEWS)/$*.log 2>&1 || { tail -20 $(TILE_VIEWS)/$*.log; exit 1; }
+
+$(TILE_VIEWS)/fma_slot.lef: $(TILE_VIEWS)/fma_slot_slow.lib ;
+
+tile_views: $(TILE_VIEW_FILES)
+
+$(OUT)/sums/synth.sum: $(TILE_VIEW_FILES) flow/koper_fma/blocks.tcl
+$(foreach stage,floorplan grid global_place detail_place global_route,$(OUT)/sums/$(stage).sum): $(TILE_VIEW_FILES) $(TOP_FLOW)
+
+# global route of the placed top, its congestion and a picture of it
+$(eval $(call layout_stage,global_route,$(OUT)/detail_place.odb))
+
+$(OUT)/reports/congestion.png: $(OUT)/global_route.odb flow/koper_fma/picture.tcl
+	$(PICTURE) flow/koper_fma/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
+
+congestion: $(OUT)/reports/congestion.png
+endif
