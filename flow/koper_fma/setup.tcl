@@ -11,8 +11,93 @@ set synth_vts {LVT}
 set layout_vts {LVT SLVT}
 set slvt_max_share 0.28
 
+# corners by stage
+set place_corners {slow}
+
+# views of the tile and the banks
+# The tile's abstract and Liberty views are written from its own layout, one corner a session. The bank macro
+# has a typical view only, which stands for every corner.
+set tile_master fma_slot
+set tile_views [file join [file dirname $::env(OUT)] $tile_master views]
+set bank_master fakeregfile_128x64
+set bank_lef $lef_dir/$bank_master.lef
+set bank_lib $lib_dir/$bank_master.lib
+
+# floorplan, in microns
+set core_margin_rows 6
+set tile_gap 2.0
+set bank_channel 6.0
+set bank_gap 1.0
+set bank_strip 28.0
+set macro_halo 1.0
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_min_layer M4
+set routing_adjustment 0.25
+
+# wires across the middle of the spine
+# The worst cut lies between slot 1 and slot 2, where each processor still feeds two slots and the long buses
+# pass. Each bus has its copies and its width: the count of the tile's pins or the top's ports of a name, or an
+# estimate where no pin shows the bus.
+set spine_buses {
+    operands 4 {tile op_*}
+    results 4 {tile res_*}
+    gang 2 400
+    export 1 {top exp_* OUTPUT}
+    loads 1 {top load_* INPUT}
+    bundle1 1 {top bundle1_*}
+    debug 1 86
+    control 1 10
+}
+set spine_tracks_per_um 29.0
+set spine_routing_margin 0.08
+
+# pins by edge, west and east from south to north, north and south from west to east
+set pin_layer_side M6
+set pin_layer_top M7
+set pin_edges {
+    west {
+        {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb}
+        {s_axi_bvalid s_axi_bready s_axi_bresp}
+        {s_axi_arvalid s_axi_arready s_axi_araddr s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}
+        {ctl_clk ctl_rst_n}
+        {bundle1_valid bundle1_pair bundle1_data}
+        {clk rst_n}
+        {bundle0_valid bundle0_pair bundle0_data}
+    }
+    north {
+        {load_valid load_ready load_proc load_pair load_quad load_mask}
+        {load_data}
+    }
+    east {
+        {exp_credit exp_valid exp_proc exp_pair exp_fp64 exp_slots}
+        {exp_data}
+    }
+    south {
+        {scan_en}
+        {scan_in scan_out}
+    }
+}
+set interleaved_groups {{scan_in scan_out}}
+set load_pin_pitch 0.256
+
+# power grid
+# The tiles' supply pins are their M6 straps and the banks' are M4 rails. The top's mesh on M8 and M9 is fed
+# at bump positions of the given pitch on each rail.
+set grid_pin_layer M9
+set bump_pitch 50.0
+
+# placement
+set place_density 0.60
+set tap_distance 25
+
 # scan
+# Chains 0 to 31 run through one tile chain each and chain 32 holds the ctl_clk flip-flops.
+set scan_chains 33
+set tile_chains 4
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_first_stages {u_clk_reset_sync.stage\[0\]* u_ctl_reset_sync.stage\[0\]*}
+
+source flow/koper_fma/blocks.tcl
