@@ -64,28 +64,35 @@ module export_unit
   assign take_second = entry_valid[1] & (space > {3'b000, take_first});
   assign second_slot = take_first ? tail + 1'b1 : tail;
 
+  // the two entries of one edge land in neighbouring slots, so each slot parity
+  // has one data port and no slot needs its own input multiplexer
+  logic [WIDTH-1:0] first_entry;
+  logic [WIDTH-1:0] second_entry;
+  logic [1:0][WIDTH-1:0] parity_entry;
+
+  assign first_entry = take_first ? {1'b0, entry_pair[0], entry_fp64[0], entry_slots[0], entry_data[0]}
+                                  : {1'b1, entry_pair[1], entry_fp64[1], entry_slots[1], entry_data[1]};
+  assign second_entry = {1'b1, entry_pair[1], entry_fp64[1], entry_slots[1], entry_data[1]};
+  assign parity_entry[0] = tail[0] ? second_entry : first_entry;
+  assign parity_entry[1] = tail[0] ? first_entry : second_entry;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic             write_first;
-    logic             write_second;
+    logic             entry_write;
     logic             entry_clock;
     logic [WIDTH-1:0] stored;
 
-    assign write_first = take_first & (tail == i[POINTER-1:0]);
-    assign write_second = take_second & (second_slot == i[POINTER-1:0]);
+    assign entry_write = ((take_first | take_second) & (tail == i[POINTER-1:0]))
+                       | (take_first & take_second & (second_slot == i[POINTER-1:0]));
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write_first | write_second),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      if (write_first) begin
-        stored <= {1'b0, entry_pair[0], entry_fp64[0], entry_slots[0], entry_data[0]};
-      end else begin
-        stored <= {1'b1, entry_pair[1], entry_fp64[1], entry_slots[1], entry_data[1]};
-      end
+      stored <= parity_entry[i % 2];
     end
 
     assign buffer[i] = stored;

@@ -221,14 +221,54 @@ module top_tb;
   endtask
 
   // expected effect of an executed fp32 bundle with the integer stand-in slot
+  // +real runs the slot and gang RTL with small integers, whose a x b + c is exact
+  // in one rounding and in two; otherwise the stand-ins add the three words
+  bit real_mode;
+
+  function automatic logic [31:0] fp32_result(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    if ($isunknown({a, b, c})) begin
+      return 'x;
+    end
+    if (real_mode) begin
+      return $shortrealtobits($bitstoshortreal(a) * $bitstoshortreal(b) + $bitstoshortreal(c));
+    end
+    return a + b + c;
+  endfunction
+
+  function automatic logic [63:0] fp64_result(logic [63:0] a, logic [63:0] b, logic [63:0] c);
+    if ($isunknown({a, b, c})) begin
+      return 'x;
+    end
+    if (real_mode) begin
+      return $realtobits($bitstoreal(a) * $bitstoreal(b) + $bitstoreal(c));
+    end
+    return a + b + c;
+  endfunction
+
+  function automatic logic [31:0] fp32_value(int n);
+    return real_mode ? $shortrealtobits(shortreal'(n)) : 32'(n);
+  endfunction
+
+  function automatic logic [63:0] fp64_value(int n);
+    return real_mode ? $realtobits(real'(n)) : 64'(n) * 64'h0000_0001_0000_0003;
+  endfunction
+
   task automatic model_fp32(int proc, int pair, logic [95:0] data);
+    logic [31:0] result [4][2];
+    for (int k = 0; k < 4; k++) begin
+      logic [22:0] field;
+      field = data[23*k +: 23];
+      for (int t = 0; t < 2; t++) begin
+        result[k][t] = fp32_result(model[proc][2*pair+t][field[4:0]], model[proc][2*pair+t][field[9:5]],
+                                   model[proc][2*pair+t][field[14:10]]);
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       logic [22:0] field;
       field = data[23*k +: 23];
       if (field[22]) begin
         for (int t = 0; t < 2; t++) begin
-          model[proc][2*pair+t][field[19:15]] = model[proc][2*pair+t][field[4:0]] + model[proc][2*pair+t][field[9:5]]
-                                              + model[proc][2*pair+t][field[14:10]];
+          model[proc][2*pair+t][field[19:15]] = result[k][t];
         end
       end
     end
@@ -242,6 +282,7 @@ module top_tb;
   logic        last_fp64;
   logic [4:0]  last_pair;
   longint      last_export_cycle;
+  logic [261:0] export_log [$];
   int credit_delay = 2;
   int credit_hold = 0;
   int pending_credits [$];
@@ -249,6 +290,7 @@ module top_tb;
   always @(negedge clk) begin
     if (exp_valid) begin
       exported++;
+      export_log.push_back({exp_proc, exp_pair, exp_data});
       last_slots = exp_slots;
       last_proc = exp_proc;
       last_fp64 = exp_fp64;
@@ -322,8 +364,8 @@ module top_tb;
     int earlier_count;
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 12; r++) begin
-        debug_set(p, 2, r, 32'h100 * 32'(r + 1) + 32'(p));
-        debug_set(p, 3, r, 32'h10000 * 32'(r + 1) + 32'(p));
+        debug_set(p, 2, r, fp32_value(r + 1 + p));
+        debug_set(p, 3, r, fp32_value(3 * r + 2 - p));
       end
     end
     earlier_count = exported;
@@ -598,6 +640,65 @@ module top_tb;
   endtask
 
 
+  // load write bound, from the accepting edge to the write edge, by peeking at the load path
+  longint load_accepted [2][$];
+  int load_worst;
+
+  always @(posedge clk) begin
+    if (reset_done && dut.u_load_path.accept) begin
+      load_accepted[load_proc].push_back(cycle);
+    end
+    for (int p = 0; p < 2; p++) begin
+      // the written flag is set by the write edge, so that edge is one before this one
+      if (reset_done && dut.u_load_path.written[p] && load_accepted[p].size() > 0) begin
+        longint n;
+        n = load_accepted[p].pop_front();
+        if (cycle - 1 - n > load_worst) load_worst = int'(cycle - 1 - n);
+        check(cycle - 1 - n >= 2 && cycle - 1 - n <= 7, $sformatf("load of p%0d accepted at %0d written at %0d", p, n,
+                                                                 cycle - 1));
+      end
+    end
+  end
+
+  task automatic test_load_bound();
+    logic [95:0] data;
+    // bundles every other cycle write banks 4 to 7; loads to quads 1 and 3 wait for the gaps
+    data = '0;
+    for (int k = 0; k < 4; k++) begin
+      data[23*k +: 23] = slot_field(1'b1, 2'b00, 4 + k, k, k, k);
+    end
+    load_worst = 0;
+    fork
+      begin
+        for (int i = 0; i < 30; i++) begin
+          drive_bundle(0, 6, data);
+          drive_bundle(1, 6, data);
+          tick();
+          idle_bundles();
+          tick();
+        end
+      end
+      begin
+        tick(14);
+        load_valid = 1'b1;
+        load_pair = 5'd6;
+        load_mask = 8'hFF;
+        for (int i = 0; i < 30; i++) begin
+          load_proc = i[1];
+          load_quad = i[0] ? 3'd3 : 3'd1;
+          load_data = {8{32'(i)}};
+          @(posedge clk);
+          #0.1;
+        end
+        load_valid = 1'b0;
+      end
+    join
+    tick(20);
+    $display("   worst load write distance %0d", load_worst);
+    check(load_worst >= 3, $sformatf("loads waited for result writes, worst %0d", load_worst));
+    for (int p = 0; p < 2; p++) for (int t = 12; t < 14; t++) for (int r = 0; r < 32; r++) model[p][t][r] = 'x;
+  endtask
+
   task automatic test_export_content();
     logic [95:0] data;
     longint sampled;
@@ -620,6 +721,32 @@ module top_tb;
     check(last_export[3][0] == model[1][2][20] && last_export[3][1] == model[1][3][20], "export slot 3 data");
     check(last_export[0][0] == 0 && last_export[0][1] == 0 && last_export[2][0] == 0 && last_export[2][1] == 0,
           "export disabled slots zero");
+
+    // both processors at one edge, three times in a row: processor 0 first, data kept apart
+    export_log.delete();
+    for (int i = 0; i < 3; i++) begin
+      data = '0;
+      data[94] = 1'b1;
+      data[0 +: 23] = slot_field(1'b1, 2'b00, 16 + i, i, i + 1, i + 2);
+      drive_bundle(0, 1, data);
+      model_fp32(0, 1, data);
+      data[0 +: 23] = slot_field(1'b1, 2'b00, 17 + i, i + 3, i + 2, i + 1);
+      drive_bundle(1, 1, data);
+      model_fp32(1, 1, data);
+      tick();
+      idle_bundles();
+      tick();
+    end
+    tick(20);
+    check(export_log.size() == 6, $sformatf("six exports, saw %0d", export_log.size()));
+    for (int i = 0; i < 6 && i < export_log.size(); i++) begin
+      int p;
+      int r;
+      p = i % 2;
+      r = 16 + i / 2 + p;
+      check(export_log[i][261] == p[0] && export_log[i][31:0] == model[p][2][r] && export_log[i][63:32] == model[p][3][r],
+            $sformatf("export %0d order and data", i));
+    end
   endtask
 
   task automatic test_fp64_bundle();
@@ -629,12 +756,15 @@ module top_tb;
     logic [63:0] c;
     // pairs r2:r3, r10:r11, r4:r5 into r12:r13 with the integer stand-in network
     for (int t = 0; t < 2; t++) begin
-      debug_set(0, 10 + t, 2, 32'h1111_0000 + 32'(t));
-      debug_set(0, 10 + t, 3, 32'h0000_2222 + 32'(t));
-      debug_set(0, 10 + t, 10, 32'hF000_0001);
-      debug_set(0, 10 + t, 11, 32'h0000_0003 + 32'(t));
-      debug_set(0, 10 + t, 4, 32'h2000_0000);
-      debug_set(0, 10 + t, 5, 32'h0000_0100);
+      a = fp64_value(1000 + 7 * t);
+      b = fp64_value(-33 + t);
+      c = fp64_value(12345);
+      debug_set(0, 10 + t, 2, a[31:0]);
+      debug_set(0, 10 + t, 3, a[63:32]);
+      debug_set(0, 10 + t, 10, b[31:0]);
+      debug_set(0, 10 + t, 11, b[63:32]);
+      debug_set(0, 10 + t, 4, c[31:0]);
+      debug_set(0, 10 + t, 5, c[63:32]);
     end
     data = '0;
     data[95] = 1'b1;
@@ -649,7 +779,7 @@ module top_tb;
       a = {model[0][10+t][3], model[0][10+t][2]};
       b = {model[0][10+t][11], model[0][10+t][10]};
       c = {model[0][10+t][5], model[0][10+t][4]};
-      {model[0][10+t][13], model[0][10+t][12]} = a + b + c;
+      {model[0][10+t][13], model[0][10+t][12]} = fp64_result(a, b, c);
     end
     tick(20);
     for (int t = 0; t < 2; t++) begin
@@ -831,6 +961,7 @@ module top_tb;
     scan_en = 0;
     scan_in = 0;
     exported = 0;
+    real_mode = $test$plusargs("real");
     for (int p = 0; p < 2; p++) for (int t = 0; t < 64; t++) for (int r = 0; r < 32; r++) model[p][t][r] = 'x;
     reset_all();
     reset_done = 1;
@@ -855,6 +986,8 @@ module top_tb;
     test_fp64_bundle();
     $display("-- test_read_and_write_together at %0d", cycle);
     test_read_and_write_together();
+    $display("-- test_load_bound at %0d", cycle);
+    test_load_bound();
     $display("-- test_resets at %0d", cycle);
     test_resets();
 
