@@ -73,7 +73,7 @@ place: detail_place
 # sign-off's early checks of the constraints, on the placed layout where the level has one
 EARLY_INPUT := $(if $(wildcard flow/$(LEVEL)/detail_place.tcl),$(OUT)/detail_place.def,$(OUT)/synth/netlist.v)
 early: $(EARLY_INPUT)
-	signoff run signoff/$(LEVEL).toml --early $(EARLY_INPUT)
+	signoff run -j $(THREADS) signoff/$(LEVEL).toml --early $(EARLY_INPUT)
 
 $(OUT)/detail_place.def: $(OUT)/detail_place.odb
 
