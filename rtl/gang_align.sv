@@ -15,9 +15,10 @@ module gang_align (
   logic [163:0] shifted;
 
   // An addend above the product, or beside a zero product, stays at the top and anchors the sum.
-  // An addend below the whole sum is cleared beside the shifter rather than ahead of it.
+  // Shifts from 164 clear the shifter output by themselves; from 256 on the amount would wrap, so
+  // the output is cleared beside the shifter rather than by a clamp ahead of it.
   assign stay = hold | shift[13];
-  assign beyond = ~stay & shift > 14'sd163;
+  assign beyond = ~stay & (shift[12:8] != 5'd0);
   assign amount = stay ? 8'd0 : shift[7:0];
 
   // right shift from the top of the sum
@@ -26,6 +27,6 @@ module gang_align (
   assign addend = (beyond ? 164'd0 : shifted) ^ {164{invert}};
 
   // bits shifted out below the sum; a zero addend counts 53 trailing zeros
-  assign sticky = ~stay & trailing_zeros != 6'd53 & $signed({8'd0, trailing_zeros}) + 14'sd111 < shift;
+  assign sticky = ~stay & (trailing_zeros != 6'd53) & ($signed({8'd0, trailing_zeros}) + 14'sd111 < shift);
 
 endmodule

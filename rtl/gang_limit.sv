@@ -7,29 +7,25 @@ module gang_limit (
   output logic [5:0]  limit_fine
 );
 
-  logic [7:0] limit_saturated;
-
   assign limit = anchored_by_addend ? {1'b0, addend_exponent} - 12'd1 : product_limit;
 
-  // split into whole sections and a rest
-  assign limit_saturated = limit >= 12'd164 ? 8'd164 : limit[7:0];
-
+  // split into whole sections and a rest; from 164 on the limit never binds
   always_comb begin
-    if (limit_saturated >= 8'd164) begin
+    if (limit >= 12'd164) begin
       limit_section = 5'b10000;
       limit_fine = 6'd0;
-    end else if (limit_saturated >= 8'd123) begin
+    end else if (limit >= 12'd123) begin
       limit_section = 5'b01000;
-      limit_fine = 6'(limit_saturated - 8'd123);
-    end else if (limit_saturated >= 8'd82) begin
+      limit_fine = 6'(limit - 12'd123);
+    end else if (limit >= 12'd82) begin
       limit_section = 5'b00100;
-      limit_fine = 6'(limit_saturated - 8'd82);
-    end else if (limit_saturated >= 8'd41) begin
+      limit_fine = 6'(limit - 12'd82);
+    end else if (limit >= 12'd41) begin
       limit_section = 5'b00010;
-      limit_fine = 6'(limit_saturated - 8'd41);
+      limit_fine = 6'(limit - 12'd41);
     end else begin
       limit_section = 5'b00001;
-      limit_fine = limit_saturated[5:0];
+      limit_fine = limit[5:0];
     end
   end
 

@@ -47,6 +47,13 @@ module gang_network #(
     logic [1:0] kind;
     logic       sign;
     logic       invalid;
+  } operand_special_t;
+
+  typedef struct packed {
+    logic       active;
+    logic [1:0] kind;
+    logic       sign;
+    logic       invalid;
     logic       underflow;
   } special_t;
 
@@ -146,9 +153,7 @@ module gang_network #(
   logic               unpacked_subtract;
   logic               unpacked_sign;
   logic               unpacked_tiny_candidate;
-  special_t           unpacked_special;
-
-  assign unpacked_special.underflow = 1'b0;
+  operand_special_t   unpacked_special;
 
   gang_unpack u_unpack (
     .variant               (f64_variant),
@@ -180,7 +185,7 @@ module gang_network #(
   logic               unpack_subtract;
   logic               unpack_sign;
   logic               unpack_tiny_candidate;
-  special_t           unpack_special;
+  operand_special_t   unpack_special;
 
   always_ff @(posedge unpack_clk) begin
     unpack_tag <= '{thread: f64_thread, pair: f64_pair, dst: f64_dst};
@@ -229,7 +234,8 @@ module gang_network #(
   // A product below the subnormal range with a zero addend would need a right shift, so it is
   // given as a signed zero. It lies below half the smallest subnormal, so it never rounds up.
   always_comb begin
-    aligned_special = unpack_special;
+    aligned_special = '{active: unpack_special.active, kind: unpack_special.kind, sign: unpack_special.sign,
+                        invalid: unpack_special.invalid, underflow: 1'b0};
     if (unpack_tiny_candidate & unpack_shift[13]) begin
       aligned_special = '{active: 1'b1, kind: SPECIAL_ZERO, sign: unpack_sign, invalid: 1'b0, underflow: 1'b1};
     end
@@ -323,9 +329,10 @@ module gang_network #(
     sum_special <= compress_special;
   end
 
-  // normalize (edge c+8)
+  // leading digit and coarse shift by sections (edge c+8)
   logic        sum_negative;
-  logic [53:0] normalized_window;
+  logic [93:0] normalized_coarse;
+  logic [5:0]  normalized_fine;
   logic [7:0]  normalized_shift;
   logic [7:0]  normalized_trailing;
   logic        normalized_zero;
@@ -340,14 +347,16 @@ module gang_network #(
     .negative       (sum_negative),
     .limit_section  (sum_limit_section),
     .limit_fine     (sum_limit_fine),
-    .window         (normalized_window),
+    .coarse         (normalized_coarse),
+    .fine           (normalized_fine),
     .shift          (normalized_shift),
     .trailing_zeros (normalized_trailing),
     .zero           (normalized_zero)
   );
 
   tag_t        normal_tag;
-  logic [53:0] normal_window;
+  logic [93:0] normal_coarse;
+  logic [5:0]  normal_fine;
   logic        normal_negative;
   logic [7:0]  normal_shift;
   logic [7:0]  normal_trailing;
@@ -359,7 +368,8 @@ module gang_network #(
 
   always_ff @(posedge normal_clk) begin
     normal_tag <= sum_tag;
-    normal_window <= normalized_window;
+    normal_coarse <= normalized_coarse;
+    normal_fine <= normalized_fine;
     normal_negative <= sum_negative;
     normal_shift <= normalized_shift;
     normal_trailing <= normalized_trailing;
@@ -370,14 +380,15 @@ module gang_network #(
     normal_special <= sum_special;
   end
 
-  // round and pack (edge c+9)
+  // fine shift, round and pack (edge c+9)
   logic [63:0] rounded_value;
   logic [3:0]  rounded_flags;
   logic [63:0] result_value;
   logic [3:0]  result_flags;
 
   gang_round u_round (
-    .window         (normal_window),
+    .coarse         (normal_coarse),
+    .fine           (normal_fine),
     .negative       (normal_negative),
     .shift          (normal_shift),
     .trailing_zeros (normal_trailing),
@@ -397,7 +408,6 @@ module gang_network #(
       case (normal_special.kind)
         SPECIAL_NAN: result_value = 64'h7FF8_0000_0000_0000;
         SPECIAL_INFINITY: result_value = {normal_special.sign, 11'h7FF, 52'd0};
-        SPECIAL_ZERO: result_value = {normal_special.sign, 63'd0};
         default: result_value = {normal_special.sign, 63'd0};
       endcase
     end

@@ -5,24 +5,20 @@ module gang_normalize (
   input  logic             negative,
   input  logic [4:0]       limit_section,
   input  logic [5:0]       limit_fine,
-  output logic [53:0]      window,
+  output logic [93:0]      coarse,
+  output logic [5:0]       fine,
   output logic [7:0]       shift,
   output logic [7:0]       trailing_zeros,
   output logic             zero
 );
 
-  logic [163:0]         total;
+  logic [163:0]          total;
   logic [1:0][3:0][5:0]  count;
   logic [1:0][3:0]       full;
   logic [1:0][3:0]       polarity_step;
   logic [1:0][5:0]       polarity_fine;
   logic [1:0][7:0]       polarity_shift;
   logic [3:0]            step;
-  logic [93:0]           coarse;
-  logic [5:0]            fine;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [93:0]           fine_shifted;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   assign total = {section_sum[3], section_sum[2], section_sum[1], section_sum[0]};
 
@@ -87,10 +83,6 @@ module gang_normalize (
       coarse = coarse | {total[40:0], 53'd0};
     end
   end
-
-  // fine shift, bits below the window dropped
-  assign fine_shifted = coarse << fine;
-  assign window = fine_shifted[93:40];
 
   assign zero = &full[0] & ~negative;
 

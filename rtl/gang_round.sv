@@ -1,5 +1,6 @@
 module gang_round (
-  input  logic [53:0]  window,
+  input  logic [93:0]  coarse,
+  input  logic [5:0]   fine,
   input  logic         negative,
   input  logic [7:0]   shift,
   input  logic [7:0]   trailing_zeros,
@@ -11,6 +12,10 @@ module gang_round (
   output logic [3:0]   flags
 );
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [93:0] fine_shifted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [53:0] window;
   logic [8:0]  low_position;
   logic        low_zero;
   logic [53:0] magnitude;
@@ -26,13 +31,18 @@ module gang_round (
   logic        inexact;
   logic        underflow;
 
+  // Fine shift of the normalization. It is done here, from local registers, to keep the stage
+  // behind the section sums short; the bits below the window are dropped.
+  assign fine_shifted = coarse << fine;
+  assign window = fine_shifted[93:40];
+
   // The window holds the sum shifted left, so the bits below it are all zero exactly when the
   // trailing zeros of the sum reach the window.
   assign low_position = {1'b0, trailing_zeros} + {1'b0, shift};
   assign low_zero = low_position >= 9'd110;
 
-  // A negative sum arrives inverted. Its magnitude is the inverted window plus one at the
-  // bottom of the sum, which reaches the window only when the bits below it are all zero.
+  // A negative sum is normalized on its leading ones, so its magnitude is the inverted window plus
+  // one at the bottom of the sum. That one reaches the window only when the bits below it are zero.
   assign magnitude = negative ? ~window : window;
   assign carry_in = negative & low_zero;
   assign sticky = ~low_zero | (addend_sticky & ~negative);

@@ -90,9 +90,9 @@ module gang_unpack (
   end
 
   // exponents with subnormals at 1
-  assign exponent_a = {a[62:53], a[52] | a[62:52] == 11'd0};
-  assign exponent_b = {b[62:53], b[52] | b[62:52] == 11'd0};
-  assign exponent_c = {c[62:53], c[52] | c[62:52] == 11'd0};
+  assign exponent_a = {a[62:53], a[52] | (a[62:52] == 11'd0)};
+  assign exponent_b = {b[62:53], b[52] | (b[62:52] == 11'd0)};
+  assign exponent_c = {c[62:53], c[52] | (c[62:52] == 11'd0)};
   assign addend_significand = {c[62:52] != 11'd0, c[51:0]};
   assign addend_exponent = exponent_c;
 
@@ -101,7 +101,7 @@ module gang_unpack (
   assign align_shift = $signed({3'b000, exponent_a}) + $signed({3'b000, exponent_b}) - $signed({3'b000, exponent_c})
                        - 14'sd967;
 
-  // largest left shift before the result leaves the subnormal range, for a product-anchored sum
+  // largest normalizing shift that keeps the exponent in range, for a sum anchored by the product
   assign exponent_sum = {1'b0, exponent_a} + {1'b0, exponent_b};
   assign product_limit = exponent_sum - 12'd968;
 
