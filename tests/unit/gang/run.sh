@@ -1,5 +1,5 @@
 #!/bin/sh
-# dev bench: build once per BOOTH_K, run each vector file
+# builds the gang testbench for one BOOTH_K and runs one generated vector file
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/gang
