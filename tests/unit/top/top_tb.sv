@@ -699,6 +699,50 @@ module top_tb;
     for (int p = 0; p < 2; p++) for (int t = 12; t < 14; t++) for (int r = 0; r < 32; r++) model[p][t][r] = 'x;
   endtask
 
+  // forwarding seen at the ports through the real slot, BYPASS_DEPTH 2, no other result in between
+  task automatic test_forwarding();
+    logic [95:0] producer;
+    logic [95:0] consumer;
+    for (int other_slot = 0; other_slot < 2; other_slot++) begin
+      for (int r1 = 0; r1 < 2; r1++) begin
+        for (int d = 2; d <= 12; d++) begin
+          logic [31:0] old_value;
+          logic [31:0] new_value;
+          logic [31:0] seen;
+          int first_new;
+          old_value = fp32_value(3);
+          debug_set(1, 30, 20, old_value);
+          debug_set(1, 30, 1, fp32_value(2));
+          debug_set(1, 30, 2, fp32_value(5));
+          debug_set(1, 30, 4, fp32_value(1));
+          producer = '0;
+          producer[0 +: 23] = slot_field(1'b1, 2'b00, 20, 1, 2, 2);
+          consumer = '0;
+          // r4 in the same bank as r20 moves r20 to R1
+          consumer[23 * other_slot +: 23] = slot_field(1'b1, 2'b00, 21, 20, 2, r1 ? 4 : 1);
+          tick();
+          drive_bundle(1, 15, producer);
+          tick();
+          idle_bundles();
+          tick(d - 1);
+          drive_bundle(1, 15, consumer);
+          tick();
+          idle_bundles();
+          tick(20);
+          new_value = fp32_result(model[1][30][1], model[1][30][2], model[1][30][2]);
+          first_new = other_slot ? (r1 ? 10 : 11) : 5;
+          seen = (d >= first_new) ? new_value : old_value;
+          model[1][30][20] = new_value;
+          model[1][30][21] = fp32_result(seen, model[1][30][2], model[1][30][r1 ? 4 : 1]);
+          model[1][31][20] = 'x;
+          model[1][31][21] = 'x;
+          debug_expect(1, 30, 21, $sformatf("forwarding, %s slot, %s operand, distance %0d",
+                                            other_slot ? "other" : "same", r1 ? "R1" : "R0", d));
+        end
+      end
+    end
+  endtask
+
   task automatic test_export_content();
     logic [95:0] data;
     longint sampled;
@@ -988,6 +1032,10 @@ module top_tb;
     test_read_and_write_together();
     $display("-- test_load_bound at %0d", cycle);
     test_load_bound();
+    if (real_mode) begin
+      $display("-- test_forwarding at %0d", cycle);
+      test_forwarding();
+    end
     $display("-- test_resets at %0d", cycle);
     test_resets();
 
