@@ -24,7 +24,7 @@ model = ["model/fakeregfile_128x64.sv"]
 name = "fma_slot"
 lef = "build/fma_slot/views/fma_slot.lef"
 gds = "build/fma_slot/final.gds"
-lib = { slow = "build/fma_slot/views/fma_slot_ss.lib", typical = "build/fma_slot/views/fma_slot_tt.lib", fast = "build/fma_slot/views/fma_slot_ff.lib" }
+lib = { slow = "build/fma_slot/views/fma_slot_slow.lib", typical = "build/fma_slot/views/fma_slot_typical.lib", fast = "build/fma_slot/views/fma_slot_fast.lib" }
 report = "build/signoff/fma_slot/report.json"
 
 [[inserted]]
@@ -44,3 +44,37 @@ scheme = "synchroniser"
 from = ["ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin of the ctl_clk domain, synchronized in both edges by two flip-flops"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["bundle0_*", "bundle1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["load_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.515]
+output_ns = [0.0, 0.515]
+
+[[timing.port]]
+name = ["exp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
