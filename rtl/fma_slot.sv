@@ -194,8 +194,8 @@ module fma_slot
   logic [PP_BITS-1:0]  product_sum;
   logic [PP_BITS-1:0]  product_carry;
 
-  assign multiplicand = in_fp64 ? in_a[SIG_BITS-1:0] : {3'b000, ~zero_a, value_a[22:0]};
-  assign multiplier = in_fp64 ? in_b[SIG_BITS-1:0] : {3'b000, ~zero_b, value_b[22:0]};
+  assign multiplicand = in_fp64 ? in_a[SIG_BITS-1:0] : {3'b000, ~zero_a, value_a[22:0] & {23{~zero_a}}};
+  assign multiplier = in_fp64 ? in_b[SIG_BITS-1:0] : {3'b000, ~zero_b, value_b[22:0] & {23{~zero_b}}};
 
   slot_booth_tree u_tree (
     .multiplicand (multiplicand),
