@@ -1,0 +1,227 @@
+# instances of one master, by the numbers in their names: {proc index} -> instance
+proc instances_of {master_name pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        if {![regexp $pattern [$inst getName] -> proc index]} { error "$master_name instance [$inst getName] has no place in the floorplan" }
+        dict set found [list $proc $index] $inst
+    }
+    return $found
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL" || $master eq ""} { error "no master $name" }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# width of a spine bus: a number, {tile PATTERN} for tile pins or {top PATTERN [DIRECTION]} for top ports
+proc bus_width {width} {
+    global tile_master
+    if {[string is integer -strict $width]} { return $width }
+    lassign $width kind pattern direction
+    set count 0
+    if {$kind eq "tile"} {
+        foreach mterm [[[ord::get_db] findMaster $tile_master] getMTerms] {
+            if {[string match $pattern [$mterm getName]]} { incr count }
+        }
+    } else {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {![string match $pattern [$bterm getName]]} continue
+            if {$direction ne "" && [$bterm getIoType] ne $direction} continue
+            incr count
+        }
+    }
+    if {!$count} { error "spine bus: nothing matches $width" }
+    return $count
+}
+
+proc snap {value origin step} {
+    expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
+# pins of a short edge, spread evenly over the core's height in the given order
+proc place_side_pins {names edge layer margin} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {double([$die yMax]) / $dbu - 2 * $margin}]
+    set step [expr {$span / [llength $names]}]
+    set index 0
+    foreach name $names {
+        place_side_pin $name $edge $layer [expr {$margin + ($index + 0.5) * $step}]
+        incr index
+    }
+}
+
+# clock port behind a flip-flop's clock pin, through clock gates and buffers
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "clock net [$net getName] has no driver" }
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    error "no clock port found behind [$inst getName]"
+}
+
+# stitch the top's scan flops into the tiles' chains by placement
+# Chains 0 to 31 take the clk flops: those north of the spine's middle in 16 strips from the west for the
+# north row's tiles, those south of it for the south row's. A south row chain runs from its scan input through
+# its strip into the tile chain, whose output is the scan output. A north row chain runs through its tile
+# first and then through its strip, so that the long wire from the south edge ends at the tile's scan input
+# and not at its late scan output. Each strip runs as a serpentine from the north. Chain 32 takes the ctl_clk
+# flops alone.
+proc stitch_top_chains {file} {
+    global scan_in_port scan_out_port tile_master tile_chains clock_port
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+    set tiles [instances_of $tile_master {u_proc(\d)_slot(\d)}]
+    set per_row [expr {[dict size $tiles] / 2 * $tile_chains}]
+
+    set north {}
+    set south {}
+    set control {}
+    foreach inst [scan_flops] {
+        set item [list $inst {*}[instance_centre $inst]]
+        if {[clock_source $inst] ne $clock_port} {
+            lappend control $item
+        } elseif {[lindex $item 2] >= $middle} {
+            lappend north $item
+        } else {
+            lappend south $item
+        }
+    }
+
+    set channel [open $file w]
+    set chain 0
+    foreach half [list $north $south] proc {0 1} {
+        set half [lsort -integer -index 1 $half]
+        set start 0
+        for {set strip 0} {$strip < $per_row} {incr strip} {
+            set size [expr {[llength $half] / $per_row + ($strip < [llength $half] % $per_row ? 1 : 0)}]
+            set items [lrange $half $start [expr {$start + $size - 1}]]
+            set order [lreverse [lmap item [serpentine $items [expr {5 * $dbu}]] { lindex $item 0 }]]
+            incr start $size
+            set tile [dict get $tiles [list $proc [expr {$strip / $tile_chains}]]]
+            set bit [expr {$strip % $tile_chains}]
+            if {$proc == 0} {
+                set tile_output [$tile findITerm "${scan_out_port}\[$bit\]"]
+                $tile_output disconnect
+                set link [odb::dbNet_create $block "scan_link_$chain"]
+                $tile_output connect $link
+                drive_scan_output $chain [link_chain $channel $chain $link $order] [lindex $order end]
+                puts $channel "tile $chain [$tile getName] first"
+            } else {
+                set tile_input [$tile findITerm "${scan_in_port}\[$bit\]"]
+                $tile_input disconnect
+                $tile_input connect [link_chain $channel $chain [port_net "${scan_in_port}\[$chain\]"] $order]
+                puts $channel "tile $chain [$tile getName] last"
+            }
+            incr chain
+        }
+    }
+
+    set order [lmap item [serpentine $control [expr {5 * $dbu}]] { lindex $item 0 }]
+    set last [link_chain $channel $chain [port_net "${scan_in_port}\[$chain\]"] $order]
+    drive_scan_output $chain $last [lindex $order end]
+    close $channel
+    return [llength [scan_flops]]
+}
+
+# one chain's flops from a net; returns the net of its last output
+# A chain never ends on a synchronizer's first stage: such a flop moves to the middle of its chain.
+proc link_chain {channel chain previous order} {
+    global scan_in_port scan_out_port
+    if {![llength $order]} { error "scan chain $chain has no flops" }
+    if {[is_synchronizer_first_stage [[lindex $order end] getName]]} {
+        set order [linsert [lrange $order 0 end-1] [expr {[llength $order] / 2}] [lindex $order end]]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts $channel "chain $chain ${scan_in_port}\[$chain\] ${scan_out_port}\[$chain\] [llength $order]"
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL" && [$si getNet] ne ""} { $si disconnect }
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        lassign [instance_centre $inst] x y
+        puts $channel [format "flop %s %.3f %.3f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    return $previous
+}
+
+# a chain's scan output port takes a buffer from its last flop, in place of its driver in the netlist
+proc drive_scan_output {chain net last} {
+    global scan_out_port
+    set block [ord::get_db_block]
+    set out_net [port_net "${scan_out_port}\[$chain\]"]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            $iterm disconnect
+            if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[instance_centre $last]
+    $buffer setPlacementStatus PLACED
+}
+
+# paths between the spine and the tiles, and between the clocks
+proc report_top_paths {name} {
+    global out tile_master
+    set dir $out/reports
+    file mkdir $dir
+    set tiles [get_cells -filter "ref_name == $tile_master" *]
+    set tile_outputs [get_pins -of_objects $tiles -filter "direction == output && name != cy_out"]
+    set tile_inputs [get_pins -of_objects $tiles -filter "direction == input && name != clk && name != cy_in"]
+    set carries [get_pins -of_objects $tiles -filter "name == cy_in"]
+    set groups [list \
+        "tile to spine" [list -through $tile_outputs] \
+        "spine to tile" [list -to $tile_inputs] \
+        "carry chain" [list -through $carries] \
+        "clk to ctl_clk" [list -from [get_clocks clk] -to [get_clocks ctl_clk]] \
+        "ctl_clk to clk" [list -from [get_clocks ctl_clk] -to [get_clocks clk]]]
+    set summary [open $dir/$name.groups.txt w]
+    set file $dir/$name.paths.txt
+    close [open $file w]
+    foreach {group options} $groups {
+        set paths [find_timing_paths -path_delay max {*}$options -group_path_count 1]
+        set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+        puts $summary [format "%-16s %s" $group $slack]
+        puts "$name: worst $group $slack"
+        set channel [open $file a]
+        puts $channel "== $group"
+        close $channel
+        report_checks -path_delay max {*}$options -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
+    }
+    close $summary
+}
+
+# unconstrained endpoints, but for the reset synchronizers' first stages
+# The reset pins are asynchronous and have no clock, so the timer counts the first stages' D pins as
+# unconstrained, though a set_max_delay bounds each of them. Any other unconstrained endpoint stops the stage.
+proc check_top_constrained {} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    set open {}
+    set bounded 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
+        set inst [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+        if {[string first / $endpoint] >= 0 && [is_synchronizer_first_stage $inst]} { incr bounded; continue }
+        lappend open $endpoint
+    }
+    if {[llength $open]} {
+        puts $text
+        error "[llength $open] unconstrained endpoints, such as [lrange $open 0 4]"
+    }
+    return $bounded
+}
