@@ -1,0 +1,33 @@
+source flow/lib/common.tcl
+source flow/koper_fma/top.tcl
+
+read_kit $place_corners
+read_block_views $place_corners
+load_stage global_place
+apply_dont_use
+set_dont_use *_ASAP7_75t_SL
+read_constraints func
+apply_routing_layers
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# SLVT where LVT misses, within its share
+unset_dont_use *_ASAP7_75t_SL
+apply_dont_use
+repair_timing -setup -sequence vt_swap
+puts "detail place: [limit_vt_share SL L $slvt_max_share] SLVT cells of [lindex [vt_count SL] 1]"
+detailed_placement
+global_connect
+
+check_placement -verbose
+check_macros
+check_supplies
+puts "detail place: [check_top_constrained] synchronizer inputs bounded by their maximum delay alone"
+
+run_hook detail_place
+estimate_parasitics -placement
+report_stage detail_place
+report_top_paths detail_place
+save_stage detail_place

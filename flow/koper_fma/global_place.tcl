@@ -1,0 +1,21 @@
+source flow/lib/common.tcl
+source flow/koper_fma/top.tcl
+
+read_kit $place_corners
+read_block_views $place_corners
+load_stage grid
+apply_dont_use
+set_dont_use *_ASAP7_75t_SL
+read_constraints func
+apply_routing_layers
+
+# The paths between the spine and the tiles are timed through the tiles' slow view, so the placer pulls
+# the spine's registers towards the tile pins that their paths reach.
+global_placement -timing_driven -density $place_density
+puts "global place: [stitch_top_chains $out/scan_chains.txt] scan flops in $scan_chains chains"
+puts "global place: [check_top_constrained] synchronizer inputs bounded by their maximum delay alone"
+
+run_hook global_place
+report_stage global_place
+report_top_paths global_place
+save_stage global_place
