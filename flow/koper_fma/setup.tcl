@@ -98,6 +98,6 @@ set tile_chains 4
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
-set synchronizer_first_stages {u_clk_reset_sync.stage\[0\]* u_ctl_reset_sync.stage\[0\]*}
+set synchronizer_first_stages [list {u_clk_reset_sync.stage\[0\]*} {u_ctl_reset_sync.stage\[0\]*}]
 
 source flow/koper_fma/blocks.tcl
