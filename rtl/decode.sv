@@ -30,11 +30,7 @@ module decode
   output logic [3:0][4:0]       issue_src_a,
   output logic [3:0][4:0]       issue_src_b,
   output logic [3:0][4:0]       issue_src_c,
-  output logic [3:0][2:0]       issue_used,
   output logic [3:0][2:0]       issue_r1,
-  output logic [3:0][2:0][2:0]  issue_bank,
-  output logic [7:0]            issue_r0_banks,
-  output logic [7:0]            issue_r1_banks,
 
   output logic                  error_conflict,
   output logic                  error_spacing,
@@ -197,7 +193,8 @@ module decode
   end
 
   // issue registers, edge -1
-  logic       issue_clock;
+  logic            issue_clock;
+  logic [7:0]      issue_r1_banks;
   logic [7:0][1:0] issue_second_row;
 
   always_ff @(posedge clk) begin
@@ -232,15 +229,8 @@ module decode
       issue_src_a[k] <= source[k][0];
       issue_src_b[k] <= source[k][1];
       issue_src_c[k] <= source[k][2];
-      for (int x = 0; x < 3; x++) begin
-        issue_bank[k][x] <= operand_register[k][x][2:0];
-      end
     end
-    issue_used <= operand_used;
     issue_r1 <= operand_r1;
-    for (int b = 0; b < BANKS; b++) begin
-      issue_r0_banks[b] <= |bank_needed[b];
-    end
     issue_r1_banks <= bank_second;
     issue_second_row <= second_row;
   end

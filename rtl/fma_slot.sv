@@ -66,10 +66,6 @@ module fma_slot
   logic [1:0]  in_variant;
   logic [4:0]  in_pair;
   logic [4:0]  in_dst;
-  logic [4:0]  in_src_a;
-  logic [4:0]  in_src_b;
-  logic [4:0]  in_src_c;
-  logic [2:0]  in_r1;
   logic [31:0] in_a;
   logic [31:0] in_b;
   logic [31:0] in_c;
@@ -87,10 +83,6 @@ module fma_slot
     in_variant <= op_variant;
     in_pair <= op_pair;
     in_dst <= op_dst;
-    in_src_a <= op_src_a;
-    in_src_b <= op_src_b;
-    in_src_c <= op_src_c;
-    in_r1 <= op_r1;
     in_a <= op_a;
     in_b <= op_b;
     in_c <= op_c;
@@ -145,14 +137,15 @@ module fma_slot
     .push_pair  (nrm_pair),
     .push_value (round_value),
     .fill       (round_fill),
-    .fill_value (round_value),
-    .use_valid  (in_valid & ~in_fp64),
-    .use_thread (in_thread),
-    .use_pair   (in_pair),
-    .src_a      (in_src_a),
-    .src_b      (in_src_b),
-    .src_c      (in_src_c),
-    .read_r1    (in_r1),
+    .fill_value   (round_value),
+    .lookup_valid (op_valid),
+    .lookup_pair  (op_pair),
+    .lookup_src_a (op_src_a),
+    .lookup_src_b (op_src_b),
+    .lookup_src_c (op_src_c),
+    .lookup_r1    (op_r1),
+    .use_valid    (in_valid & ~in_fp64),
+    .use_thread   (in_thread),
     .bank_a     (in_a),
     .bank_b     (in_b),
     .bank_c     (in_c),
@@ -191,17 +184,19 @@ module fma_slot
   // multiplier, fp32 significands or fp64 slices
   logic [SIG_BITS-1:0] multiplicand;
   logic [SIG_BITS-1:0] multiplier;
-  logic [PP_BITS-1:0]  product_sum;
-  logic [PP_BITS-1:0]  product_carry;
+  logic [PP_BITS-1:0]  tree_sum;
+  logic [PP_BITS-1:0]  tree_carry;
 
-  assign multiplicand = in_fp64 ? in_a[SIG_BITS-1:0] : {3'b000, ~zero_a, value_a[22:0] & {23{~zero_a}}};
-  assign multiplier = in_fp64 ? in_b[SIG_BITS-1:0] : {3'b000, ~zero_b, value_b[22:0] & {23{~zero_b}}};
+  // A zero or subnormal fp32 operand still feeds its fraction here; the merge stage drops
+  // the product instead, which keeps the exponent decode out of the Booth select.
+  assign multiplicand = {in_fp64 ? in_a[26:23] : 4'b0001, value_a[22:0]};
+  assign multiplier = {in_fp64 ? in_b[26:23] : 4'b0001, value_b[22:0]};
 
   slot_booth_tree u_tree (
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
-    .sum          (product_sum),
-    .carry        (product_carry)
+    .sum          (tree_sum),
+    .carry        (tree_carry)
   );
 
   // addend alignment
@@ -213,7 +208,7 @@ module fma_slot
     .exp_a        (value_a[30:23]),
     .exp_b        (value_b[30:23]),
     .exp_c        (value_c[30:23]),
-    .sig_c        ({~zero_c, value_c[22:0]} & {24{~zero_c}}),
+    .frac_c       (value_c[22:0]),
     .product_zero (zero_a | zero_b),
     .addend_zero  (zero_c),
     .addend       (aligned),
@@ -231,6 +226,7 @@ module fma_slot
   logic [PP_BITS-1:0] mul_carry;
   logic [73:0]        mul_addend;
   logic               mul_sticky;
+  logic               mul_product_zero;
   logic [9:0]         mul_exp;
   logic               mul_sign_product;
   logic               mul_sign_addend;
@@ -247,8 +243,8 @@ module fma_slot
   );
 
   always_ff @(posedge multiply_clk) begin
-    mul_sum <= product_sum;
-    mul_carry <= product_carry;
+    mul_sum <= tree_sum;
+    mul_carry <= tree_carry;
   end
 
   clock_gate u_gate_align (
@@ -264,6 +260,7 @@ module fma_slot
     mul_dst <= in_dst;
     mul_addend <= aligned;
     mul_sticky <= aligned_sticky;
+    mul_product_zero <= zero_a | zero_b;
     mul_exp <= exp_base;
     mul_sign_product <= sign_product;
     mul_sign_addend <= sign_addend;
@@ -289,10 +286,18 @@ module fma_slot
   assign effective_sub = mul_sign_product ^ mul_sign_addend;
   assign addend_window = {2'b00, mul_addend} ^ {WINDOW_BITS{effective_sub}};
 
+  logic [WINDOW_BITS-1:0] product_sum;
+  logic [WINDOW_BITS-1:0] product_carry;
+  logic [WINDOW_BITS-1:0] product_offset;
+
+  assign product_sum = WINDOW_BITS'(mul_sum) & {WINDOW_BITS{~mul_product_zero}};
+  assign product_carry = WINDOW_BITS'(mul_carry) & {WINDOW_BITS{~mul_product_zero}};
+  assign product_offset = BOOTH_K_NEGATED & {WINDOW_BITS{~mul_product_zero}};
+
   slot_csa32 #(.WIDTH(WINDOW_BITS)) u_merge_offset (
-    .in0   (WINDOW_BITS'(mul_sum)),
-    .in1   (WINDOW_BITS'(mul_carry)),
-    .in2   (BOOTH_K_NEGATED),
+    .in0   (product_sum),
+    .in1   (product_carry),
+    .in2   (product_offset),
     .sum   (offset_sum),
     .carry (offset_carry)
   );
@@ -348,24 +353,17 @@ module fma_slot
     mrg_invalid <= mul_invalid;
   end
 
-  // adder, shared with the fp64 section add
-  logic [WINDOW_BITS-1:0] adder_in0;
-  logic [WINDOW_BITS-1:0] adder_in1;
+  // fp32 adder
   logic [WINDOW_BITS-1:0] adder_sum;
   logic [WINDOW_BITS-1:0] adder_sum_plus_one;
-  logic [WINDOW_BITS-1:0] adder_generate;
-  logic [WINDOW_BITS-1:0] adder_propagate;
-
-  assign adder_in0 = mrg_valid64 ? WINDOW_BITS'(gang_sec_a) : mrg_sum;
-  assign adder_in1 = mrg_valid64 ? WINDOW_BITS'(gang_sec_b) : mrg_carry;
 
   slot_prefix_adder #(.WIDTH(WINDOW_BITS)) u_adder (
-    .in0             (adder_in0),
-    .in1             (adder_in1),
+    .in0             (mrg_sum),
+    .in1             (mrg_carry),
     .sum             (adder_sum),
     .sum_plus_one    (adder_sum_plus_one),
-    .group_generate  (adder_generate),
-    .group_propagate (adder_propagate)
+    .group_generate  (),
+    .group_propagate ()
   );
 
   // leading digit anticipation on the fp32 pair
@@ -429,17 +427,25 @@ module fma_slot
   // fp64 section sum, carry-select on cy_in
   logic [SEC_BITS-1:0]       section_sum0;
   logic [SEC_BITS-1:0]       section_sum1;
+  logic [SEC_BITS-1:0]       section_generate;
+  logic [SEC_BITS-1:0]       section_propagate;
   logic [SEC_COUNT_BITS-1:0] zeros_sum0;
   logic [SEC_COUNT_BITS-1:0] zeros_sum1;
   logic [SEC_COUNT_BITS-1:0] ones_sum0;
   logic [SEC_COUNT_BITS-1:0] ones_sum1;
   logic                      section_clk;
 
-  assign section_sum0 = adder_sum[SEC_BITS-1:0];
-  assign section_sum1 = adder_sum_plus_one[SEC_BITS-1:0];
+  slot_prefix_adder #(.WIDTH(SEC_BITS)) u_section_adder (
+    .in0             (gang_sec_a),
+    .in1             (gang_sec_b),
+    .sum             (section_sum0),
+    .sum_plus_one    (section_sum1),
+    .group_generate  (section_generate),
+    .group_propagate (section_propagate)
+  );
 
   // carry-in to carry-out is one gate, because the carry ripples through four tiles
-  assign cy_out = adder_generate[SEC_BITS-1] | (adder_propagate[SEC_BITS-1] & cy_in);
+  assign cy_out = section_generate[SEC_BITS-1] | (section_propagate[SEC_BITS-1] & cy_in);
 
   slot_lzc #(.WIDTH(SEC_BITS), .COUNT_BITS(SEC_COUNT_BITS)) u_zeros_sum0 (
     .value (section_sum0),
@@ -475,9 +481,11 @@ module fma_slot
   end
 
   // normalize
-  logic [26:0] window;
-  logic        window_sticky;
-  logic [9:0]  exp_norm;
+  logic [26:0]     window;
+  logic            window_sticky;
+  logic [2:0][7:0] exponent;
+  logic [2:0]      exponent_tiny;
+  logic [2:0]      exponent_huge;
 
   slot_normalize u_normalize (
     .magnitude (add_magnitude),
@@ -486,14 +494,18 @@ module fma_slot
     .exp_base  (add_exp),
     .window    (window),
     .sticky    (window_sticky),
-    .exp_norm  (exp_norm)
+    .exponent  (exponent),
+    .tiny      (exponent_tiny),
+    .huge      (exponent_huge)
   );
 
   // normalize stage registers
   logic        normalize_clk;
   logic [26:0] nrm_window;
   logic        nrm_sticky;
-  logic [9:0]  nrm_exp;
+  logic [2:0][7:0] nrm_exponent;
+  logic [2:0]  nrm_tiny;
+  logic [2:0]  nrm_huge;
   logic        nrm_sign;
   logic        nrm_zero_sign;
   logic        nrm_special;
@@ -514,7 +526,9 @@ module fma_slot
     nrm_dst <= add_dst;
     nrm_window <= window;
     nrm_sticky <= window_sticky;
-    nrm_exp <= exp_norm;
+    nrm_exponent <= exponent;
+    nrm_tiny <= exponent_tiny;
+    nrm_huge <= exponent_huge;
     nrm_sign <= add_sign;
     nrm_zero_sign <= add_zero_sign;
     nrm_special <= add_special;
@@ -527,7 +541,9 @@ module fma_slot
   slot_round u_round (
     .window       (nrm_window),
     .sticky_low   (nrm_sticky),
-    .exp_norm     (nrm_exp),
+    .exponent     (nrm_exponent),
+    .tiny         (nrm_tiny),
+    .huge         (nrm_huge),
     .sign         (nrm_sign),
     .zero_sign    (nrm_zero_sign),
     .special      (nrm_special),

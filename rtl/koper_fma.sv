@@ -98,11 +98,7 @@ module koper_fma
   logic [1:0][3:0][4:0]        issue_src_a;
   logic [1:0][3:0][4:0]        issue_src_b;
   logic [1:0][3:0][4:0]        issue_src_c;
-  logic [1:0][3:0][2:0]        issue_used;
   logic [1:0][3:0][2:0]        issue_r1;
-  logic [1:0][3:0][2:0][2:0]   issue_bank;
-  logic [1:0][7:0]             issue_r0_banks;
-  logic [1:0][7:0]             issue_r1_banks;
   logic [1:0]                  error_conflict;
   logic [1:0]                  error_spacing;
   logic [1:0]                  error_format;
@@ -236,11 +232,7 @@ module koper_fma
     .issue_src_a        (issue_src_a[0]),
     .issue_src_b        (issue_src_b[0]),
     .issue_src_c        (issue_src_c[0]),
-    .issue_used         (issue_used[0]),
     .issue_r1           (issue_r1[0]),
-    .issue_bank         (issue_bank[0]),
-    .issue_r0_banks     (issue_r0_banks[0]),
-    .issue_r1_banks     (issue_r1_banks[0]),
     .error_conflict     (error_conflict[0]),
     .error_spacing      (error_spacing[0]),
     .error_format       (error_format[0])
@@ -364,11 +356,7 @@ module koper_fma
     .issue_src_a       (issue_src_a[0]),
     .issue_src_b       (issue_src_b[0]),
     .issue_src_c       (issue_src_c[0]),
-    .issue_used        (issue_used[0]),
     .issue_r1          (issue_r1[0]),
-    .issue_bank        (issue_bank[0]),
-    .issue_r0_banks    (issue_r0_banks[0]),
-    .issue_r1_banks    (issue_r1_banks[0]),
     .debug_read_issued (bank_read_issued[0]),
     .debug_read_bank   (bank_read_bank[0]),
     .debug_read_half   (bank_read_half[0]),
@@ -648,11 +636,7 @@ module koper_fma
     .issue_src_a        (issue_src_a[1]),
     .issue_src_b        (issue_src_b[1]),
     .issue_src_c        (issue_src_c[1]),
-    .issue_used         (issue_used[1]),
     .issue_r1           (issue_r1[1]),
-    .issue_bank         (issue_bank[1]),
-    .issue_r0_banks     (issue_r0_banks[1]),
-    .issue_r1_banks     (issue_r1_banks[1]),
     .error_conflict     (error_conflict[1]),
     .error_spacing      (error_spacing[1]),
     .error_format       (error_format[1])
@@ -776,11 +760,7 @@ module koper_fma
     .issue_src_a       (issue_src_a[1]),
     .issue_src_b       (issue_src_b[1]),
     .issue_src_c       (issue_src_c[1]),
-    .issue_used        (issue_used[1]),
     .issue_r1          (issue_r1[1]),
-    .issue_bank        (issue_bank[1]),
-    .issue_r0_banks    (issue_r0_banks[1]),
-    .issue_r1_banks    (issue_r1_banks[1]),
     .debug_read_issued (bank_read_issued[1]),
     .debug_read_bank   (bank_read_bank[1]),
     .debug_read_half   (bank_read_half[1]),

@@ -23,69 +23,65 @@ module load_queue
   localparam int DEPTH = LOAD_QUEUE_DEPTH;
   localparam int WIDTH = 5 + 3 + 8 + 256;
 
-  // shift queue with the head in entry 0, so the bank write multiplexers see a register
-  logic [DEPTH-1:0]            entry_valid;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
-  logic [DEPTH-1:0]            entry_load;
-  logic [DEPTH-1:0]            entry_clock;
-  logic [DEPTH-1:0]            kept;
-  logic [DEPTH-1:0]            next_valid;
+  // ring of entries with one-hot pointers
+  // entries load only from the spine, and the head is picked by an and-or of the pointer, which costs one
+  // gate on the way to the bank but no multiplexer in front of every entry
+  logic [DEPTH-1:0]            head;
+  logic [DEPTH-1:0]            tail;
+  logic [$clog2(DEPTH+1)-1:0]  count;
+  logic                        take;
 
-  always_comb begin
-    kept = pop ? (entry_valid >> 1) : entry_valid;
-    next_valid = kept;
-    entry_load = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop & entry_valid[i] & (i + 1 < DEPTH)) begin
-        entry_load[i] = entry_valid[(i + 1) % DEPTH];
-      end
-    end
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (push & ~kept[i] & ((i == 0) || kept[(i + DEPTH - 1) % DEPTH])) begin
-        next_valid[i] = 1'b1;
-        entry_load[i] = 1'b1;
-      end
-    end
-  end
+  assign take = push & ((count != DEPTH[$clog2(DEPTH+1)-1:0]) | pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid <= '0;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
+      count <= '0;
       written <= 1'b0;
     end else begin
-      entry_valid <= next_valid;
+      if (pop) begin
+        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+      end
+      if (take) begin
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
+      end
+      count <= count + {{($clog2(DEPTH+1)-1){1'b0}}, take} - {{($clog2(DEPTH+1)-1){1'b0}}, pop};
       written <= pop;
     end
   end
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_load[i]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clock[i])
-    );
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
 
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clock;
     logic [WIDTH-1:0] stored;
 
-    if (i + 1 < DEPTH) begin : g_inner
-      logic take_push;
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (take & tail[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
 
-      assign take_push = push & ~kept[i] & ((i == 0) || kept[(i + DEPTH - 1) % DEPTH]);
-
-      always_ff @(posedge entry_clock[i]) begin
-        stored <= take_push ? {push_pair, push_quad, push_mask, push_data} : entry[i + 1];
-      end
-    end else begin : g_last
-      always_ff @(posedge entry_clock[i]) begin
-        stored <= {push_pair, push_quad, push_mask, push_data};
-      end
+    always_ff @(posedge entry_clock) begin
+      stored <= {push_pair, push_quad, push_mask, push_data};
     end
 
     assign entry[i] = stored;
   end
 
-  assign head_valid = entry_valid[0];
-  assign {head_pair, head_quad, head_mask, head_data} = entry[0];
+  // head
+  logic [WIDTH-1:0] head_entry;
+
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entry = head_entry | ({WIDTH{head[i]}} & entry[i]);
+    end
+  end
+
+  assign head_valid = (count != '0);
+  assign {head_pair, head_quad, head_mask, head_data} = head_entry;
 
 endmodule

@@ -16,11 +16,7 @@ module operand_feeder
   input  logic [3:0][4:0]       issue_src_a,
   input  logic [3:0][4:0]       issue_src_b,
   input  logic [3:0][4:0]       issue_src_c,
-  input  logic [3:0][2:0]       issue_used,
   input  logic [3:0][2:0]       issue_r1,
-  input  logic [3:0][2:0][2:0]  issue_bank,
-  input  logic [7:0]            issue_r0_banks,
-  input  logic [7:0]            issue_r1_banks,
 
   input  logic                  debug_read_issued,
   input  logic [2:0]            debug_read_bank,
@@ -84,10 +80,7 @@ module operand_feeder
   logic [3:0][4:0]       tag_src_a;
   logic [3:0][4:0]       tag_src_b;
   logic [3:0][4:0]       tag_src_c;
-  logic [3:0][2:0]       tag_used;
   logic [3:0][2:0]       tag_r1;
-  logic [3:0][2:0][2:0]  tag_bank;
-  logic [7:0]            tag_r1_banks;
 
   clock_gate u_tag_gate (
     .clk         (clk),
@@ -105,88 +98,74 @@ module operand_feeder
     tag_src_a <= issue_src_a;
     tag_src_b <= issue_src_b;
     tag_src_c <= issue_src_c;
-    tag_used <= issue_used;
     tag_r1 <= issue_r1;
-    tag_bank <= issue_bank;
-    tag_r1_banks <= issue_r1_banks;
   end
 
-  // bank words: R0 at edge 1, R1 at edge 2
-  logic [7:0][63:0] r0_word;
-  logic [7:0][63:0] r1_word;
+  // fields of the bundle whose words arrive at the next edge
+  // R0 words come one edge after the issue registers and R1 words one edge after the stage 1 tags; a bundle's
+  // stage 1 never meets the next bundle's stage 0, because bundles are at least two cycles apart
+  logic                 read_r1_edge;
+  logic                 read_fp64;
+  logic [3:0]           read_enable;
+  logic [3:0][2:0][4:0] read_source;
+  logic [3:0][2:0]      read_r1;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_capture
-    logic        r0_clock;
-    logic        r1_clock;
-    logic [63:0] r0_stored;
-    logic [63:0] r1_stored;
+  assign read_r1_edge = stage1_valid;
 
-    clock_gate u_r0_gate (
-      .clk         (clk),
-      .enable      (stage0_valid & issue_r0_banks[b]),
-      .test_enable (scan_en),
-      .gated_clk   (r0_clock)
-    );
-
-    clock_gate u_r1_gate (
-      .clk         (clk),
-      .enable      (stage1_valid & tag_r1_banks[b]),
-      .test_enable (scan_en),
-      .gated_clk   (r1_clock)
-    );
-
-    always_ff @(posedge r0_clock) begin
-      r0_stored <= bank_data[b];
-    end
-
-    always_ff @(posedge r1_clock) begin
-      r1_stored <= bank_data[b];
-    end
-
-    assign r0_word[b] = r0_stored;
-    assign r1_word[b] = r1_stored;
-  end
-
-  // crossbar selects, one-hot, edge 2
-  logic                 select_clock;
-  logic [3:0][2:0][7:0] select_r0;
-  logic [3:0][2:0][7:0] select_r1;
-
-  clock_gate u_select_gate (
-    .clk         (clk),
-    .enable      (stage1_valid),
-    .test_enable (scan_en),
-    .gated_clk   (select_clock)
-  );
-
-  always_ff @(posedge select_clock) begin
+  always_comb begin
+    read_fp64 = read_r1_edge ? tag_fp64 : issue_fp64;
+    read_enable = read_r1_edge ? tag_enable : issue_enable;
+    read_r1 = read_r1_edge ? tag_r1 : issue_r1;
     for (int k = 0; k < SLOTS; k++) begin
-      for (int x = 0; x < 3; x++) begin
-        for (int b = 0; b < BANKS; b++) begin
-          select_r0[k][x][b] <= tag_used[k][x] & ~tag_r1[k][x] & (tag_bank[k][x] == b[2:0]);
-          select_r1[k][x][b] <= tag_used[k][x] & tag_r1[k][x] & (tag_bank[k][x] == b[2:0]);
-        end
-      end
+      read_source[k][0] = read_r1_edge ? tag_src_a[k] : issue_src_a[k];
+      read_source[k][1] = read_r1_edge ? tag_src_b[k] : issue_src_b[k];
+      read_source[k][2] = read_r1_edge ? tag_src_c[k] : issue_src_c[k];
     end
   end
 
-  // crossbar
-  logic [3:0][2:0][63:0] crossbar;
+  // operand words, both threads, straight from the banks
+  // an fp64 source pair has its low word on slot 0 and its high word on slot 1
+  logic [3:0][2:0]       word_load;
+  logic [3:0][2:0][2:0]  word_bank;
+  logic [3:0][2:0][63:0] operand_word;
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       for (int x = 0; x < 3; x++) begin
-        crossbar[k][x] = '0;
-        for (int b = 0; b < BANKS; b++) begin
-          crossbar[k][x] = crossbar[k][x]
-                         | ({64{select_r0[k][x][b]}} & r0_word[b])
-                         | ({64{select_r1[k][x][b]}} & r1_word[b]);
+        if (read_fp64) begin
+          word_load[k][x] = read_enable[0] & (k < 2);
+          word_bank[k][x] = {read_source[0][x][2:1], k[0]};
+        end else begin
+          word_load[k][x] = read_enable[k];
+          word_bank[k][x] = read_source[k][x][2:0];
         end
+        word_load[k][x] = word_load[k][x] & (stage0_valid | stage1_valid) & (read_r1[k][x] == read_r1_edge);
       end
     end
   end
 
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    for (genvar x = 0; x < 3; x++) begin : g_operand
+      logic        word_clock;
+      logic [63:0] stored;
+
+      clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_load[k][x]),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+      );
+
+      always_ff @(posedge word_clock) begin
+        stored <= bank_data[word_bank[k][x]];
+      end
+
+      assign operand_word[k][x] = stored;
+    end
+  end
+
   // odd thread words, edge 3
+  // the next bundle loads its R0 words at edge 3, so the odd halves are held here until edge 4
   logic                  odd_clock;
   logic [3:0][2:0][31:0] odd_word;
 
@@ -200,7 +179,7 @@ module operand_feeder
   always_ff @(posedge odd_clock) begin
     for (int k = 0; k < SLOTS; k++) begin
       for (int x = 0; x < 3; x++) begin
-        odd_word[k][x] <= crossbar[k][x][63:32];
+        odd_word[k][x] <= operand_word[k][x][63:32];
       end
     end
   end
@@ -211,7 +190,7 @@ module operand_feeder
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       for (int x = 0; x < 3; x++) begin
-        thread_word[k][x] = stage2_valid ? crossbar[k][x][31:0] : odd_word[k][x];
+        thread_word[k][x] = stage2_valid ? operand_word[k][x][31:0] : odd_word[k][x];
       end
     end
   end

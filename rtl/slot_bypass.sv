@@ -12,13 +12,15 @@ module slot_bypass #(
   input  logic        fill,
   input  logic [31:0] fill_value,
 
+  input  logic        lookup_valid,
+  input  logic [4:0]  lookup_pair,
+  input  logic [4:0]  lookup_src_a,
+  input  logic [4:0]  lookup_src_b,
+  input  logic [4:0]  lookup_src_c,
+  input  logic [2:0]  lookup_r1,
+
   input  logic        use_valid,
   input  logic        use_thread,
-  input  logic [4:0]  use_pair,
-  input  logic [4:0]  src_a,
-  input  logic [4:0]  src_b,
-  input  logic [4:0]  src_c,
-  input  logic [2:0]  read_r1,
   input  logic [31:0] bank_a,
   input  logic [31:0] bank_b,
   input  logic [31:0] bank_c,
@@ -39,22 +41,25 @@ module slot_bypass #(
   localparam logic [2:0] AGE_OLD = 3'd6;
 
   logic [PTR_BITS-1:0] write_ptr;
+  logic [PTR_BITS-1:0] write_ptr_next;
   logic [PTR_BITS-1:0] last_ptr;
-  logic [ENTRIES-1:0]  entry_valid;
-  logic [2:0]          entry_age [ENTRIES];
-  logic [4:0]          entry_dst [ENTRIES];
-  logic [4:0]          entry_pair [ENTRIES];
+  logic [ENTRIES-1:0]  valid_next;
+  logic [2:0]          age_next [ENTRIES];
+  logic [4:0]          dst_next [ENTRIES];
+  logic [4:0]          pair_next [ENTRIES];
   logic [31:0]         entry_even [ENTRIES];
   logic [31:0]         entry_odd [ENTRIES];
 
   // entry bookkeeping
+  assign write_ptr_next = push ? ((write_ptr == LAST_ENTRY) ? '0 : write_ptr + 1'b1) : write_ptr;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
       last_ptr <= '0;
-    end else if (push) begin
-      write_ptr <= (write_ptr == LAST_ENTRY) ? '0 : write_ptr + 1'b1;
-      last_ptr <= write_ptr;
+    end else begin
+      write_ptr <= write_ptr_next;
+      if (push) last_ptr <= write_ptr;
     end
   end
 
@@ -73,15 +78,18 @@ module slot_bypass #(
     assign write_even = push & (write_ptr == PTR_BITS'(j));
     assign write_odd = fill & (last_ptr == PTR_BITS'(j));
 
+    assign valid_next[j] = valid | write_even;
+    assign age_next[j] = write_even ? 3'd0 : ((age == AGE_OLD) ? AGE_OLD : age + 1'b1);
+    assign dst_next[j] = write_even ? push_dst : dst;
+    assign pair_next[j] = write_even ? push_pair : pair;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         valid <= 1'b0;
         age <= AGE_OLD;
-      end else if (write_even) begin
-        valid <= 1'b1;
-        age <= '0;
-      end else if (age != AGE_OLD) begin
-        age <= age + 1'b1;
+      end else begin
+        valid <= valid_next[j];
+        age <= age_next[j];
       end
     end
 
@@ -109,54 +117,79 @@ module slot_bypass #(
       odd <= fill_value;
     end
 
-    assign entry_valid[j] = valid;
-    assign entry_age[j] = age;
-    assign entry_dst[j] = dst;
-    assign entry_pair[j] = pair;
     assign entry_even[j] = even;
     assign entry_odd[j] = odd;
   end
 
-  // age order, for picking the newest match
-  logic [ENTRIES-1:0] newer [ENTRIES];
+  // The choice for an operand is made against the entries as they stand after the edge
+  // that captures it, and registered with it, so the tag compare stays out of the
+  // multiplier's cycle. The entry at the next write pointer is the oldest of DEPTH + 1 and
+  // is left out, so the choice still holds its entry when the odd thread uses it.
+  logic [ENTRIES-1:0]      newer [ENTRIES];
+  logic [4:0]              source [3];
+  logic [2:0][ENTRIES-1:0] candidate;
+  logic [2:0][ENTRIES-1:0] pick;
+  logic [2:0][ENTRIES-1:0] in_pick;
+  logic [2:0][ENTRIES-1:0] kept;
+  logic [ENTRIES-1:0]      choice [3];
+  logic [31:0]             bank_word [3];
+  logic [31:0]             forward_word [3];
+  logic [31:0]             operand [3];
+  logic                    pick_clk;
+  logic                    kept_clk;
+
   for (genvar j = 0; j < ENTRIES; j++) begin : g_order
     for (genvar i = 0; i < ENTRIES; i++) begin : g_other
-      assign newer[j][i] = entry_age[i] < entry_age[j];
+      assign newer[j][i] = age_next[i] < age_next[j];
     end
   end
 
-  // The entry at write_ptr is the oldest of DEPTH + 1 and is left out, so a choice made
-  // for the even thread still holds its entry when the odd thread uses it a cycle later.
-  logic [4:0]         source [3];
-  logic [ENTRIES-1:0] candidate [3];
-  logic [2:0][ENTRIES-1:0] pick;
-  logic [2:0][ENTRIES-1:0] kept;
-  logic [ENTRIES-1:0] choice [3];
-  logic [31:0]        bank_word [3];
-  logic [31:0]        forward_word [3];
-  logic [31:0]        operand [3];
-  logic               kept_clk;
-  logic               decide;
-
-  assign source[0] = src_a;
-  assign source[1] = src_b;
-  assign source[2] = src_c;
+  assign source[0] = lookup_src_a;
+  assign source[1] = lookup_src_b;
+  assign source[2] = lookup_src_c;
   assign bank_word[0] = bank_a;
   assign bank_word[1] = bank_b;
   assign bank_word[2] = bank_c;
-  assign decide = use_valid & ~use_thread;
 
-  for (genvar k = 0; k < 3; k++) begin : g_operand
+  for (genvar k = 0; k < 3; k++) begin : g_lookup
     for (genvar j = 0; j < ENTRIES; j++) begin : g_match
-      logic tag_match;
-      logic fresh;
-      assign tag_match = (entry_dst[j] == source[k]) & (entry_pair[j] == use_pair);
-      assign fresh = entry_age[j] <= (read_r1[k] ? AGE_R1 : AGE_R0);
-      assign candidate[k][j] = entry_valid[j] & (write_ptr != PTR_BITS'(j)) & tag_match & fresh;
+      logic present;
+      logic fresh_r0;
+      logic fresh_r1;
+      assign present = valid_next[j] & (write_ptr_next != PTR_BITS'(j)) & (pair_next[j] == lookup_pair);
+      assign fresh_r0 = age_next[j] <= AGE_R0;
+      assign fresh_r1 = age_next[j] <= AGE_R1;
+      assign candidate[k][j] = present & (dst_next[j] == source[k]) & (lookup_r1[k] ? fresh_r1 : fresh_r0);
       assign pick[k][j] = candidate[k][j] & ~|(candidate[k] & newer[j]);
     end
+  end
 
-    assign choice[k] = {ENTRIES{use_valid}} & (use_thread ? kept[k] : pick[k]);
+  clock_gate u_gate_pick (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    in_pick <= pick;
+  end
+
+  // the odd thread keeps the even thread's choice
+  clock_gate u_gate_kept (
+    .clk         (clk),
+    .enable      (use_valid & ~use_thread),
+    .test_enable (scan_en),
+    .gated_clk   (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept <= in_pick;
+  end
+
+  // operand select
+  for (genvar k = 0; k < 3; k++) begin : g_operand
+    assign choice[k] = {ENTRIES{use_valid}} & (use_thread ? kept[k] : in_pick[k]);
 
     always_comb begin
       forward_word[k] = '0;
@@ -166,18 +199,6 @@ module slot_bypass #(
     end
 
     assign operand[k] = (|choice[k]) ? forward_word[k] : bank_word[k];
-  end
-
-  // choice kept for the odd thread
-  clock_gate u_gate_kept (
-    .clk         (clk),
-    .enable      (decide),
-    .test_enable (scan_en),
-    .gated_clk   (kept_clk)
-  );
-
-  always_ff @(posedge kept_clk) begin
-    kept <= pick;
   end
 
   assign operand_a = operand[0];

@@ -1,11 +1,13 @@
 module slot_normalize (
-  input  logic [73:0] magnitude,
-  input  logic [6:0]  shift,
-  input  logic        sticky_in,
-  input  logic [9:0]  exp_base,
-  output logic [26:0] window,
-  output logic        sticky,
-  output logic [9:0]  exp_norm
+  input  logic [73:0]     magnitude,
+  input  logic [6:0]      shift,
+  input  logic            sticky_in,
+  input  logic [9:0]      exp_base,
+  output logic [26:0]     window,
+  output logic            sticky,
+  output logic [2:0][7:0] exponent,
+  output logic [2:0]      tiny,
+  output logic [2:0]      huge
 );
 
   logic [75:0] stage [8];
@@ -19,6 +21,14 @@ module slot_normalize (
 
   assign window = stage[7][75:49];
   assign sticky = sticky_in | (|stage[7][48:0]);
-  assign exp_norm = exp_base - {3'b000, shift};
+
+  // exponent for each place of the leading one, with its range checks
+  for (genvar j = 0; j < 3; j++) begin : g_exponent
+    logic [9:0] candidate;
+    assign candidate = exp_base - {3'b000, shift} - 10'(j);
+    assign exponent[j] = candidate[7:0];
+    assign tiny[j] = candidate[9] | (candidate == '0);
+    assign huge[j] = ~candidate[9] & (candidate[8:0] >= 9'd255);
+  end
 
 endmodule

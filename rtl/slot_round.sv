@@ -1,28 +1,30 @@
 module slot_round (
-  input  logic [26:0] window,
-  input  logic        sticky_low,
-  input  logic [9:0]  exp_norm,
-  input  logic        sign,
-  input  logic        zero_sign,
-  input  logic        special,
-  input  logic        special_nan,
-  input  logic        special_sign,
-  input  logic        invalid,
-  output logic [31:0] value,
-  output logic [3:0]  flags
+  input  logic [26:0]     window,
+  input  logic            sticky_low,
+  input  logic [2:0][7:0] exponent,
+  input  logic [2:0]      tiny,
+  input  logic [2:0]      huge,
+  input  logic            sign,
+  input  logic            zero_sign,
+  input  logic            special,
+  input  logic            special_nan,
+  input  logic            special_sign,
+  input  logic            invalid,
+  output logic [31:0]     value,
+  output logic [3:0]      flags
 );
 
   logic        lead_high;
   logic        lead_middle;
   logic        zero;
-  logic [23:0] significand;
+  logic [22:0] fraction;
+  logic [7:0]  exp_field;
   logic        guard;
   logic        sticky;
-  logic [9:0]  exponent;
-  logic        tiny;
   logic        round_up;
-  logic [24:0] rounded;
-  logic [9:0]  exp_rounded;
+  logic        result_tiny;
+  logic        result_huge;
+  logic [30:0] packed_result;
   logic        overflow;
   logic        inexact;
 
@@ -30,19 +32,17 @@ module slot_round (
   assign lead_high = window[26];
   assign lead_middle = ~window[26] & window[25];
   assign zero = ~|window[26:24];
-  assign significand = lead_high ? window[26:3] : (lead_middle ? window[25:2] : window[24:1]);
+  assign fraction = lead_high ? window[25:3] : (lead_middle ? window[24:2] : window[23:1]);
   assign guard = lead_high ? window[2] : (lead_middle ? window[1] : window[0]);
   assign sticky = sticky_low | (lead_high & window[1]) | ((lead_high | lead_middle) & window[0]);
-  assign exponent = lead_high ? exp_norm : (lead_middle ? (exp_norm - 10'd1) : (exp_norm - 10'd2));
+  assign exp_field = lead_high ? exponent[0] : (lead_middle ? exponent[1] : exponent[2]);
+  assign result_tiny = lead_high ? tiny[0] : (lead_middle ? tiny[1] : tiny[2]);
+  assign result_huge = lead_high ? huge[0] : (lead_middle ? huge[1] : huge[2]);
 
-  // tininess before rounding
-  assign tiny = exponent[9] | (exponent == '0);
-
-  // round to nearest even
-  assign round_up = guard & (sticky | significand[0]);
-  assign rounded = {1'b0, significand} + {24'd0, round_up};
-  assign exp_rounded = exponent + {9'd0, rounded[24]};
-  assign overflow = ~exp_rounded[9] & (exp_rounded[8:0] >= 9'd255);
+  // round to nearest even; a carry out of the fraction steps the exponent field
+  assign round_up = guard & (sticky | fraction[0]);
+  assign packed_result = {exp_field, fraction} + {30'd0, round_up};
+  assign overflow = result_huge | (&packed_result[30:23]);
   assign inexact = guard | sticky;
 
   always_comb begin
@@ -52,14 +52,14 @@ module slot_round (
     end else if (zero) begin
       value = {zero_sign, 31'd0};
       flags = 4'b0000;
-    end else if (tiny) begin
+    end else if (result_tiny) begin
       value = {sign, 31'd0};
       flags = 4'b0011;
     end else if (overflow) begin
       value = {sign, 8'hFF, 23'd0};
       flags = 4'b0101;
     end else begin
-      value = {sign, exp_rounded[7:0], rounded[22:0]};
+      value = {sign, packed_result};
       flags = {3'b000, inexact};
     end
   end
