@@ -138,14 +138,14 @@ module fma_slot
     .push_value (round_value),
     .fill       (round_fill),
     .fill_value   (round_value),
-    .lookup_valid (op_valid),
+    .lookup_valid  (op_valid),
+    .lookup_thread (op_thread),
+    .lookup_fp64   (op_fp64),
     .lookup_pair  (op_pair),
     .lookup_src_a (op_src_a),
     .lookup_src_b (op_src_b),
     .lookup_src_c (op_src_c),
     .lookup_r1    (op_r1),
-    .use_valid    (in_valid & ~in_fp64),
-    .use_thread   (in_thread),
     .bank_a     (in_a),
     .bank_b     (in_b),
     .bank_c     (in_c),
@@ -378,6 +378,18 @@ module fma_slot
     .count (anticipated)
   );
 
+  // trailing zeros of the sum, for the sticky bit after normalizing
+  logic [6:0] trailing;
+
+  slot_trailing #(
+    .WIDTH      (WINDOW_BITS),
+    .COUNT_BITS (7)
+  ) u_trailing (
+    .in0   (mrg_sum),
+    .in1   ({mrg_carry[WINDOW_BITS-1:1], mrg_carry_in}),
+    .count (trailing)
+  );
+
   // magnitude and sign of the sum
   logic        sum_negative;
   logic [73:0] sum_magnitude;
@@ -392,6 +404,8 @@ module fma_slot
   logic [4:0]  add_dst;
   logic [73:0] add_magnitude;
   logic [6:0]  add_shift;
+  logic [6:0]  add_exp_shift;
+  logic [6:0]  add_trailing;
   logic        add_sticky;
   logic [9:0]  add_exp;
   logic        add_sign;
@@ -414,6 +428,8 @@ module fma_slot
     add_dst <= mrg_dst;
     add_magnitude <= sum_magnitude;
     add_shift <= anticipated;
+    add_exp_shift <= anticipated;
+    add_trailing <= trailing;
     add_sticky <= mrg_sticky;
     add_exp <= mrg_exp;
     add_sign <= sum_negative ? mrg_sign_addend : mrg_sign_product;
@@ -490,6 +506,8 @@ module fma_slot
   slot_normalize u_normalize (
     .magnitude (add_magnitude),
     .shift     (add_shift),
+    .exp_shift (add_exp_shift),
+    .trailing  (add_trailing),
     .sticky_in (add_sticky),
     .exp_base  (add_exp),
     .window    (window),

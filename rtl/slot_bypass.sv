@@ -13,14 +13,14 @@ module slot_bypass #(
   input  logic [31:0] fill_value,
 
   input  logic        lookup_valid,
+  input  logic        lookup_thread,
+  input  logic        lookup_fp64,
   input  logic [4:0]  lookup_pair,
   input  logic [4:0]  lookup_src_a,
   input  logic [4:0]  lookup_src_b,
   input  logic [4:0]  lookup_src_c,
   input  logic [2:0]  lookup_r1,
 
-  input  logic        use_valid,
-  input  logic        use_thread,
   input  logic [31:0] bank_a,
   input  logic [31:0] bank_b,
   input  logic [31:0] bank_c,
@@ -122,21 +122,20 @@ module slot_bypass #(
   end
 
   // The choice for an operand is made against the entries as they stand after the edge
-  // that captures it, and registered with it, so the tag compare stays out of the
-  // multiplier's cycle. The entry at the next write pointer is the oldest of DEPTH + 1 and
-  // is left out, so the choice still holds its entry when the odd thread uses it.
+  // that captures it, and registered with it as a one-hot select over the bank word and
+  // both halves of every entry, so only an AND-OR stays in the multiplier's cycle. The
+  // entry at the next write pointer is the oldest of DEPTH + 1 and is left out, so the
+  // choice still holds its entry when the odd thread uses it one edge later.
   logic [ENTRIES-1:0]      newer [ENTRIES];
   logic [4:0]              source [3];
   logic [2:0][ENTRIES-1:0] candidate;
   logic [2:0][ENTRIES-1:0] pick;
-  logic [2:0][ENTRIES-1:0] in_pick;
-  logic [2:0][ENTRIES-1:0] kept;
-  logic [ENTRIES-1:0]      choice [3];
+  logic [2:0][ENTRIES-1:0] select_even;
+  logic [2:0][ENTRIES-1:0] select_odd;
+  logic [2:0]              select_bank;
   logic [31:0]             bank_word [3];
-  logic [31:0]             forward_word [3];
   logic [31:0]             operand [3];
-  logic                    pick_clk;
-  logic                    kept_clk;
+  logic                    select_clk;
 
   for (genvar j = 0; j < ENTRIES; j++) begin : g_order
     for (genvar i = 0; i < ENTRIES; i++) begin : g_other
@@ -164,41 +163,39 @@ module slot_bypass #(
     end
   end
 
-  clock_gate u_gate_pick (
+  clock_gate u_gate_select (
     .clk         (clk),
     .enable      (lookup_valid),
     .test_enable (scan_en),
-    .gated_clk   (pick_clk)
+    .gated_clk   (select_clk)
   );
 
-  always_ff @(posedge pick_clk) begin
-    in_pick <= pick;
-  end
-
-  // the odd thread keeps the even thread's choice
-  clock_gate u_gate_kept (
-    .clk         (clk),
-    .enable      (use_valid & ~use_thread),
-    .test_enable (scan_en),
-    .gated_clk   (kept_clk)
-  );
-
-  always_ff @(posedge kept_clk) begin
-    kept <= in_pick;
+  // the odd thread takes over the even thread's choice
+  always_ff @(posedge select_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (lookup_fp64) begin
+        select_even[k] <= '0;
+        select_odd[k] <= '0;
+        select_bank[k] <= 1'b1;
+      end else if (lookup_thread) begin
+        select_even[k] <= '0;
+        select_odd[k] <= select_even[k];
+      end else begin
+        select_even[k] <= pick[k];
+        select_odd[k] <= '0;
+        select_bank[k] <= ~|pick[k];
+      end
+    end
   end
 
   // operand select
   for (genvar k = 0; k < 3; k++) begin : g_operand
-    assign choice[k] = {ENTRIES{use_valid}} & (use_thread ? kept[k] : in_pick[k]);
-
     always_comb begin
-      forward_word[k] = '0;
+      operand[k] = bank_word[k] & {32{select_bank[k]}};
       for (int j = 0; j < ENTRIES; j++) begin
-        forward_word[k] = forward_word[k] | ({32{choice[k][j]}} & (use_thread ? entry_odd[j] : entry_even[j]));
+        operand[k] = operand[k] | (entry_even[j] & {32{select_even[k][j]}}) | (entry_odd[j] & {32{select_odd[k][j]}});
       end
     end
-
-    assign operand[k] = (|choice[k]) ? forward_word[k] : bank_word[k];
   end
 
   assign operand_a = operand[0];
