@@ -101,48 +101,65 @@ module operand_feeder
     tag_r1 <= issue_r1;
   end
 
-  // fields of the bundle whose words arrive at the next edge
-  // R0 words come one edge after the issue registers and R1 words one edge after the stage 1 tags; a bundle's
-  // stage 1 never meets the next bundle's stage 0, because bundles are at least two cycles apart
+  // bank selects, registered at the read edges
+  // the issue registers hold a bundle at its R0 edge and still at its R1 edge, so both selects come from them;
+  // a bundle's R1 edge never meets the next bundle's R0 edge, because bundles are at least two cycles apart
+  logic                 read_edge;
   logic                 read_r1_edge;
-  logic                 read_fp64;
-  logic [3:0]           read_enable;
-  logic [3:0][2:0][4:0] read_source;
-  logic [3:0][2:0]      read_r1;
+  logic [3:0][2:0]      read_load;
+  logic [3:0][2:0][2:0] read_bank;
 
-  assign read_r1_edge = stage1_valid;
+  assign read_edge = issue_valid | stage0_valid;
+  assign read_r1_edge = stage0_valid;
 
-  always_comb begin
-    read_fp64 = read_r1_edge ? tag_fp64 : issue_fp64;
-    read_enable = read_r1_edge ? tag_enable : issue_enable;
-    read_r1 = read_r1_edge ? tag_r1 : issue_r1;
-    for (int k = 0; k < SLOTS; k++) begin
-      read_source[k][0] = read_r1_edge ? tag_src_a[k] : issue_src_a[k];
-      read_source[k][1] = read_r1_edge ? tag_src_b[k] : issue_src_b[k];
-      read_source[k][2] = read_r1_edge ? tag_src_c[k] : issue_src_c[k];
-    end
-  end
-
-  // operand words, both threads, straight from the banks
   // an fp64 source pair has its low word on slot 0 and its high word on slot 1
-  logic [3:0][2:0]       word_load;
-  logic [3:0][2:0][2:0]  word_bank;
-  logic [3:0][2:0][63:0] operand_word;
+  logic [3:0][2:0][2:0] source_bank;
 
   always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      source_bank[k][0] = issue_src_a[k][2:0];
+      source_bank[k][1] = issue_src_b[k][2:0];
+      source_bank[k][2] = issue_src_c[k][2:0];
+    end
     for (int k = 0; k < SLOTS; k++) begin
       for (int x = 0; x < 3; x++) begin
-        if (read_fp64) begin
-          word_load[k][x] = read_enable[0] & (k < 2);
-          word_bank[k][x] = {read_source[0][x][2:1], k[0]};
+        if (issue_fp64) begin
+          read_load[k][x] = issue_enable[0] & (k < 2);
+          read_bank[k][x] = {source_bank[0][x][2:1], k[0]};
         end else begin
-          word_load[k][x] = read_enable[k];
-          word_bank[k][x] = read_source[k][x][2:0];
+          read_load[k][x] = issue_enable[k];
+          read_bank[k][x] = source_bank[k][x];
         end
-        word_load[k][x] = word_load[k][x] & (stage0_valid | stage1_valid) & (read_r1[k][x] == read_r1_edge);
+        read_load[k][x] = read_load[k][x] & read_edge & (issue_r1[k][x] == read_r1_edge);
       end
     end
   end
+
+  logic                 select_clock;
+  logic [3:0][2:0]      word_load;
+  logic [3:0][2:0][2:0] word_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_load <= '0;
+    end else begin
+      word_load <= read_load;
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (read_edge),
+    .test_enable (scan_en),
+    .gated_clk   (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    word_bank <= read_bank;
+  end
+
+  // operand words, both threads, straight from the banks
+  logic [3:0][2:0][63:0] operand_word;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     for (genvar x = 0; x < 3; x++) begin : g_operand
