@@ -91,8 +91,19 @@ module top_tb;
     @(negedge clk);
   endtask
 
-  // register model: value[proc][thread][register]
+  // register model: value[proc][thread][register], and whether the value is known; a word that no test wrote,
+  // or whose order is free, is not checked
   logic [31:0] model [2][64][32];
+  bit          known [2][64][32];
+
+  task automatic set_word(int proc, int thread, int register, logic [31:0] value);
+    model[proc][thread][register] = value;
+    known[proc][thread][register] = 1'b1;
+  endtask
+
+  task automatic forget(int proc, int thread, int register);
+    known[proc][thread][register] = 1'b0;
+  endtask
 
   function automatic logic [15:0] bank_address(int proc, int thread, int register);
     return 16'(32'h2000 * proc + 32'h400 * (register % 8) + 32'h20 * (thread / 2) + 8 * (register / 8) + 4 * (thread % 2));
@@ -177,15 +188,14 @@ module top_tb;
     logic [1:0] response;
     axi_write(bank_address(proc, thread, register), value, 4'hF, 0, response);
     check(response == 2'b00, $sformatf("debug write p%0d t%0d r%0d response %0d", proc, thread, register, response));
-    model[proc][thread][register] = value;
+    set_word(proc, thread, register, value);
   endtask
 
   task automatic debug_expect(int proc, int thread, int register, string what);
     logic [31:0] data;
     logic [1:0] response;
     axi_read(bank_address(proc, thread, register), data, response);
-    // an unknown model word is one that no test wrote, or one whose order is free
-    check(response == 2'b00 && ($isunknown(model[proc][thread][register]) || data === model[proc][thread][register]),
+    check(response == 2'b00 && (!known[proc][thread][register] || data === model[proc][thread][register]),
           $sformatf("%s: p%0d t%0d r%0d read %h resp %0d, expected %h", what, proc, thread, register, data, response,
                     model[proc][thread][register]));
   endtask
@@ -268,7 +278,10 @@ module top_tb;
       field = data[23*k +: 23];
       if (field[22]) begin
         for (int t = 0; t < 2; t++) begin
-          model[proc][2*pair+t][field[19:15]] = result[k][t];
+          if (known[proc][2*pair+t][field[4:0]] && known[proc][2*pair+t][field[9:5]] && known[proc][2*pair+t][field[14:10]])
+            set_word(proc, 2*pair+t, field[19:15], result[k][t]);
+          else
+            forget(proc, 2*pair+t, field[19:15]);
         end
       end
     end
@@ -342,13 +355,13 @@ module top_tb;
     end
     axi_write(bank_address(1, 9, 3), 32'h1234_5678, 4'hF, 1, response);
     check(response == 0, "write with address first");
-    model[1][9][3] = 32'h1234_5678;
+    set_word(1, 9, 3, 32'h1234_5678);
     axi_write(bank_address(1, 9, 4), 32'h8765_4321, 4'hF, 2, response);
     check(response == 0, "write with data first");
-    model[1][9][4] = 32'h8765_4321;
+    set_word(1, 9, 4, 32'h8765_4321);
     axi_write(bank_address(1, 9, 4), 32'hFFFF_FFFF, 4'b0101, 0, response);
     check(response == 0, "write with strobes");
-    model[1][9][4] = 32'h87FF_43FF;
+    set_word(1, 9, 4, 32'h87FF_43FF);
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 32; r += 5) begin
         debug_expect(p, 6, r, "bank window");
@@ -510,8 +523,8 @@ module top_tb;
         ready_low++;
       end
       for (int j = 0; j < 4; j++) begin
-        if (load_mask[2*j]) model[p][8][4*q+j] = data[64*j +: 32];
-        if (load_mask[2*j+1]) model[p][9][4*q+j] = data[64*j+32 +: 32];
+        if (load_mask[2*j]) set_word(p, 8, 4*q+j, data[64*j +: 32]);
+        if (load_mask[2*j+1]) set_word(p, 9, 4*q+j, data[64*j+32 +: 32]);
       end
       accepted++;
       tick();
@@ -549,8 +562,8 @@ module top_tb;
     check(accepted >= 39, $sformatf("alternating loads accepted %0d of 40", accepted));
     for (int p = 0; p < 2; p++) begin
       for (int r = 0; r < 32; r++) begin
-        model[p][10][r] = 0;
-        model[p][11][r] = 0;
+        set_word(p, 10, r, 0);
+        set_word(p, 11, r, 0);
       end
     end
     // one processor only: three in four
@@ -696,7 +709,274 @@ module top_tb;
     tick(20);
     $display("   worst load write distance %0d", load_worst);
     check(load_worst >= 3, $sformatf("loads waited for result writes, worst %0d", load_worst));
-    for (int p = 0; p < 2; p++) for (int t = 12; t < 14; t++) for (int r = 0; r < 32; r++) model[p][t][r] = 'x;
+    for (int p = 0; p < 2; p++) for (int t = 12; t < 14; t++) for (int r = 0; r < 32; r++) forget(p, t, r);
+  endtask
+
+  // random bundles
+  // Sources come from r0 to r23 and destinations are r24 to r31, so no bundle reads a result and every result
+  // follows from the loaded words. In +real mode the values are normal in both formats (exponent bits 30:28 are
+  // 011 or 100), and results come from the bit-exact model.
+  typedef struct {
+    logic [3:0]   slots;
+    logic         fp64;
+    logic [4:0]   pair;
+    logic [255:0] data;
+  } export_t;
+
+  export_t expected_exports [2][$];
+  bit      export_checking;
+
+  always @(negedge clk) begin
+    if (export_checking && exp_valid) begin
+      if (expected_exports[exp_proc].size() == 0) begin
+        check(1'b0, $sformatf("unexpected export of p%0d", exp_proc));
+      end else begin
+        export_t e;
+        e = expected_exports[exp_proc].pop_front();
+        check(exp_slots === e.slots && exp_fp64 === e.fp64 && exp_pair === e.pair && exp_data === e.data,
+              $sformatf("export p%0d: slots %b/%b fp64 %b/%b pair %0d/%0d data %h expected %h", exp_proc, exp_slots,
+                        e.slots, exp_fp64, e.fp64, exp_pair, e.pair, exp_data, e.data));
+      end
+    end
+  end
+
+  function automatic logic [31:0] random_value();
+    logic [31:0] value;
+    value = $urandom();
+    if (real_mode) begin
+      value[30:28] = value[28] ? 3'b100 : 3'b011;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [31:0] fma32_expected(logic [31:0] a, logic [31:0] b, logic [31:0] c, logic [1:0] variant);
+    if (real_mode) begin
+      return koper_model_pkg::fma32(a, b, c, variant).value[31:0];
+    end
+    return a + b + c;
+  endfunction
+
+  function automatic logic [63:0] fma64_expected(logic [63:0] a, logic [63:0] b, logic [63:0] c, logic [1:0] variant);
+    if (real_mode) begin
+      return koper_model_pkg::fma64(a, b, c, variant).value;
+    end
+    return a + b + c;
+  endfunction
+
+  // decode rules of the specification: bit 0 conflict, bit 1 format
+  function automatic logic [1:0] bundle_errors(logic [95:0] data);
+    bit needed [32];
+    bit conflict;
+    for (int r = 0; r < 32; r++) needed[r] = 0;
+    if (data[95]) begin
+      if (data[22]) begin
+        for (int x = 0; x < 3; x++) begin
+          int r;
+          r = int'(data[5*x +: 5]) & ~1;
+          needed[r] = 1;
+          needed[r + 1] = 1;
+        end
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (data[23*k + 22]) begin
+          for (int x = 0; x < 3; x++) needed[data[23*k + 5*x +: 5]] = 1;
+        end
+      end
+    end
+    conflict = 0;
+    for (int b = 0; b < 8; b++) begin
+      if (int'(needed[b]) + int'(needed[b + 8]) + int'(needed[b + 16]) + int'(needed[b + 24]) > 2) conflict = 1;
+    end
+    if (!data[95]) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int j = i + 1; j < 4; j++) begin
+          if (data[23*i + 22] && data[23*j + 22] && data[23*i + 15 +: 3] == data[23*j + 15 +: 3]) conflict = 1;
+        end
+      end
+    end
+    return {data[93:92] != 0, conflict};
+  endfunction
+
+  function automatic logic [95:0] random_bundle(bit legal);
+    logic [95:0] data;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      data = {$urandom(), $urandom(), $urandom()};
+      data[93:92] = ($urandom_range(0, 19) == 0) ? 2'($urandom_range(1, 3)) : 2'b00;
+      data[95] = ($urandom_range(0, 3) == 0);
+      for (int k = 0; k < 4; k++) begin
+        data[23*k + 22] = ($urandom_range(0, 9) != 0);
+        data[23*k + 15 +: 5] = 5'(24 + $urandom_range(0, 7));
+        for (int x = 0; x < 3; x++) data[23*k + 5*x +: 5] = 5'($urandom_range(0, 23));
+      end
+      if (!legal || bundle_errors(data) == 0) break;
+    end
+    return data;
+  endfunction
+
+  // the effect of an executed bundle on the register model, and its export entry
+  task automatic execute_bundle(int proc, int pair, logic [95:0] data, output export_t entry);
+    entry.slots = '0;
+    entry.fp64 = data[95];
+    entry.pair = 5'(pair);
+    entry.data = '0;
+    if (data[95]) begin
+      if (data[22]) begin
+        int dst;
+        dst = int'(data[19:15]) & ~1;
+        for (int t = 0; t < 2; t++) begin
+          logic [63:0] operand [3];
+          logic [63:0] result;
+          int thread;
+          thread = 2 * pair + t;
+          for (int x = 0; x < 3; x++) begin
+            int r;
+            r = int'(data[5*x +: 5]) & ~1;
+            operand[x] = {model[proc][thread][r + 1], model[proc][thread][r]};
+          end
+          result = fma64_expected(operand[0], operand[1], operand[2], data[21:20]);
+          set_word(proc, thread, dst, result[31:0]);
+          set_word(proc, thread, dst + 1, result[63:32]);
+          entry.data[32*t +: 32] = result[31:0];
+          entry.data[64 + 32*t +: 32] = result[63:32];
+        end
+        entry.slots = 4'b0011;
+      end
+    end else begin
+      logic [31:0] result [4][2];
+      for (int k = 0; k < 4; k++) begin
+        for (int t = 0; t < 2; t++) begin
+          int thread;
+          thread = 2 * pair + t;
+          result[k][t] = fma32_expected(model[proc][thread][data[23*k +: 5]], model[proc][thread][data[23*k + 5 +: 5]],
+                                        model[proc][thread][data[23*k + 10 +: 5]], data[23*k + 20 +: 2]);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (data[23*k + 22]) begin
+          entry.slots[k] = 1'b1;
+          for (int t = 0; t < 2; t++) begin
+            set_word(proc, 2*pair + t, data[23*k + 15 +: 5], result[k][t]);
+            entry.data[64*k + 32*t +: 32] = result[k][t];
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic load_words(int proc, int pair, int quad, logic [255:0] data, logic [7:0] mask);
+    load_valid = 1'b1;
+    load_proc = proc[0];
+    load_pair = 5'(pair);
+    load_quad = 3'(quad);
+    load_mask = mask;
+    load_data = data;
+    while (1) begin
+      @(posedge clk);
+      if (load_ready) break;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if (mask[2*j]) set_word(proc, 2*pair, 4*quad + j, data[64*j +: 32]);
+      if (mask[2*j + 1]) set_word(proc, 2*pair + 1, 4*quad + j, data[64*j + 32 +: 32]);
+    end
+    #0.1;
+    load_valid = 1'b0;
+  endtask
+
+  task automatic test_random_bundles(int cycles);
+    int pairs [4];
+    bit accepted_last [2];
+    int rejects [2];
+    logic [9:0] error_bits;
+    int export_history [3];
+    int executed;
+    logic [1:0] response;
+
+    axi_write(16'h4008, 32'hFFFF_FFFF, 4'hF, 0, response);
+    axi_write(16'h4010, 32'h0, 4'hF, 0, response);
+    axi_write(16'h4014, 32'h0, 4'hF, 0, response);
+    pairs = '{16, 21, 22, 31};
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int q = 0; q < 6; q++) begin
+          logic [255:0] data;
+          for (int j = 0; j < 8; j++) data[32*j +: 32] = random_value();
+          tick();
+          load_words(p, pairs[i], q, data, 8'hFF);
+        end
+      end
+    end
+    tick(10);
+
+    accepted_last = '{0, 0};
+    rejects = '{0, 0};
+    error_bits = '0;
+    export_history = '{0, 0, 0};
+    executed = 0;
+    export_checking = 1;
+    for (int n = 0; n < cycles; n++) begin
+      int exports_now;
+      exports_now = 0;
+      for (int p = 0; p < 2; p++) begin
+        bit valid;
+        valid = ($urandom_range(0, 9) < 6);
+        if (valid) begin
+          logic [95:0] data;
+          int pair;
+          bit accepted;
+          logic [1:0] errors_found;
+          data = random_bundle($urandom_range(0, 9) < 8);
+          // at most three export flags in any four cycles
+          if (export_history[0] + export_history[1] + export_history[2] + exports_now >= 3) data[94] = 1'b0;
+          exports_now += int'(data[94]);
+          pair = pairs[$urandom_range(0, 3)];
+          drive_bundle(p, pair, data);
+          accepted = !accepted_last[p];
+          accepted_last[p] = accepted;
+          errors_found = bundle_errors(data);
+          if (!accepted) begin
+            rejects[p]++;
+            error_bits[4*p + 1] = 1'b1;
+          end else if (errors_found != 0) begin
+            rejects[p]++;
+            if (errors_found[0]) error_bits[4*p] = 1'b1;
+            if (errors_found[1]) error_bits[4*p + 2] = 1'b1;
+          end else begin
+            export_t entry;
+            execute_bundle(p, pair, data, entry);
+            executed++;
+            if (data[94]) expected_exports[p].push_back(entry);
+          end
+        end else begin
+          accepted_last[p] = 0;
+          if (p == 0) bundle0_valid = 1'b0;
+          else bundle1_valid = 1'b0;
+        end
+      end
+      export_history[0] = export_history[1];
+      export_history[1] = export_history[2];
+      export_history[2] = exports_now;
+      tick();
+    end
+    idle_bundles();
+    tick(30);
+    export_checking = 0;
+    check(expected_exports[0].size() == 0 && expected_exports[1].size() == 0,
+          $sformatf("random bundles: exports missing, %0d and %0d", expected_exports[0].size(),
+                    expected_exports[1].size()));
+    $display("   %0d bundles executed, %0d and %0d rejected", executed, rejects[0], rejects[1]);
+    status_expect(16'h4010, 32'(rejects[0]), "random bundles: p0 rejects");
+    status_expect(16'h4014, 32'(rejects[1]), "random bundles: p1 rejects");
+    status_expect(16'h4008, 32'(error_bits), "random bundles: error bits");
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int t = 0; t < 2; t++) begin
+          for (int r = 24; r < 32; r++) begin
+            debug_expect(p, 2 * pairs[i] + t, r, "random bundles");
+          end
+        end
+      end
+    end
   endtask
 
   // forwarding seen at the ports through the real slot, BYPASS_DEPTH 2, no other result in between
@@ -732,10 +1012,10 @@ module top_tb;
           new_value = fp32_result(model[1][30][1], model[1][30][2], model[1][30][2]);
           first_new = other_slot ? (r1 ? 10 : 11) : 5;
           seen = (d >= first_new) ? new_value : old_value;
-          model[1][30][20] = new_value;
-          model[1][30][21] = fp32_result(seen, model[1][30][2], model[1][30][r1 ? 4 : 1]);
-          model[1][31][20] = 'x;
-          model[1][31][21] = 'x;
+          set_word(1, 30, 20, new_value);
+          set_word(1, 30, 21, fp32_result(seen, model[1][30][2], model[1][30][r1 ? 4 : 1]));
+          forget(1, 31, 20);
+          forget(1, 31, 21);
           debug_expect(1, 30, 21, $sformatf("forwarding, %s slot, %s operand, distance %0d",
                                             other_slot ? "other" : "same", r1 ? "R1" : "R0", d));
         end
@@ -823,7 +1103,9 @@ module top_tb;
       a = {model[0][10+t][3], model[0][10+t][2]};
       b = {model[0][10+t][11], model[0][10+t][10]};
       c = {model[0][10+t][5], model[0][10+t][4]};
-      {model[0][10+t][13], model[0][10+t][12]} = fp64_result(a, b, c);
+      c = fp64_result(a, b, c);
+      set_word(0, 10 + t, 12, c[31:0]);
+      set_word(0, 10 + t, 13, c[63:32]);
     end
     tick(20);
     for (int t = 0; t < 2; t++) begin
@@ -869,7 +1151,7 @@ module top_tb;
     read_response = s_axi_rresp;
     #0.1;
     s_axi_rready = 1'b0;
-    model[1][20][7] = 32'h5A5A_0707;
+    set_word(1, 20, 7, 32'h5A5A_0707);
     check(write_response == 0 && read_response == 0 && value == 32'h5A5A_0707, "read after write returns new word");
 
     // AR alone holds off AW and W
@@ -930,8 +1212,8 @@ module top_tb;
     check(!exp_valid, "no export after reset");
     tick(4);
     // a bundle cut by the reset may or may not have written r31 of pair 0
-    model[0][0][31] = 'x;
-    model[0][1][31] = 'x;
+    forget(0, 0, 31);
+    forget(0, 1, 31);
     debug_expect(0, 0, 16, "read after rst_n");
     status_expect(16'h4008, 32'h0, "status cleared by rst_n");
     status_expect(16'h400C, 32'h0000_0008, "credits reloaded");
@@ -971,7 +1253,7 @@ module top_tb;
       end
     join
     s_axi_rready = 1'b0;
-    model[0][0][31] = 'x;
+    forget(0, 0, 31);
     tick(20);
     debug_expect(0, 0, 16, "read after ctl_rst_n");
     status_expect(16'h4000, 32'h4B46_0001, "ID after ctl_rst_n");
@@ -1006,7 +1288,7 @@ module top_tb;
     scan_in = 0;
     exported = 0;
     real_mode = $test$plusargs("real");
-    for (int p = 0; p < 2; p++) for (int t = 0; t < 64; t++) for (int r = 0; r < 32; r++) model[p][t][r] = 'x;
+    for (int p = 0; p < 2; p++) for (int t = 0; t < 64; t++) for (int r = 0; r < 32; r++) forget(p, t, r);
     reset_all();
     reset_done = 1;
 
@@ -1032,6 +1314,8 @@ module top_tb;
     test_read_and_write_together();
     $display("-- test_load_bound at %0d", cycle);
     test_load_bound();
+    $display("-- test_random_bundles at %0d", cycle);
+    test_random_bundles(600);
     if (real_mode) begin
       $display("-- test_forwarding at %0d", cycle);
       test_forwarding();
