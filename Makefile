@@ -57,7 +57,7 @@ $(OUT)/$(1).odb: $(OUT)/sums/$(1).sum
 	@rm -f $$@
 	$(LAYOUT) flow/$(LEVEL)/$(1).tcl > $(OUT)/$(1).log 2>&1 || { tail -20 $(OUT)/$(1).log; exit 1; }
 	@if grep -E "$(LAYOUT_FATAL)" $(OUT)/$(1).log; then rm -f $$@; exit 1; fi
-	@grep -h "^$(1):\|^floorplan:\|^global place:" $(OUT)/$(1).log || true
+	@grep -h "^$(1):\|^$(subst _, ,$(1)):" $(OUT)/$(1).log || true
 
 $(1): $(OUT)/$(1).odb
 endef
@@ -69,6 +69,44 @@ $(eval $(call layout_stage,detail_place,$(OUT)/global_place.odb))
 
 place: detail_place
 	@head -2 $(OUT)/reports/detail_place.timing.txt
+
+# tile stages from the clock tree to the final layout
+ifeq ($(LEVEL),fma_slot)
+.PHONY: clock_tree tree_repair global_route antenna detail_route eco fill final route gds
+$(eval $(call layout_stage,clock_tree,$(OUT)/detail_place.odb))
+$(eval $(call layout_stage,tree_repair,$(OUT)/clock_tree.odb))
+$(eval $(call layout_stage,global_route,$(OUT)/tree_repair.odb))
+$(eval $(call layout_stage,antenna,$(OUT)/global_route.odb))
+$(eval $(call layout_stage,detail_route,$(OUT)/antenna.odb))
+$(eval $(call layout_stage,eco,$(OUT)/detail_route.odb))
+$(eval $(call layout_stage,fill,$(OUT)/eco.odb))
+$(eval $(call layout_stage,final,$(OUT)/fill.odb))
+
+route: detail_route
+	@head -4 $(OUT)/reports/detail_route.timing.txt
+
+final: $(OUT)/final.odb
+	@cat $(OUT)/reports/final.corners.txt
+
+# GDS: the kit's cells merged into the final DEF by the stock flow's KLayout script
+# The technology file names its LEFs relative to the DEF's folder, or the signal vias are lost.
+FLOW_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)
+KIT_CELL_VTS := L SL R
+KIT_GDS := $(foreach vt,$(KIT_CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(KIT_CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_DIR)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(KIT_LEF) --reference-dir $(OUT)
+
+$(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
+	@rm -f $@
+	klayout -zz -rd design_name=$(RTL_TOP) -rd in_def=$(OUT)/final.def -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= -r $(FLOW_DIR)/util/def2stream.py \
+	    > $(OUT)/gds.log 2>&1 || { tail -20 $(OUT)/gds.log; exit 1; }
+	@if grep -q "ERROR\|WARNING.*via" $(OUT)/gds.log; then grep "ERROR\|WARNING" $(OUT)/gds.log | head; rm -f $@; exit 1; fi
+
+gds: $(OUT)/final.gds
+endif
 
 # sign-off's early checks of the constraints, on the placed layout where the level has one
 EARLY_INPUT := $(if $(wildcard flow/$(LEVEL)/detail_place.tcl),$(OUT)/detail_place.def,$(OUT)/synth/netlist.v)

@@ -10,7 +10,11 @@ set layout_vts {LVT SLVT}
 set slvt_max_share 0.28
 
 # corners by stage
+# Placement times the slow corner alone. From the clock tree on, the slow and fast corners are loaded
+# together, so that setup and hold are repaired in one session.
 set place_corners {slow}
+set repair_corners {slow fast}
+set final_corners {slow typical fast}
 
 # floorplan
 set target_utilization 0.62
@@ -53,6 +57,21 @@ set grid_pin_layer M6
 # placement
 set place_density 0.70
 set tap_distance 25
+
+# clock tree
+# The tree is estimated on M5, whose resistance is about a third of the platform's clock wire value.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 45
+
+# repair after the tree
+set hold_margin 10
+set setup_margin 5
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
 set scan_chains 4

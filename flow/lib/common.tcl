@@ -29,11 +29,22 @@ proc apply_dont_use {} {
 }
 
 # the flow times scan_en as an input, where sign-off holds it by case analysis
-proc read_constraints {mode} {
-    global design_top platform_dir
+# Once the tree is built, the port budgets count from the registers' mean clock arrival, and clock wires are
+# estimated on their own layer.
+proc read_constraints {mode {tree_built 0}} {
+    global design_top platform_dir clock_wire_layer
     set ::flow_scan_free 1
+    set ::clock_tree_built $tree_built
     read_sdc constraints/${design_top}_${mode}.sdc
     source $platform_dir/setRC.tcl
+    if {$tree_built} { set_wire_rc -clock -layer $clock_wire_layer }
+}
+
+# port budgets again, from the clock arrivals with the parasitics now at hand
+proc refresh_port_budgets {mode} {
+    global design_top
+    set ::clock_tree_built 1
+    read_sdc constraints/${design_top}_${mode}.sdc
 }
 
 proc apply_routing_layers {} {
@@ -69,4 +80,13 @@ proc stage_area {} {
     }
     set dbu [$block getDbUnitsPerMicron]
     return [expr {$area / double($dbu * $dbu)}]
+}
+
+# global route that returns the overflow of its congestion table
+proc route_globally {args} {
+    tee -variable text [concat global_route -verbose $args]
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical total]} {
+        error "global route printed no congestion table"
+    }
+    return $total
 }
