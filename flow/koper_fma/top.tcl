@@ -71,33 +71,28 @@ proc clock_source {inst} {
 }
 
 # stitch the top's scan flops into the tiles' chains by placement
-# Chains 0 to 31 take the clk flops: those north of the spine's middle in 16 strips from the west for the
-# north row's tiles, those south of it for the south row's. A south row chain runs from its scan input through
-# its strip into the tile chain, whose output is the scan output. A north row chain runs through its tile
-# first and then through its strip, so that the long wire from the south edge ends at the tile's scan input
-# and not at its late scan output. Each strip runs as a serpentine from the north. Chain 32 takes the ctl_clk
-# flops alone.
+# Chains 0 to 31 take the clk flops: the northern half of them in 16 strips from the west for the north
+# row's tiles, the southern half for the south row's, so that all 32 chains are alike in length. A south row
+# chain runs from its scan input through its strip into the tile chain, whose output is the scan output. A
+# north row chain runs through its tile first and then through its strip, so that the long wire from the
+# south edge ends at the tile's scan input and not at its late scan output. Each strip runs as a serpentine
+# from the north. Chain 32 takes the ctl_clk flops alone.
 proc stitch_top_chains {file} {
     global scan_in_port scan_out_port tile_master tile_chains clock_port
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
     set tiles [instances_of $tile_master {u_proc(\d)_slot(\d)}]
     set per_row [expr {[dict size $tiles] / 2 * $tile_chains}]
 
-    set north {}
-    set south {}
+    set main {}
     set control {}
     foreach inst [scan_flops] {
         set item [list $inst {*}[instance_centre $inst]]
-        if {[clock_source $inst] ne $clock_port} {
-            lappend control $item
-        } elseif {[lindex $item 2] >= $middle} {
-            lappend north $item
-        } else {
-            lappend south $item
-        }
+        if {[clock_source $inst] eq $clock_port} { lappend main $item } else { lappend control $item }
     }
+    set main [lsort -integer -decreasing -index 2 $main]
+    set north [lrange $main 0 [expr {[llength $main] / 2 - 1}]]
+    set south [lrange $main [expr {[llength $main] / 2}] end]
 
     set channel [open $file w]
     set chain 0
@@ -175,21 +170,21 @@ proc drive_scan_output {chain net last} {
     $buffer setPlacementStatus PLACED
 }
 
-# paths between the spine and the tiles, and between the clocks
+# functional paths between the spine and the tiles, and between the clocks' registers
 proc report_top_paths {name} {
     global out tile_master
     set dir $out/reports
     file mkdir $dir
     set tiles [get_cells -filter "ref_name == $tile_master" *]
-    set tile_outputs [get_pins -of_objects $tiles -filter "direction == output && name != cy_out"]
-    set tile_inputs [get_pins -of_objects $tiles -filter "direction == input && name != clk && name != cy_in"]
+    set tile_outputs [get_pins -of_objects $tiles -filter "direction == output && name != cy_out && name !~ scan_*"]
+    set tile_inputs [get_pins -of_objects $tiles -filter "direction == input && name != clk && name != cy_in && name !~ scan_*"]
     set carries [get_pins -of_objects $tiles -filter "name == cy_in"]
     set groups [list \
         "tile to spine" [list -through $tile_outputs] \
         "spine to tile" [list -to $tile_inputs] \
         "carry chain" [list -through $carries] \
-        "clk to ctl_clk" [list -from [get_clocks clk] -to [get_clocks ctl_clk]] \
-        "ctl_clk to clk" [list -from [get_clocks ctl_clk] -to [get_clocks clk]]]
+        "clk to ctl_clk" [list -from [all_registers -clock clk] -to [all_registers -clock ctl_clk]] \
+        "ctl_clk to clk" [list -from [all_registers -clock ctl_clk] -to [all_registers -clock clk]]]
     set summary [open $dir/$name.groups.txt w]
     set file $dir/$name.paths.txt
     close [open $file w]
