@@ -13,6 +13,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 # layout steps: one session a stage, pinned to the thread count
 LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
+# simulation of a netlist with the kit's cell models, timing checks off
+NETLIST_SIM = $(SIM_TOOL) sim -nospecify
+
 # pictures from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
