@@ -106,6 +106,60 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 	@if grep -q "ERROR\|WARNING.*via" $(OUT)/gds.log; then grep "ERROR\|WARNING" $(OUT)/gds.log | head; rm -f $@; exit 1; fi
 
 gds: $(OUT)/final.gds
+
+# scan shift through every chain of the final netlist
+# The kit's cell models are RVT alone, so each Vt gets a renamed copy at run time.
+SCAN_STAGE ?= final
+SCAN_DIR := $(OUT)/scan
+KIT_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(addprefix $(KIT_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SCAN_MODELS := $(SCAN_DIR)/cells_L.v $(SCAN_DIR)/cells_SL.v
+SCAN_LENGTHS = $(shell awk '/^chain/ { printf "+chain%d=%d ", $$2, $$5 }' $(OUT)/scan_chains.txt)
+SCAN_BENCH := tests/scan/scan_shift_tb.sv
+
+$(SCAN_DIR)/cells_%.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+define scan_shift
+	$(NETLIST_SIM) --top scan_shift_tb $(SCAN_BENCH) $(1) $(SCAN_MODELS) $(SCAN_LENGTHS) +seed=1 > $(2) 2>&1; \
+	echo $$? > $(2).status; grep -h "^scan shift\|^SCAN\|rror" $(2)
+endef
+
+scan-sim: $(OUT)/$(SCAN_STAGE).odb $(SCAN_MODELS) $(SCAN_BENCH)
+	$(call scan_shift,$(OUT)/$(SCAN_STAGE).v,$(SCAN_DIR)/shift.log)
+	@if [ "$$(cat $(SCAN_DIR)/shift.log.status)" != 0 ] || ! grep -q "^SCAN PASS" $(SCAN_DIR)/shift.log; then \
+	    echo "scan shift: failed"; exit 1; fi
+
+# the same on a netlist whose chain 1 bypasses one flop, which it must refuse
+scan-sim-bad: $(OUT)/$(SCAN_STAGE).odb $(SCAN_MODELS) $(SCAN_BENCH)
+	SCAN_STAGE=$(SCAN_STAGE) BREAK_CHAIN=1 BROKEN_NETLIST=$(SCAN_DIR)/broken.v $(LAYOUT) tests/scan/break_chain.tcl \
+	    > $(SCAN_DIR)/break.log 2>&1 || { tail $(SCAN_DIR)/break.log; exit 1; }
+	@grep "^broken chain" $(SCAN_DIR)/break.log
+	$(call scan_shift,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/broken.log)
+	@if [ "$$(cat $(SCAN_DIR)/broken.log.status)" = 0 ] || grep -q "^SCAN PASS" $(SCAN_DIR)/broken.log \
+	    || ! grep -q "chain 1 of .* bits wrong" $(SCAN_DIR)/broken.log; then echo "broken chain: not refused"; exit 1; fi
+	@echo "broken chain refused as expected"
+
+# SLVT share of the final layout
+CHECK_DIR := $(OUT)/checks
+slvt-share: $(OUT)/final.odb
+	CHECK_DEF=$(OUT)/final.def $(LAYOUT) scripts/slvt_share.tcl 2>&1 | grep -E "^(PASS|FAIL)|rror"; exit $${PIPESTATUS[0]}
+
+# the same on a copy of the final layout with every LVT cell swapped to SLVT, which it must refuse
+slvt-share-bad: $(OUT)/final.odb
+	@mkdir -p $(CHECK_DIR)
+	sed 's/_ASAP7_75t_L \([+;]\)/_ASAP7_75t_SL \1/' $(OUT)/final.def > $(CHECK_DIR)/all_slvt.def
+	@CHECK_DEF=$(CHECK_DIR)/all_slvt.def $(LAYOUT) scripts/slvt_share.tcl > $(CHECK_DIR)/all_slvt.log 2>&1; status=$$?; \
+	grep "^FAIL\|^PASS" $(CHECK_DIR)/all_slvt.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL slvt" $(CHECK_DIR)/all_slvt.log; then echo "all-SLVT layout: not refused"; exit 1; fi; \
+	echo "all-SLVT layout refused as expected"
+
+# the tile's own checks, beside the sign-off command
+tile-checks: scan-sim slvt-share
+
+.PHONY: scan-sim scan-sim-bad slvt-share slvt-share-bad tile-checks
 endif
 
 # sign-off's early checks of the constraints, on the placed layout where the level has one

@@ -19,7 +19,10 @@ puts "eco: before, setup $setup, hold $hold, slew $slews, capacitance $loads, fa
 # nothing left: the routed database stands as it is
 if {$setup >= 0 && $hold >= 0 && $slews + $loads + $fanouts == 0} {
     puts "eco: nothing to repair"
-    foreach suffix {odb def v} { file copy -force $out/detail_route.$suffix $out/eco.$suffix }
+    foreach suffix {odb def v} {
+        file copy -force $out/detail_route.$suffix $out/eco.$suffix
+        file mtime $out/eco.$suffix [clock seconds]
+    }
     exit
 }
 
