@@ -61,6 +61,21 @@ dict for {key inst} $tiles {
     $inst setPlacementStatus FIRM
 }
 
+# carry nets between neighbours
+# A carry output faces its neighbour's input across the gap, where there are no rows, so a buffer on that net
+# would stand outside the gap and lengthen it. These nets are kept unbuffered.
+set carry_nets 0
+dict for {key inst} $tiles {
+    set net [[$inst findITerm cy_out] getNet]
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "cy_in" && [[[$iterm getInst] getMaster] getName] eq $tile_master} {
+            $net setDoNotTouch 1
+            incr carry_nets
+        }
+    }
+}
+puts "floorplan: $carry_nets carry nets between neighbouring tiles kept unbuffered"
+
 # banks
 # Processor 0's banks stand at the west end and processor 1's at the east end, each in two columns of four.
 # Bank b is in column b mod 2 (even banks at the die edge) and row b / 2 from the south, so that the two
