@@ -156,10 +156,16 @@ slvt-share-bad: $(OUT)/final.odb
 	if [ $$status -ne 1 ] || ! grep -q "^FAIL slvt" $(CHECK_DIR)/all_slvt.log; then echo "all-SLVT layout: not refused"; exit 1; fi; \
 	echo "all-SLVT layout refused as expected"
 
+# picture of the final layout
+$(OUT)/reports/layout.png: $(OUT)/final.odb flow/fma_slot/picture.tcl
+	$(PICTURE) flow/fma_slot/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
+
+picture: $(OUT)/reports/layout.png
+
 # the tile's own checks, beside the sign-off command
 tile-checks: scan-sim slvt-share
 
-.PHONY: scan-sim scan-sim-bad slvt-share slvt-share-bad tile-checks
+.PHONY: scan-sim scan-sim-bad slvt-share slvt-share-bad tile-checks picture
 endif
 
 # sign-off's early checks of the constraints, on the placed layout where the level has one
