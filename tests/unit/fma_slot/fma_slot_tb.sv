@@ -180,6 +180,10 @@ module fma_slot_tb;
       ops_model = (stat_clear ? 0 : ops_model) + (res_valid ? 1 : 0);
       flags_model = (stat_clear ? 4'd0 : flags_model) | (res_valid ? res_flags : 4'd0);
       status_check = 1'b1;
+    end else begin
+      ops_model = 0;
+      flags_model = '0;
+      status_check = 1'b0;
     end
 
     // operands for the next edge
@@ -343,6 +347,7 @@ module fma_slot_tb;
     logic     forwarded [3];
     logic [1:0] variant;
     logic [31:0] value [2][3];
+    logic [31:0] bank_word [2][3];
     logic [31:0] result [2];
     int       src [3];
     src[0] = src_a;
@@ -351,6 +356,7 @@ module fma_slot_tb;
     variant = variant_in;
     for (int thread = 0; thread < 2; thread++) begin
       for (int k = 0; k < 3; k++) begin
+        bank_word[thread][k] = bank_read(src[k], pair, thread, start + r1[k]);
         if (fp64) begin
           value[thread][k] = bank_read(src[k], pair, thread, start + r1[k]);
           forwarded[k] = 1'b0;
@@ -393,9 +399,10 @@ module fma_slot_tb;
         section.carry_in = 1'($urandom);
         schedule_slice(start + 4 + thread, op, section);
       end else begin
-        op.a = value[thread][0];
-        op.b = value[thread][1];
-        op.c = value[thread][2];
+        // the slot sees the bank's word; the expected result uses the forwarded value
+        op.a = bank_word[thread][0];
+        op.b = bank_word[thread][1];
+        op.c = bank_word[thread][2];
         result[thread] = linear_fma(value[thread][0], value[thread][1], value[thread][2], variant);
         schedule_fp32(start + 4 + thread, op, result[thread], 4'd0, 1'b1);
       end
@@ -412,8 +419,9 @@ module fma_slot_tb;
     return forwarded[0];
   endfunction
 
-  function automatic void reset_model();
+  function automatic void reset_model(input logic keep_bank = 1'b0);
     history.delete();
+    if (keep_bank) return;
     for (int t = 0; t < 2; t++) begin
       for (int p = 0; p < 32; p++) begin
         for (int r = 0; r < 32; r++) begin
@@ -574,10 +582,10 @@ module fma_slot_tb;
   endtask
 
   // random bundles with dependent registers, gaps, both read cycles and slice work
-  task automatic run_random_bundles(input int count);
+  task automatic run_random_bundles(input int count, input logic keep_bank = 1'b0);
     int unsigned start;
     int forwards;
-    reset_model();
+    reset_model(keep_bank);
     start = edge_count + 8;
     forwards = 0;
     for (int n = 0; n < count; n++) begin
@@ -605,6 +613,38 @@ module fma_slot_tb;
     $display("random bundles: %0d issued, operand a forwarded in %0d", count, forwards);
   endtask
 
+  // reset while results are in flight: they are dropped, entries are emptied, and the
+  // bank keeps what was written before the reset edge
+  task automatic run_reset_midstream();
+    int unsigned start;
+    int unsigned reset_edge;
+    reset_model();
+    start = edge_count + 8;
+    for (int n = 0; n < 12; n++) begin
+      void'(issue_bundle(start, $urandom_range(0, 7) == 0, 0, $urandom_range(0, 5), $urandom_range(0, 5), ONE_REG,
+                         $urandom_range(0, 5), 3'($urandom), 2'($urandom), 1'b1));
+      start += 2;
+    end
+    reset_edge = edge_count + 8 + 13 + $urandom_range(0, 3);
+    while (edge_count + 1 < reset_edge) @(negedge clk);
+    rst = 1'b1;
+    drive_at.delete();
+    result_at.delete();
+    product_at.delete();
+    section_drive_at.delete();
+    section_check_at.delete();
+    for (int i = 0; i < history.size(); i++) begin
+      if (history[i].write_edge < reset_edge) begin
+        bank_init[0][history[i].pair][history[i].dst] = history[i].even;
+        bank_init[1][history[i].pair][history[i].dst] = history[i].odd;
+      end
+    end
+    repeat (2) @(negedge clk);
+    rst = 1'b0;
+    run_random_bundles(300, 1'b1);
+    $display("reset in mid-traffic at edge %0d", reset_edge);
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -622,6 +662,8 @@ module fma_slot_tb;
     run_vectors();
     run_distances();
     run_random_bundles(4000);
+    run_reset_midstream();
+    run_reset_midstream();
 
     // status clear
     @(negedge clk);
