@@ -81,7 +81,27 @@ module load_queue
     end
   end
 
+  // the head's quad picks the banks that the write port checks against result writes, so it is kept in a
+  // register of its own, loaded with the quad of the head that the edge leaves
+  logic [DEPTH-1:0] next_head;
+  logic [2:0]       next_quad;
+
+  always_comb begin
+    next_head = pop ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
+    next_quad = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      next_quad = next_quad | ({3{next_head[i]}} & entry[i][WIDTH-6 -: 3]);
+    end
+    if (take & (tail == next_head)) begin
+      next_quad = push_quad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_quad <= next_quad;
+  end
+
   assign head_valid = (count != '0);
-  assign {head_pair, head_quad, head_mask, head_data} = head_entry;
+  assign {head_pair, head_mask, head_data} = {head_entry[WIDTH-1 -: 5], head_entry[WIDTH-9:0]};
 
 endmodule

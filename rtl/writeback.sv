@@ -143,15 +143,26 @@ module writeback
     even_value <= lane_value;
   end
 
-  // result write selects
+  // result write selects, edge 10
+  // the last hop holds the bundle from edge 9, so the lane of each bank is decided a cycle ahead and the
+  // write port's priority logic starts from registers
   logic [7:0][3:0] bank_lane;
   logic [7:0]      result_write;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_lane <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          bank_lane[b][k] <= stage_valid[9] & lane_active[k] & (lane_bank[k] == b[2:0]);
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int k = 0; k < SLOTS; k++) begin
-        bank_lane[b][k] = stage_valid[10] & lane_active[k] & (lane_bank[k] == b[2:0]);
-      end
       result_write[b] = |bank_lane[b];
     end
   end
