@@ -121,13 +121,16 @@ module export_unit
   end
 
   // output registers; the tags are reset so that no control output is unknown
-  logic output_clock;
+  logic             output_clock;
+  logic [WIDTH-1:0] head_entry;
+
+  assign head_entry = buffer[head];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       {exp_proc, exp_pair, exp_fp64, exp_slots} <= '0;
     end else if (send) begin
-      {exp_proc, exp_pair, exp_fp64, exp_slots} <= buffer[head][WIDTH-1:256];
+      {exp_proc, exp_pair, exp_fp64, exp_slots} <= head_entry[WIDTH-1:256];
     end
   end
 
@@ -138,8 +141,11 @@ module export_unit
     .gated_clk   (output_clock)
   );
 
+  // regions of slots that the entry does not name leave as zero
   always_ff @(posedge output_clock) begin
-    exp_data <= buffer[head][255:0];
+    for (int k = 0; k < SLOTS; k++) begin
+      exp_data[64*k +: 64] <= head_entry[256 + k] ? head_entry[64*k +: 64] : 64'b0;
+    end
   end
 
 endmodule

@@ -234,9 +234,10 @@ module writeback
   assign export_fp64 = fp64;
   assign export_slots = lane_active;
 
+  // regions of slots that are not named are cleared at the export output
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      export_data[64*k +: 64] = lane_active[k] ? {lane_value[k], even_value[k]} : 64'b0;
+      export_data[64*k +: 64] = {lane_value[k], even_value[k]};
     end
   end
 
