@@ -13,9 +13,4 @@ package fma_slot_pkg;
   // -2^(28 + 2i). Row 13 is never negative. BOOTH_K = 2^28 * (4^13 - 1) / 3.
   localparam logic [PP_BITS-1:0] BOOTH_K = 56'h15_5555_5000_0000;
 
-  // fp32 fields
-  localparam int EXP_BITS = 8;
-  localparam int FRAC_BITS = 23;
-  localparam int EXP_BIAS = 127;
-
 endpackage
