@@ -97,7 +97,7 @@ module koper_fma_tb;
   );
 
   // run control
-  string       test_name;
+  string       test_name = "";
   int          status_count = 27;
   int          attempt_count = 50;
   int          source_count = 12;
@@ -107,17 +107,17 @@ module koper_fma_tb;
   int          sustained_bundle_count = 160;
   int          reader_bundle_count = 16;
   int          timeout_bundle_count = 70;
-  int          seed;
-  real         period_ns;
-  int          cycle;
-  int          errors;
-  int          checks;
-  int          max_cycles;
-  bit          checking;
-  logic [63:0] rng_state;
+  int          seed = 0;
+  real         period_ns = 0.0;
+  int          cycle = 0;
+  int          errors = 0;
+  int          checks = 0;
+  int          max_cycles = 0;
+  bit          checking = 0;
+  logic [63:0] rng_state = '0;
 
   // clocks
-  int clk_edges;
+  int clk_edges = 0;
 
   initial begin
     period_ns = 0.9375;
@@ -193,7 +193,7 @@ module koper_fma_tb;
     return value;
   endfunction
 
-  // ---------------------------------------------------------------- model state
+  // model state
 
   localparam int HALVES = 2 * 8 * 128 * 2;
   localparam int LOAD_SEEN = 7;
@@ -215,9 +215,9 @@ module koper_fma_tb;
   endfunction
 
   // one outstanding debug read watches one half
-  int          watch_index;
-  bit          watch_active;
-  bit          watch_unknown;
+  int          watch_index = 0;
+  bit          watch_active = 0;
+  bit          watch_unknown = 0;
   logic [31:0] watch_values [$];
 
   function automatic void watch_add(int index, logic [31:0] value, bit known);
@@ -285,7 +285,7 @@ module koper_fma_tb;
     watch_add(index, 0, 0);
   endfunction
 
-  // ---------------------------------------------------------------- bundles in flight
+  // bundles in flight
 
   typedef struct {
     int          sequence_number;
@@ -315,15 +315,15 @@ module koper_fma_tb;
 
   flight_t       flights [$];
   bypass_entry_t bypass [2][4][$];
-  int            bypass_depth;
+  int            bypass_depth = 0;
   int            last_accept [2];
-  int            flight_count;
+  int            flight_count = 0;
 
   // completed bundles, kept for the tests that inspect them
   flight_t       finished [$];
-  bit            keep_finished;
+  bit            keep_finished = 0;
 
-  // ---------------------------------------------------------------- export model
+  // export model
 
   typedef struct {
     int           sequence_number;
@@ -337,19 +337,25 @@ module koper_fma_tb;
   } export_entry_t;
 
   export_entry_t export_buffer [$];
-  int            export_credits;
-  bit            export_expect_valid;
+  bit            record_exports = 0;
+  logic [255:0]  observed_data [$];
+  int            observed_pair [$];
+  int            observed_proc [$];
+  int            export_words_checked = 0;
+  int            export_words_unknown = 0;
+  int            export_credits = 0;
+  bit            export_expect_valid = 0;
   export_entry_t export_expect;
-  int            exports_seen;
-  int            export_first_edge;
-  int            export_last_edge;
-  int            export_dropped_total;
+  int            exports_seen = 0;
+  int            export_first_edge = 0;
+  int            export_last_edge = 0;
+  int            export_dropped_total = 0;
 
-  // ---------------------------------------------------------------- status model
+  // status model
 
-  logic [15:0] error_bits;
+  logic [15:0] error_bits = '0;
   int          rejects [2];
-  int          export_drops;
+  int          export_drops = 0;
   logic [31:0] slot_ops [8];
   logic [3:0]  slot_flags [8];
   bit          slot_flags_known [8];
@@ -366,7 +372,7 @@ module koper_fma_tb;
   localparam int STATUS_REGISTERS = 32;
   status_change_t status_history [STATUS_REGISTERS][$];
 
-  // ---------------------------------------------------------------- loads
+  // loads
 
   typedef struct {
     int           sequence_number;
@@ -381,23 +387,27 @@ module koper_fma_tb;
   } load_t;
 
   load_t load_flight [$];
-  int    load_sequence;
-  int    load_count_accepted;
+  int    load_sequence = 0;
+  int    load_count_accepted = 0;
   int    load_last_accept [2];
 
   // exact write edges, for the ready counters
   int    load_queue_written [2];
 
-  // ---------------------------------------------------------------- resets as seen by the model
+  // bank write ports taken by results and loads, per edge
+  logic [1:0][7:0] write_port_busy [$];
+  int              write_port_first = 0;
+
+  // resets as seen by the model
 
   bit rst_sampled [$];
   bit ctl_rst_sampled [$];
-  int reset_a;
-  int reset_r;
-  int ctl_reset_a;
-  int ctl_reset_r;
-  int slave_reset_x;
-  int slave_reset_y;
+  int reset_a = 0;
+  int reset_r = 0;
+  int ctl_reset_a = 0;
+  int ctl_reset_r = 0;
+  int slave_reset_x = 0;
+  int slave_reset_y = 0;
 
   function automatic bit rst_low_at(int edge_number);
     if (edge_number < 1 || edge_number > rst_sampled.size()) begin
@@ -422,7 +432,7 @@ module koper_fma_tb;
     return ctl_low_at(edge_number - 4);
   endfunction
 
-  // ---------------------------------------------------------------- stimulus drives
+  // stimulus drives
 
   typedef struct {
     int      edge_number;
@@ -434,9 +444,9 @@ module koper_fma_tb;
   bit         drive_bundle_valid [2];
   bundle_t    drive_bundle [2];
   int         drive_bundle_pair [2];
-  int         generator_mode;
+  int         generator_mode = 0;
   int         export_window [$];
-  bit         allow_export_burst;
+  bit         allow_export_burst = 0;
 
   typedef struct {
     int           earliest;
@@ -449,21 +459,21 @@ module koper_fma_tb;
   } load_request_t;
 
   load_request_t load_requests [$];
-  bit            drive_load_valid;
+  bit            drive_load_valid = 0;
   load_request_t drive_load;
-  int            loads_done;
+  int            loads_done = 0;
 
   // export receiver
   int credit_due [$];
-  int credit_delay_max;
-  bit credit_hold;
-  int credit_owed;
+  int credit_delay_max = 0;
+  bit credit_hold = 0;
+  int credit_owed = 0;
   int credit_extra [$];
-  bit drive_credit;
+  bit drive_credit = 0;
 
   // resets driven by the tests
-  bit drive_rst_n;
-  bit drive_ctl_rst_n;
+  bit drive_rst_n = 0;
+  bit drive_ctl_rst_n = 0;
 
   // debug master
   typedef struct {
@@ -494,28 +504,28 @@ module koper_fma_tb;
 
   axi_txn_t write_txn;
   axi_txn_t read_txn;
-  bit       write_busy;
-  bit       read_busy;
+  bit       write_busy = 0;
+  bit       read_busy = 0;
   axi_txn_t last_write;
   axi_txn_t last_read;
-  int       axi_last_response_edge;
-  int       axi_reset_seen;
-  int       pending_debug_index;
-  logic [31:0] pending_debug_old;
-  bit       pending_debug_old_known;
-  int       axi_idle_lag;
+  int       axi_last_response_edge = 0;
+  int       axi_reset_seen = 0;
+  int       pending_debug_index = 0;
+  logic [31:0] pending_debug_old = '0;
+  bit       pending_debug_old_known = 0;
+  int       axi_idle_lag = 0;
 
   // sampled outputs
-  bit          seen_load_ready;
-  bit          seen_exp_valid;
-  bit          seen_exp_proc;
-  logic [4:0]  seen_exp_pair;
-  bit          seen_exp_fp64;
-  logic [3:0]  seen_exp_slots;
-  logic [255:0] seen_exp_data;
-  logic        seen_exp_valid_raw;
+  bit          seen_load_ready = 0;
+  bit          seen_exp_valid = 0;
+  bit          seen_exp_proc = 0;
+  logic [4:0]  seen_exp_pair = '0;
+  bit          seen_exp_fp64 = 0;
+  logic [3:0]  seen_exp_slots = '0;
+  logic [255:0] seen_exp_data = '0;
+  logic        seen_exp_valid_raw = '0;
 
-  // ---------------------------------------------------------------- status registers
+  // status registers
 
   function automatic int status_slot(logic [15:0] address);
     logic [15:0] a = {address[15:2], 2'b00};
@@ -557,7 +567,10 @@ module koper_fma_tb;
     known = 1;
     case (history)
       0: return 32'h4B46_0001;
-      1: return {12'd0, 4'd8, 4'd0, 4'd8, 5'd0, 3'(bypass_depth)};
+      1: begin
+        known = bypass_depth > 0;
+        return {12'd0, 4'd8, 4'd0, 4'd8, 5'd0, 3'(bypass_depth)};
+      end
       2: return {16'd0, error_bits};
       3: return {20'd0, 4'(export_buffer.size()), 4'd0, 4'(export_credits)};
       4: return 32'(rejects[0]);
@@ -643,7 +656,7 @@ module koper_fma_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- model: one clk edge
+  // model: one clk edge
 
   function automatic void model_reset_clk(int n);
     // bundles that have not written by A+1 are cancelled
@@ -1040,6 +1053,26 @@ module koper_fma_tb;
           load_flight[i].resolved = 1;
         end
       end
+      begin
+        logic [1:0][7:0] busy;
+        for (int p = 0; p < processor_count; p++) begin
+          busy[p] = result_banks(p, n);
+          foreach (load_flight[i]) begin
+            if (load_flight[i].proc == p && load_flight[i].written == n) begin
+              busy[p] |= (load_flight[i].quad % 2 == 0) ? 8'h0F : 8'hF0;
+            end
+          end
+        end
+        if (write_port_busy.size() == 0 || write_port_first + write_port_busy.size() != n) begin
+          write_port_busy.delete();
+          write_port_first = n;
+        end
+        write_port_busy.push_back(busy);
+        if (write_port_busy.size() > 512) begin
+          void'(write_port_busy.pop_front());
+          write_port_first++;
+        end
+      end
       for (int i = 0; i < flights.size(); i++) begin
         if (flights[i].c + 9 == n) begin
           begin
@@ -1136,7 +1169,7 @@ module koper_fma_tb;
     status_record(n);
   endfunction
 
-  // ---------------------------------------------------------------- checks on sampled outputs
+  // checks on sampled outputs
 
   function automatic void check_export_output(int n);
     if (!checking) begin
@@ -1173,6 +1206,11 @@ module koper_fma_tb;
       return;
     end
     for (int h = 0; h < word_count; h++) begin
+      if (export_expect.known[h]) begin
+        export_words_checked++;
+      end else begin
+        export_words_unknown++;
+      end
       if (export_expect.known[h] && seen_exp_data[32 * h +: 32] !== export_expect.data[32 * h +: 32]) begin
         fail($sformatf("export data word %0d = %h, expected %h (bundle %0d proc %0d pair %0d fp64 %0d)", h,
                        seen_exp_data[32 * h +: 32], export_expect.data[32 * h +: 32],
@@ -1203,7 +1241,7 @@ module koper_fma_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- drives
+  // drives
 
   function automatic void drive_bundles(int n);
     for (int p = 0; p < processor_count; p++) begin
@@ -1316,7 +1354,7 @@ module koper_fma_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- debug master
+  // debug master
 
   function automatic bit is_bank(logic [15:0] address);
     return address < 16'h4000;
@@ -1474,7 +1512,7 @@ module koper_fma_tb;
       end
       if (!status_allowed(history, t.accept_edge - slack, n + slack, t.read_data, known)) begin
         string held = "";
-        foreach (status_history[history][i]) begin
+        for (int i = 0; i < status_history[history].size(); i++) begin
           if (status_history[history][i].edge_number > t.accept_edge - 24) begin
             held = {held, $sformatf(" %h@%0d", status_history[history][i].value, status_history[history][i].edge_number)};
           end
@@ -1504,16 +1542,16 @@ module koper_fma_tb;
     end
   endfunction
 
-  logic [15:0] drive_awaddr;
-  logic [31:0] drive_wdata;
-  logic [3:0]  drive_wstrb;
-  logic [15:0] drive_araddr;
-  bit          drive_awvalid;
-  bit          drive_wvalid;
-  bit          drive_arvalid;
-  bit          drive_bready;
-  bit          drive_rready;
-  int          ctl_reset_pending;
+  logic [15:0] drive_awaddr = '0;
+  logic [31:0] drive_wdata = '0;
+  logic [3:0]  drive_wstrb = '0;
+  logic [15:0] drive_araddr = '0;
+  bit          drive_awvalid = 0;
+  bit          drive_wvalid = 0;
+  bit          drive_arvalid = 0;
+  bit          drive_bready = 0;
+  bit          drive_rready = 0;
+  int          ctl_reset_pending = 0;
 
   // the ctl_clk side of the bench: the master resets with the slave, two ctl_clk edges after the pin
   function automatic void axi_edge(int n);
@@ -1689,7 +1727,7 @@ module koper_fma_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- the cycle
+  // the cycle
 
   function automatic void apply_inputs(int n);
     bundle0_valid = drive_bundle_valid[0];
@@ -1770,7 +1808,7 @@ module koper_fma_tb;
   endfunction
 
   // every cycle is worked in one place, and the tests wait for it
-  bit   bench_running;
+  bit   bench_running = 0;
   event cycle_done;
 
   always @(negedge clk) begin
@@ -1820,6 +1858,8 @@ module koper_fma_tb;
     if (errors == 0 && checks < 20) begin
       fail($sformatf("only %0d checks were made", checks));
     end
+    $display("%0d exports, %0d result words compared, %0d not known to the model", exports_seen,
+             export_words_checked, export_words_unknown);
     $display("%0d checks, %0d errors, %0d cycles", checks, errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1829,7 +1869,7 @@ module koper_fma_tb;
     $finish;
   endfunction
 
-  // ---------------------------------------------------------------- test helpers
+  // test helpers
 
   task automatic wait_until(int edge_number);
     while (cycle < edge_number) begin
@@ -1869,6 +1909,17 @@ module koper_fma_tb;
     end
     run(LOAD_SEEN + 2);
   endtask
+
+  // every edge from first to last had a result or load write on the bank
+  function automatic bit write_port_saturated(int proc, int bank, int first, int last);
+    for (int e = first; e <= last; e++) begin
+      int i = e - write_port_first;
+      if (i < 0 || i >= write_port_busy.size() || !write_port_busy[i][proc][bank]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   // the pipeline is empty and every write has landed
   task automatic settle();
@@ -1984,7 +2035,7 @@ module koper_fma_tb;
     axi_read(bank_address(proc, register, 2 * pair + half), data);
   endtask
 
-  // ---------------------------------------------------------------- reset sequences
+  // reset sequences
 
   // random inputs and resets with random timing, then both resets at the minimum length
   task automatic random_start();
@@ -2038,11 +2089,11 @@ module koper_fma_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- generators
+  // generators
 
-  int workload_phase;
+  int workload_phase = 0;
   int workload_bundles [2];
-  int workload_limit;
+  int workload_limit = 0;
   int workload_exports [2];
 
   function automatic void generate_bundle(int p, int n);
@@ -2053,10 +2104,10 @@ module koper_fma_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------- workload generator
+  // workload generator
 
-  int workload_start;
-  int workload_kind;
+  int workload_start = 0;
+  int workload_kind = 0;
 
   // registers read by bundles at edges where a load to them is still free in order
   function automatic bit load_fresh(int proc, int pair, int register, int sample);
@@ -2246,22 +2297,27 @@ module koper_fma_tb;
     workload_bundles[p]++;
   endfunction
 
-  // ---------------------------------------------------------------- tests
+  // tests
 
-  // ---------------------------------------------------------------- shared test pieces
+  // shared test pieces
 
   logic [263:0] vector_table [4000];
-  bit           record_exports;
-  logic [255:0] observed_data [$];
-  int           observed_pair [$];
-  int           observed_proc [$];
 
   localparam logic [31:0] ONE32 = 32'h3F80_0000;
   localparam logic [63:0] ONE64 = 64'h3FF0_0000_0000_0000;
 
+  // the forwarding depth is taken from CONFIG, because a netlist has no package to read it from
   task automatic start_checks();
+    logic [31:0] data;
     axi_check(ADDR_ID, 32'h4B46_0001);
-    axi_check(ADDR_CONFIG, {12'd0, 4'd8, 4'd0, 4'd8, 5'd0, 3'(koper_pkg::BYPASS_DEPTH)});
+    axi_read(ADDR_CONFIG, data);
+    bypass_depth = int'(data[2:0]);
+    if (bypass_depth < 1 || bypass_depth > 4) begin
+      fail($sformatf("CONFIG gives a forwarding depth of %0d", bypass_depth));
+      bypass_depth = 1;
+    end
+    note($sformatf("forwarding depth %0d", bypass_depth));
+    axi_check(ADDR_CONFIG, {12'd0, 4'd8, 4'd0, 4'd8, 5'd0, 3'(bypass_depth)});
     axi_check(ADDR_EXPORT, 32'h0000_0008);
     axi_check(ADDR_ERROR, 32'd0);
   endtask
@@ -2388,7 +2444,7 @@ module koper_fma_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- workload
+  // workload
 
   task automatic latency_sweep(bit fp64, output int latency);
     logic [63:0] fresh [15];
@@ -2534,7 +2590,7 @@ module koper_fma_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
-  // ---------------------------------------------------------------- random FP32 and FP64 against the model
+  // random FP32 and FP64 against the model
 
   // one bundle per slot vector pair: thread t of slot k takes vector base + 2k + t
   task automatic fp32_vector_batch(int first_vector, int bundles, bit same_threads, bit all_slots);
@@ -2665,10 +2721,10 @@ module koper_fma_tb;
     int rc = b.slots[0].src_c[4:1];
     return ra == rb || rb == rc || ra == rc;
   endfunction
-  // ---------------------------------------------------------------- FP64 and FP32 interleaved
+  // FP64 and FP32 interleaved
 
   int mixed_count [2];
-  int mixed_limit;
+  int mixed_limit = 0;
   int mixed_next [2];
   bit mixed_last64 [2];
   int mixed_last_dst [2];
@@ -2759,7 +2815,7 @@ module koper_fma_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- dependent bundles
+  // dependent bundles
 
   // the outcome that the forwarding tables give for the last write to a register
   function automatic bit table_new(int d, bit same_slot, bit r1, int k, bit fp64_involved);
@@ -2908,7 +2964,7 @@ module koper_fma_tb;
     end
     read_slot_status();
   endtask
-  // ---------------------------------------------------------------- decode errors
+  // decode errors
 
   task automatic expect_status(logic [15:0] address, logic [31:0] expected);
     axi_check(address, expected);
@@ -3033,7 +3089,7 @@ module koper_fma_tb;
     readback_random(32);
   endtask
 
-  // ---------------------------------------------------------------- export buffer and credits
+  // export buffer and credits
 
   task automatic exported_burst(int count, int spacing = 2, bit both = 0);
     int s = cycle + 4;
@@ -3125,7 +3181,7 @@ module koper_fma_tb;
     expect_status(ADDR_EXPORT_DROPS, 0);
     readback_random(16);
   endtask
-  // ---------------------------------------------------------------- debug access
+  // debug access
 
   task automatic test_axi();
     logic [31:0] data;
@@ -3164,7 +3220,7 @@ module koper_fma_tb;
       axi_read(fp64_address(p, 8), data);
     end
     axi_check(ADDR_ID | 16'h3, 32'h4B46_0001);
-    axi_check(ADDR_CONFIG | 16'h2, {12'd0, 4'd8, 4'd0, 4'd8, 5'd0, 3'(koper_pkg::BYPASS_DEPTH)});
+    axi_check(ADDR_CONFIG | 16'h2, {12'd0, 4'd8, 4'd0, 4'd8, 5'd0, 3'(bypass_depth)});
     axi_check(ADDR_EXPORT, 32'h0000_0008);
     read_slot_status();
 
@@ -3186,7 +3242,7 @@ module koper_fma_tb;
       axi_check(ADDR_ERROR, 32'd0);
     end
 
-    // AW and W at different edges, responses held to_edge taken
+    // AW and W at different edges, responses held until taken
     address = bank_address(0, 9, 17);
     axi_write_start(address, random32(), 4'hF, EXPECT_OKAY, 3, 0, 3);
     axi_wait();
@@ -3236,6 +3292,38 @@ module koper_fma_tb;
       axi_read(bank_address(0, 11, random_below(64)), data, EXPECT_SLVERR);
       settle();
       axi_read(bank_address(0, 3, random_below(64)), data);
+    end
+
+    // write time-out: results on every other edge and loads draining on the edges between
+    begin
+      int s = cycle + 4;
+      logic [15:0] target = bank_address(0, 13, 2 * 9);
+      logic [31:0] original;
+      logic [31:0] data_written = random32();
+      for (int i = 0; i < timeout_bundle_count; i++) begin
+        issue(0, s + 2 * i, 3, fp32_bundle(slot_op(5, 1, 2, 3), slot_off(), slot_off(), slot_off(), i % 2 == 0));
+      end
+      for (int i = 0; i < 3 * timeout_bundle_count / 4; i++) begin
+        queue_load(0, 7, 1, 8'hFF, random256(), s, 1);
+      end
+      run(30);
+      axi_read(target, original);
+      axi_write_start(target, data_written, 4'hF, EXPECT_EITHER);
+      axi_wait();
+      checks++;
+      if (last_write.response == RESP_OKAY
+          && write_port_saturated(0, 5, last_write.accept_edge, last_write.response_edge)) begin
+        fail("debug write answered OKAY although results and loads took its bank at every edge");
+      end
+      if (last_write.response == RESP_SLVERR
+          && !write_port_saturated(0, 5, last_write.accept_edge + 4, last_write.response_edge - 4)) begin
+        fail("debug write answered SLVERR although its bank had free edges");
+      end
+      if (last_write.response != RESP_SLVERR) begin
+        fail("debug write time-out not reached: the bank was not kept busy");
+      end
+      settle();
+      axi_check(target, original);
     end
 
     // bundle read and load on one word: old at n+1, new from n+7
@@ -3327,7 +3415,7 @@ module koper_fma_tb;
     read_slot_status();
     readback_random(24);
   endtask
-  // ---------------------------------------------------------------- resets
+  // resets
 
   task automatic pulse_rst(int length);
     drive_rst_n = 0;
@@ -3593,7 +3681,7 @@ module koper_fma_tb;
     cycle = 0;
     checking = 0;
     max_cycles = 60000;
-    bypass_depth = koper_pkg::BYPASS_DEPTH;
+    bypass_depth = 0;
     record_exports = 0;
     credit_delay_max = 4;
     credit_hold = 0;
@@ -3633,6 +3721,12 @@ module koper_fma_tb;
     drive_ctl_rst_n = 0;
     rst_n = 0;
     ctl_rst_n = 0;
+    write_txn = '{default: 0};
+    read_txn = '{default: 0};
+    last_write = '{default: 0};
+    last_read = '{default: 0};
+    export_expect = '{default: 0};
+    drive_load = '{default: 0};
     $display("test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
 
     random_start();
