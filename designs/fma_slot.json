@@ -16,6 +16,7 @@
     "rtl/slot_round.sv",
     "rtl/slot_special.sv",
     "rtl/slot_status.sv",
+    "rtl/slot_trailing.sv",
     "rtl/fma_slot.sv"
   ],
   "inc": [],

@@ -52,7 +52,6 @@ load_ff = 4
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
