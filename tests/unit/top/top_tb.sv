@@ -300,8 +300,11 @@ module top_tb;
   int credit_hold = 0;
   int pending_credits [$];
 
+  // the receiver is reset with the block and returns no credit for an entry sent before the reset
   always @(negedge clk) begin
-    if (exp_valid) begin
+    if (rst_n !== 1'b1) begin
+      pending_credits.delete();
+    end else if (exp_valid === 1'b1) begin
       exported++;
       export_log.push_back({exp_proc, exp_pair, exp_data});
       last_slots = exp_slots;
@@ -322,10 +325,11 @@ module top_tb;
     end
   end
 
+  // both resets at their minimum length, 8 clk cycles and 4 ctl_clk cycles
   task automatic reset_all();
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    tick(10);
+    tick(8);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
     tick(6);
@@ -1259,6 +1263,586 @@ module top_tb;
     status_expect(16'h4000, 32'h4B46_0001, "ID after ctl_rst_n");
   endtask
 
+  // status after a reset: every counter and sticky bit cleared, credits full, nothing exported
+  task automatic test_status_after_reset();
+    check(exported == 0, $sformatf("nothing exported after the first reset, saw %0d", exported));
+    status_expect(16'h4008, 32'h0, "ERROR after reset");
+    status_expect(16'h400C, 32'h0000_0008, "EXPORT after reset");
+    status_expect(16'h4010, 32'h0, "P0_REJECTS after reset");
+    status_expect(16'h4014, 32'h0, "P1_REJECTS after reset");
+    status_expect(16'h4018, 32'h0, "EXPORT_DROPS after reset");
+    for (int i = 0; i < 8; i++) begin
+      status_expect(16'(16'h4100 + 16 * i), 32'h0, $sformatf("SLOT_OPS %0d after reset", i));
+      status_expect(16'(16'h4104 + 16 * i), 32'h0, $sformatf("SLOT_FLAGS %0d after reset", i));
+    end
+    for (int p = 0; p < 2; p++) begin
+      status_expect(16'(16'h4200 + 16 * p), 32'h0, $sformatf("FP64_OPS %0d after reset", p));
+      status_expect(16'(16'h4204 + 16 * p), 32'h0, $sformatf("FP64_FLAGS %0d after reset", p));
+    end
+  endtask
+
+  // resets at their minimum length in every cycle of a debug transfer
+  // Each run presents one request at a ctl_clk edge c0, asserts rst_n, ctl_rst_n or both for 8 clk cycles from
+  // c0 + offset, and then reads another word at the first cycle the slave takes requests again. A and R are the
+  // clk edges that sample rst_n low and high again, A' and R' the ctl_clk edges that do so for ctl_rst_n, and
+  // ctl_clk rises on the odd clk cycles here.
+  typedef struct {
+    longint at;
+    bit     awready;
+    bit     wready;
+    bit     arready;
+    bit     bvalid;
+    bit     rvalid;
+    bit     aw_take;
+    bit     w_take;
+    bit     ar_take;
+  } slave_edge_t;
+
+  slave_edge_t slave_edges [$];
+  bit          sweep_recording;
+  bit          sweep_write_issued;
+
+  always @(posedge ctl_clk) begin
+    if (sweep_recording) begin
+      slave_edge_t e;
+      e.at = cycle;
+      e.awready = s_axi_awready;
+      e.wready = s_axi_wready;
+      e.arready = s_axi_arready;
+      e.bvalid = s_axi_bvalid;
+      e.rvalid = s_axi_rvalid;
+      e.aw_take = s_axi_awvalid & s_axi_awready;
+      e.w_take = s_axi_wvalid & s_axi_wready;
+      e.ar_take = s_axi_arvalid & s_axi_arready;
+      slave_edges.push_back(e);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sweep_recording && dut.bank_write_issued != 2'b00) begin
+      sweep_write_issued = 1;
+    end
+  end
+
+  function automatic longint next_ctl_edge(longint at);
+    return (at % 2 == 1) ? at : at + 1;
+  endfunction
+
+  task automatic sweep_run(int kind, int resets, int offset, logic [15:0] old_address, logic [31:0] old_value,
+                           logic [31:0] new_value, logic [15:0] other_address, logic [31:0] other_value,
+                           output bit written);
+    // kind: 0 bank read, 1 bank read of a busy bank, 2 bank write, 3 status read of ID, 4 bank write whose data
+    // follows its address by six ctl_clk cycles
+    bit          is_write;
+    bit          master_dropped;
+    bit          old_answered;
+    longint      old_answer_at;
+    longint      old_accept_at;
+    longint      old_first_take_at;
+    logic [1:0]  old_resp;
+    logic [31:0] old_data;
+    bit          fresh_answered;
+    logic [1:0]  fresh_resp;
+    logic [31:0] fresh_data;
+    longint      fresh_presented;
+    longint      c0;
+    longint      a;
+    longint      r;
+    longint      x;
+    longint      y;
+    longint      a_ctl;
+    longint      r_ctl;
+    longint      first_open;
+    bit          old_done_at_open;
+    bit          reset_over;
+    bit          master_done;
+    bit          busy_done;
+    logic [95:0] busy;
+
+    is_write = (kind == 2 || kind == 4);
+    master_dropped = 0;
+    reset_over = 0;
+    master_done = 0;
+    busy_done = 0;
+    old_answered = 0;
+    old_accept_at = -1;
+    old_first_take_at = -1;
+    old_answer_at = -1;
+    fresh_answered = 0;
+    old_done_at_open = 0;
+    slave_edges.delete();
+    sweep_write_issued = 0;
+    busy = '0;
+    busy[0 +: 23] = slot_field(1'b1, 2'b00, 31, 0, 8, 0);
+
+    @(posedge ctl_clk);
+    sweep_recording = 1;
+    c0 = cycle;
+    a = c0 + offset + 1;
+    r = a + 8;
+    x = next_ctl_edge(a + 2);
+    y = next_ctl_edge(r + 2);
+    a_ctl = next_ctl_edge(a);
+    r_ctl = next_ctl_edge(r);
+    first_open = 0;
+    if (resets != 1) first_open = y + 2;
+    if (resets != 0 && r_ctl + 6 > first_open) first_open = r_ctl + 6;
+
+    fork
+      // the request, taken back when ctl_rst_n resets the master with the slave
+      begin
+        #0.1;
+        s_axi_bready = 1'b1;
+        s_axi_rready = 1'b1;
+        if (is_write) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = old_address;
+          s_axi_wvalid = (kind == 2);
+          s_axi_wdata = new_value;
+          s_axi_wstrb = 4'hF;
+        end else begin
+          s_axi_arvalid = 1'b1;
+          s_axi_araddr = old_address;
+        end
+        for (int n = 0; n < 200 && !master_dropped && !old_answered; n++) begin
+          bit aw_done;
+          bit w_done;
+          bit ar_done;
+          @(posedge ctl_clk);
+          if (master_dropped) break;
+          aw_done = s_axi_awvalid && s_axi_awready;
+          w_done = s_axi_wvalid && s_axi_wready;
+          ar_done = s_axi_arvalid && s_axi_arready;
+          if (is_write && s_axi_bvalid && !s_axi_awvalid && !s_axi_wvalid) begin
+            old_answered = 1;
+            old_answer_at = cycle;
+            old_resp = s_axi_bresp;
+          end else if (!is_write && s_axi_rvalid && !s_axi_arvalid) begin
+            old_answered = 1;
+            old_answer_at = cycle;
+            old_resp = s_axi_rresp;
+            old_data = s_axi_rdata;
+          end
+          #0.1;
+          if (aw_done) s_axi_awvalid = 1'b0;
+          if (w_done) s_axi_wvalid = 1'b0;
+          if (ar_done) s_axi_arvalid = 1'b0;
+          if ((aw_done || w_done || ar_done) && old_first_take_at < 0) begin
+            old_first_take_at = cycle;
+          end
+          if ((aw_done || w_done || ar_done) && !s_axi_awvalid && !s_axi_wvalid && !s_axi_arvalid) begin
+            old_accept_at = cycle;
+          end
+          // kind 4 sends its data six ctl_clk cycles after the address
+          if (kind == 4 && n == 5) s_axi_wvalid = 1'b1;
+        end
+        check(master_dropped || old_answered, $sformatf("sweep kind %0d resets %0d offset %0d: request never answered",
+                                                        kind, resets, offset));
+        master_done = 1;
+      end
+      // the resets
+      begin
+        @(negedge clk);
+        tick(offset);
+        if (resets != 1) rst_n = 1'b0;
+        if (resets != 0) begin
+          ctl_rst_n = 1'b0;
+          master_dropped = 1;
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+          s_axi_bready = 1'b0;
+          s_axi_rready = 1'b0;
+        end
+        tick(8);
+        rst_n = 1'b1;
+        ctl_rst_n = 1'b1;
+        reset_over = 1;
+      end
+      // bundles that keep bank 0 of processor 0 busy
+      begin
+        if (kind == 1) begin
+          for (int i = 0; i < 24; i++) begin
+            drive_bundle(0, 0, busy);
+            tick();
+            idle_bundles();
+            tick();
+          end
+        end
+        busy_done = 1;
+      end
+    join_none
+    // the fresh read starts once the reset is over and the read channel is free
+    @(negedge clk);
+    while (!reset_over || s_axi_arvalid === 1'b1) @(negedge clk);
+    fresh_presented = cycle;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = other_address;
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    old_done_at_open = master_dropped || (old_answered && old_answer_at < first_open);
+    for (int n = 0; n < 300; n++) begin
+      @(posedge ctl_clk);
+      if (s_axi_arvalid && s_axi_arready) begin
+        #0.1;
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+    end
+    for (int n = 0; n < 300; n++) begin
+      @(posedge ctl_clk);
+      if (s_axi_rvalid) begin
+        fresh_answered = 1;
+        fresh_resp = s_axi_rresp;
+        fresh_data = s_axi_rdata;
+        break;
+      end
+    end
+    while (!master_done || !busy_done) @(negedge clk);
+    #0.1;
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    sweep_recording = 0;
+    written = sweep_write_issued;
+
+    if ($test$plusargs("sweep_trace")) begin
+      $display("sweep kind %0d resets %0d offset %0d: c0 %0d A %0d X %0d Y %0d A' %0d R' %0d open %0d, old taken %0d answered %0d at %0d resp %0d data %h, written %0d, next read %0d %h",
+               kind, resets, offset, c0, a, x, y, a_ctl, r_ctl, first_open, old_accept_at, old_answered, old_answer_at,
+               old_resp, old_data, written, fresh_resp, fresh_data);
+    end
+
+    // fresh read: answered with the word of its own address
+    check(fresh_answered && fresh_resp == 2'b00 && fresh_data === other_value,
+          $sformatf("sweep kind %0d resets %0d offset %0d: next read answered %0d resp %0d data %h, expected %h",
+                    kind, resets, offset, fresh_answered, fresh_resp, fresh_data, other_value));
+
+    // the old request
+    if (old_answered) begin
+      if (!is_write && old_resp == 2'b10) begin
+        check(old_data === 32'h0, $sformatf("sweep kind %0d resets %0d offset %0d: SLVERR read data %h", kind,
+                                              resets, offset, old_data));
+      end
+      if (old_resp == 2'b00) begin
+        if (kind == 3) begin
+          check(old_data === 32'h4B46_0001, $sformatf("sweep offset %0d: ID read %h", offset, old_data));
+        end else if (!is_write) begin
+          check(old_data === old_value, $sformatf("sweep kind %0d resets %0d offset %0d: read %h, expected %h",
+                                                  kind, resets, offset, old_data, old_value));
+        end else begin
+          check(written, $sformatf("sweep resets %0d offset %0d: write answered OKAY but not carried out",
+                                   resets, offset));
+        end
+        // a request taken by X whose answer reached the slave after X ends with SLVERR
+        if (resets != 1 && old_first_take_at >= 0 && old_first_take_at <= x && old_answer_at > x + 2) begin
+          check(1'b0, $sformatf("sweep kind %0d resets %0d offset %0d: OKAY at %0d after X %0d", kind, resets, offset,
+                                old_answer_at, x));
+        end
+      end
+      if (resets != 0) begin
+        check(old_answer_at < a_ctl + 4, $sformatf("sweep kind %0d resets %0d offset %0d: response at %0d after A' %0d",
+                                                   kind, resets, offset, old_answer_at, a_ctl));
+      end
+    end else if (resets == 0) begin
+      check(1'b0, $sformatf("sweep kind %0d offset %0d: no response after rst_n alone", kind, offset));
+    end
+
+    // readies and valids edge by edge
+    foreach (slave_edges[i]) begin
+      slave_edge_t e;
+      bit ready;
+      e = slave_edges[i];
+      ready = e.awready | e.wready | e.arready;
+      if (resets != 1 && e.at > x && e.at <= y) begin
+        check(!ready, $sformatf("sweep kind %0d resets %0d offset %0d: ready at %0d inside (X %0d, Y %0d]", kind,
+                                resets, offset, e.at, x, y));
+      end
+      if (resets != 0 && e.at >= a_ctl + 4 && e.at <= r_ctl + 4) begin
+        check(!ready, $sformatf("sweep kind %0d resets %0d offset %0d: ready at %0d inside [A'+2, R'+2]", kind,
+                                resets, offset, e.at));
+      end
+      if (resets != 0 && e.at >= a_ctl + 4 && e.at <= first_open) begin
+        check(!e.bvalid && !e.rvalid, $sformatf("sweep kind %0d resets %0d offset %0d: response valid at %0d", kind,
+                                                 resets, offset, e.at));
+      end
+      // a request waiting at the first edge after the windows is taken there, when the slave is idle
+      if (e.at == first_open && old_done_at_open && fresh_presented < first_open) begin
+        check(e.ar_take || e.aw_take || e.w_take, $sformatf("sweep kind %0d resets %0d offset %0d: no request taken at %0d",
+                                                             kind, resets, offset, e.at));
+      end
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    int proc [5];
+    int thread [5];
+    int register [5];
+    int runs;
+    // kind 0: p1 r11 (bank 3), kind 1: p0 r16 (bank 0, busy), kind 2: p1 r13 (bank 5), kind 3: ID, kind 4: p0 r6
+    proc = '{1, 0, 1, 0, 0};
+    thread = '{40, 0, 41, 0, 43};
+    register = '{11, 16, 13, 0, 6};
+    runs = 0;
+    for (int kind = 0; kind < 5; kind++) begin
+      debug_set(proc[kind], thread[kind], register[kind], 32'hC0DE_0000 + 32'(kind));
+      debug_set(1 - proc[kind], 50, 9, 32'h0DD0_0000 + 32'(kind));
+      for (int resets = 0; resets < 3; resets++) begin
+        for (int offset = 0; offset < 28; offset++) begin
+          bit written;
+          logic [31:0] old_value;
+          logic [31:0] new_value;
+          old_value = model[proc[kind]][thread[kind]][register[kind]];
+          new_value = 32'h5EED_0000 + 32'(runs);
+          sweep_run(kind, resets, offset, (kind == 3) ? 16'h4000 : bank_address(proc[kind], thread[kind], register[kind]),
+                    old_value, new_value, bank_address(1 - proc[kind], 50, 9), model[1 - proc[kind]][50][9], written);
+          if (kind == 1) begin
+            forget(0, 0, 31);
+            forget(0, 1, 31);
+          end
+          if ((kind == 2 || kind == 4) && written) begin
+            set_word(proc[kind], thread[kind], register[kind], new_value);
+          end
+          tick(4);
+          if (kind != 3) begin
+            debug_expect(proc[kind], thread[kind], register[kind],
+                         $sformatf("sweep kind %0d resets %0d offset %0d, word afterwards", kind, resets, offset));
+          end
+          runs++;
+        end
+      end
+    end
+    $display("   %0d reset runs", runs);
+  endtask
+
+  // status clears: SLOT_CLEAR and FP64_CLEAR reach their own counters only, and an event at the clearing edge
+  // counts after the clear (the clearing edge and the result edges are read at the top's wires)
+  longint clear_edge;
+  int     counted_after_clear;
+  int     clear_watch;
+  int     clear_watch_fp64;
+
+  always @(posedge clk) begin
+    if (clear_watch >= 0) begin
+      if (dut.slot_clear[clear_watch]) begin
+        clear_edge = cycle;
+        counted_after_clear = 0;
+      end else if (clear_edge >= 0 && dut.slot_res_valid[clear_watch / 4][clear_watch % 4]) begin
+        counted_after_clear++;
+      end
+    end
+    if (clear_watch_fp64 >= 0) begin
+      if (dut.fp64_clear[clear_watch_fp64]) begin
+        clear_edge = cycle;
+        counted_after_clear = 0;
+      end else if (clear_edge >= 0 && dut.gang_res_valid[clear_watch_fp64]) begin
+        counted_after_clear++;
+      end
+    end
+  end
+
+  bit watch_rejects;
+  int rejects_after_clear;
+
+  always @(posedge clk) begin
+    if (watch_rejects) begin
+      if (dut.u_status.write_p0) rejects_after_clear = 0;
+      if (rejects_after_clear >= 0 && (dut.error_conflict[0] | dut.error_spacing[0] | dut.error_format[0])) begin
+        rejects_after_clear++;
+      end
+    end
+  end
+
+  task automatic read_status(logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    check(response == 2'b00, $sformatf("status read %h response %0d", address, response));
+  endtask
+
+  task automatic test_status_clears();
+    logic [95:0] fp32;
+    logic [95:0] fp64;
+    logic [31:0] ops_before [10];
+    logic [31:0] ops [10];
+    logic [31:0] flags [10];
+    logic [1:0] response;
+
+    // every slot of both processors and the fp64 path of processor 0 produce results
+    for (int p = 0; p < 2; p++) for (int t = 44; t < 46; t++) for (int r = 0; r < 12; r++) begin
+      debug_set(p, t, r, random_value());
+    end
+    fp32 = '0;
+    for (int k = 0; k < 4; k++) fp32[23*k +: 23] = slot_field(1'b1, 2'b00, 24 + k, k, k + 4, k + 8);
+    fp64 = '0;
+    fp64[95] = 1'b1;
+    fp64[0 +: 23] = slot_field(1'b1, 2'b00, 28, 0, 2, 4);
+    for (int i = 0; i < 10; i++) read_status(16'(i < 8 ? 16'h4100 + 16 * i : 16'h4200 + 16 * (i - 8)), ops_before[i]);
+    tick();
+    for (int n = 0; n < 5; n++) begin
+      drive_bundle(0, 22, fp32);
+      drive_bundle(1, 22, fp32);
+      tick();
+      idle_bundles();
+      tick();
+      drive_bundle(0, 22, fp64);
+      tick();
+      idle_bundles();
+      tick();
+    end
+    idle_bundles();
+    model_fp32(0, 22, fp32);
+    model_fp32(1, 22, fp32);
+    for (int t = 44; t < 46; t++) for (int r = 28; r < 30; r++) forget(0, t, r);
+    tick(20);
+    for (int i = 0; i < 10; i++) begin
+      read_status(16'(i < 8 ? 16'h4100 + 16 * i : 16'h4200 + 16 * (i - 8)), ops[i]);
+      read_status(16'(i < 8 ? 16'h4104 + 16 * i : 16'h4204 + 16 * (i - 8)), flags[i]);
+      check(ops[i] - ops_before[i] == ((i < 8) ? 10 : (i == 8) ? 10 : 0),
+            $sformatf("results counted in status %0d: %0d", i, ops[i] - ops_before[i]));
+    end
+    if (real_mode) begin
+      check(flags[0][0] && flags[8][0], "inexact results flagged");
+    end
+
+    // each clear reaches its own counter only
+    for (int c = 0; c < 10; c++) begin
+      axi_write(16'(c < 8 ? 16'h4108 + 16 * c : 16'h4208 + 16 * (c - 8)), 32'h0, 4'hF, 0, response);
+      check(response == 2'b00, $sformatf("clear %0d response %0d", c, response));
+      status_expect(16'(c < 8 ? 16'h4108 + 16 * c : 16'h4208 + 16 * (c - 8)), 32'h0, "clear register reads 0");
+      ops[c] = 0;
+      flags[c] = 0;
+      for (int i = 0; i < 10; i++) begin
+        status_expect(16'(i < 8 ? 16'h4100 + 16 * i : 16'h4200 + 16 * (i - 8)), ops[i],
+                      $sformatf("after clear %0d, ops %0d", c, i));
+        status_expect(16'(i < 8 ? 16'h4104 + 16 * i : 16'h4204 + 16 * (i - 8)), flags[i],
+                      $sformatf("after clear %0d, flags %0d", c, i));
+      end
+    end
+
+    // clears in a stream of results, at every phase of the stream
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int fp = 0; fp < 2; fp++) begin
+        logic [31:0] value;
+        clear_edge = -1;
+        clear_watch = fp ? -1 : 1;
+        clear_watch_fp64 = fp ? 0 : -1;
+        // valid on every cycle: every other bundle is executed, so a result leaves the slot on every edge
+        tick();
+        drive_bundle(0, 22, fp ? fp64 : fp32);
+        tick(phase);
+        axi_write(fp ? 16'h4208 : 16'h4118, 32'h0, 4'hF, 0, response);
+        tick(phase);
+        idle_bundles();
+        tick(20);
+        clear_watch = -1;
+        clear_watch_fp64 = -1;
+        read_status(fp ? 16'h4200 : 16'h4110, value);
+        check(clear_edge >= 0 && value == 32'(counted_after_clear),
+              $sformatf("%s clear in a stream, phase %0d: read %0d, results from the clearing edge on %0d",
+                        fp ? "fp64" : "slot", phase, value, counted_after_clear));
+      end
+    end
+    model_fp32(0, 22, fp32);
+    for (int t = 44; t < 46; t++) for (int r = 28; r < 30; r++) forget(0, t, r);
+  endtask
+
+  // saturating counters: rejected bundles and dropped export entries
+  task automatic test_counter_saturation();
+    logic [95:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+
+    // valid on every cycle with a format error: one is rejected, the next dropped, so each cycle counts once
+    axi_write(16'h4010, 32'h0, 4'hF, 0, response);
+    axi_write(16'h4014, 32'h0, 4'hF, 0, response);
+    data = '0;
+    data[92] = 1'b1;
+    tick();
+    drive_bundle(0, 3, data);
+    drive_bundle(1, 3, data);
+    tick(65530);
+    idle_bundles();
+    tick(4);
+    status_expect(16'h4010, 32'd65530, "p0 rejects just below saturation");
+    status_expect(16'h4014, 32'd65530, "p1 rejects just below saturation");
+    drive_bundle(0, 3, data);
+    drive_bundle(1, 3, data);
+    tick(10);
+    idle_bundles();
+    tick(4);
+    status_expect(16'h4010, 32'hFFFF, "p0 rejects saturated");
+    status_expect(16'h4014, 32'hFFFF, "p1 rejects saturated");
+
+    // a clear in the middle of events: the event at the clearing edge counts after it
+    rejects_after_clear = -1;
+    watch_rejects = 1;
+    tick();
+    drive_bundle(0, 3, data);
+    tick(20);
+    axi_write(16'h4010, 32'h0, 4'hF, 0, response);
+    tick(20);
+    idle_bundles();
+    tick(4);
+    watch_rejects = 0;
+    tick(4);
+    status_expect(16'h4014, 32'hFFFF, "p1 rejects kept by the p0 clear");
+    axi_read(16'h4010, value, response);
+    check(value == 32'(rejects_after_clear), $sformatf("p0 rejects after a clear among events: %0d, from the clearing edge on %0d",
+                                                     value, rejects_after_clear));
+    axi_write(16'h4010, 32'h0, 4'hF, 0, response);
+    axi_write(16'h4014, 32'h0, 4'hF, 0, response);
+    status_expect(16'h4014, 32'h0, "p1 rejects cleared");
+    axi_write(16'h4008, 32'hFFFF_FFFF, 4'hF, 0, response);
+
+    // export entries with the credits withheld: after 8 sent and 8 buffered, both processors drop one entry on
+    // the same edge every other cycle
+    axi_write(16'h4018, 32'h0, 4'hF, 0, response);
+    status_expect(16'h400C, 32'h0000_0008, "credits full before the drops");
+    credit_hold = 1;
+    data = '0;
+    data[94] = 1'b1;
+    tick();
+    for (int n = 0; n < 20; n++) begin
+      drive_bundle(0, 3, data);
+      drive_bundle(1, 3, data);
+      tick();
+      idle_bundles();
+      tick();
+    end
+    tick(20);
+    status_expect(16'h4018, 32'd24, "drops before saturation");
+    tick();
+    for (int n = 0; n < 32755; n++) begin
+      drive_bundle(0, 3, data);
+      drive_bundle(1, 3, data);
+      tick();
+      idle_bundles();
+      tick();
+    end
+    tick(20);
+    status_expect(16'h4018, 32'hFFFE, "drops at 0xFFFE");
+    tick();
+    drive_bundle(0, 3, data);
+    drive_bundle(1, 3, data);
+    tick();
+    idle_bundles();
+    tick(20);
+    status_expect(16'h4018, 32'hFFFF, "two drops on one edge saturate");
+    for (int n = 0; n < 4; n++) begin
+      drive_bundle(n % 2, 3, data);
+      tick();
+      idle_bundles();
+      tick();
+    end
+    tick(20);
+    status_expect(16'h4018, 32'hFFFF, "drops stay saturated");
+    status_expect(16'h4008, 32'h100, "overflow bit");
+    credit_hold = 0;
+    tick(60);
+    status_expect(16'h400C, 32'h0000_0008, "credits back after the drops");
+    axi_write(16'h4018, 32'h0, 4'hF, 0, response);
+    status_expect(16'h4018, 32'h0, "drops cleared");
+    axi_write(16'h4008, 32'hFFFF_FFFF, 4'hF, 0, response);
+  endtask
+
   initial begin
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
@@ -1288,9 +1872,13 @@ module top_tb;
     scan_in = 0;
     exported = 0;
     real_mode = $test$plusargs("real");
+    clear_watch = -1;
+    clear_watch_fp64 = -1;
     for (int p = 0; p < 2; p++) for (int t = 0; t < 64; t++) for (int r = 0; r < 32; r++) forget(p, t, r);
     reset_all();
     reset_done = 1;
+    $display("-- test_status_after_reset at %0d", cycle);
+    test_status_after_reset();
 
     $display("-- test_debug_access at %0d", cycle);
     test_debug_access();
@@ -1322,6 +1910,12 @@ module top_tb;
     end
     $display("-- test_resets at %0d", cycle);
     test_resets();
+    $display("-- test_reset_sweep at %0d", cycle);
+    test_reset_sweep();
+    $display("-- test_status_clears at %0d", cycle);
+    test_status_clears();
+    $display("-- test_counter_saturation at %0d", cycle);
+    test_counter_saturation();
 
     if (errors == 0) begin
       $display("TOP DEV PASS, %0d checks", checks);
@@ -1355,7 +1949,7 @@ module top_tb;
   end
 
   initial begin
-    #200000;
+    #1000000;
     $display("TOP DEV FAIL watchdog");
     $finish;
   end
