@@ -1,7 +1,7 @@
 package koper_pkg;
 
   // sizing
-  localparam int BYPASS_DEPTH = 2;
+  localparam int BYPASS_DEPTH = 4;
   localparam int SLOTS = 4;
   localparam int BANKS = 8;
   localparam int PROCS = 2;
