@@ -185,12 +185,30 @@ module writeback
     end
   end
 
+  // debug write fields, held beside the banks
+  // The debug slave sets these a cycle before it raises the request and keeps them until the access ends, so
+  // the copies are exact whenever a debug write can be issued, and the long wires from the west end get a
+  // cycle of their own.
+  logic [2:0]  held_bank;
+  logic [6:0]  held_word;
+  logic        held_half;
+  logic [31:0] held_data;
+  logic [3:0]  held_strobe;
+
+  always_ff @(posedge clk) begin
+    held_bank <= debug_bank;
+    held_word <= debug_word;
+    held_half <= debug_half;
+    held_data <= debug_data;
+    held_strobe <= debug_strobe;
+  end
+
   // debug write takes a cycle with neither
   logic [7:0] debug_write;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      debug_write[b] = debug_write_request & ~debug_write_issued & (debug_bank == b[2:0])
+      debug_write[b] = debug_write_request & ~debug_write_issued & (held_bank == b[2:0])
                      & ~result_write[b] & ~(load_drain & load_group[b]);
     end
   end
@@ -221,9 +239,9 @@ module writeback
         write_data[b] = load_data[64*b[1:0] +: 64];
         write_bytes[b] = {{4{load_mask[2*b[1:0] + 1]}}, {4{load_mask[2*b[1:0]]}}};
       end else if (~result_write[b] & debug_write[b]) begin
-        write_address[b] = debug_word;
-        write_data[b] = {debug_data, debug_data};
-        write_bytes[b] = debug_half ? {debug_strobe, 4'b0000} : {4'b0000, debug_strobe};
+        write_address[b] = held_word;
+        write_data[b] = {held_data, held_data};
+        write_bytes[b] = held_half ? {held_strobe, 4'b0000} : {4'b0000, held_strobe};
       end
     end
   end
