@@ -41,6 +41,7 @@ module debug_slave
 
   output logic [15:2]       status_address,
   input  logic              status_mapped,
+  output logic              status_read,
   input  logic [31:0]       status_read_data,
   output logic              status_write,
   output logic [9:0]        status_write_data
@@ -223,7 +224,8 @@ module debug_slave
     ACCESS_DECODE,
     ACCESS_BANK,
     ACCESS_LAST,
-    ACCESS_READ
+    ACCESS_READ,
+    ACCESS_STATUS
   } access_state_t;
 
   access_state_t access_state;
@@ -241,6 +243,7 @@ module debug_slave
   assign read_done = bank_read_done[bank_proc];
 
   assign status_address = access_address;
+  assign status_read = (access_state == ACCESS_DECODE) & ~bank_space & ~access_write & status_mapped;
 
   // either reset ends the handshake: ctl_rst clears both toggles, rst answers
   // a request still open with SLVERR so that the ctl side never waits on it
@@ -256,10 +259,14 @@ module debug_slave
     end else begin
       case (access_state)
         ACCESS_DECODE: begin
-          if (~bank_space) begin
+          if (~bank_space & (access_write | ~status_mapped)) begin
             response_toggle <= ~response_toggle;
             response_error <= ~status_mapped;
           end
+        end
+        ACCESS_STATUS: begin
+          response_toggle <= ~response_toggle;
+          response_error <= 1'b0;
         end
         ACCESS_BANK: begin
           if (issued & bank_write) begin
@@ -305,9 +312,11 @@ module debug_slave
           if (bank_space) begin
             access_state <= ACCESS_BANK;
             bank_request <= 1'b1;
-          end else begin
+          end else if (access_write | ~status_mapped) begin
             access_state <= ACCESS_IDLE;
             status_write <= access_write & status_mapped;
+          end else begin
+            access_state <= ACCESS_STATUS;
           end
         end
         ACCESS_BANK: begin
@@ -326,6 +335,9 @@ module debug_slave
           if (read_done) begin
             access_state <= ACCESS_IDLE;
           end
+        end
+        ACCESS_STATUS: begin
+          access_state <= ACCESS_IDLE;
         end
         default: begin
           access_state <= ACCESS_IDLE;
@@ -353,7 +365,7 @@ module debug_slave
     end else if (access_state == ACCESS_BANK) begin
       wait_count <= wait_count + 1'b1;
     end
-    if ((access_state == ACCESS_DECODE) & ~access_write) begin
+    if (access_state == ACCESS_STATUS) begin
       response_data <= status_read_data;
     end else if ((access_state == ACCESS_READ) & read_done) begin
       response_data <= bank_read_data[bank_proc];

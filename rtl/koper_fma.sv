@@ -201,6 +201,7 @@ module koper_fma
   logic [1:0]                  bank_write_issued;
   logic [15:2]                 status_address;
   logic                        status_mapped;
+  logic                        status_read;
   logic [31:0]                 status_read_data;
   logic                        status_write;
   logic [9:0]                  status_write_data;
@@ -1095,6 +1096,7 @@ module koper_fma
     .bank_write_issued   (bank_write_issued),
     .status_address      (status_address),
     .status_mapped       (status_mapped),
+    .status_read         (status_read),
     .status_read_data    (status_read_data),
     .status_write        (status_write),
     .status_write_data   (status_write_data)
@@ -1103,6 +1105,7 @@ module koper_fma
   status_regs u_status (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .error_conflict   (error_conflict),
     .error_spacing    (error_spacing),
     .error_format     (error_format),
@@ -1118,6 +1121,7 @@ module koper_fma
     .fp64_clear       (fp64_clear),
     .address          (status_address),
     .mapped           (status_mapped),
+    .read             (status_read),
     .read_data        (status_read_data),
     .write            (status_write),
     .write_data       (status_write_data)

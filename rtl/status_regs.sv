@@ -3,6 +3,7 @@ module status_regs
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic [1:0]          error_conflict,
   input  logic [1:0]          error_spacing,
@@ -21,6 +22,7 @@ module status_regs
 
   input  logic [15:2]         address,
   output logic                mapped,
+  input  logic                read,
   output logic [31:0]         read_data,
   input  logic                write,
   input  logic [9:0]          write_data
@@ -109,35 +111,51 @@ module status_regs
   end
 
   // read
+  // the read is registered, because the slot counters come from tiles along the whole spine
+  logic [31:0] read_value;
+
   always_comb begin
     mapped = 1'b1;
-    read_data = '0;
+    read_value = '0;
     if (slot_space) begin
       case (register_index)
-        2'd0: read_data = slot_ops[slot_index];
-        2'd1: read_data = {28'b0, slot_flags[slot_index]};
-        2'd2: read_data = '0;
+        2'd0: read_value = slot_ops[slot_index];
+        2'd1: read_value = {28'b0, slot_flags[slot_index]};
+        2'd2: read_value = '0;
         default: mapped = 1'b0;
       endcase
     end else if (fp64_space) begin
       case (register_index)
-        2'd0: read_data = fp64_ops[fp64_index];
-        2'd1: read_data = {28'b0, fp64_flags[fp64_index]};
-        2'd2: read_data = '0;
+        2'd0: read_value = fp64_ops[fp64_index];
+        2'd1: read_value = {28'b0, fp64_flags[fp64_index]};
+        2'd2: read_value = '0;
         default: mapped = 1'b0;
       endcase
     end else begin
       case (word)
-        ADDR_ID[15:2]: read_data = BLOCK_ID;
-        ADDR_CONFIG[15:2]: read_data = {12'b0, 4'(EXPORT_DEPTH), 4'b0, 4'(EXPORT_CREDITS), 5'b0, 3'(BYPASS_DEPTH)};
-        ADDR_ERROR[15:2]: read_data = {22'b0, error_sticky};
-        ADDR_EXPORT[15:2]: read_data = {20'b0, export_occupancy, 4'b0, export_credits};
-        ADDR_P0_REJECTS[15:2]: read_data = {16'b0, p0_rejects};
-        ADDR_P1_REJECTS[15:2]: read_data = {16'b0, p1_rejects};
-        ADDR_EXPORT_DROPS[15:2]: read_data = {16'b0, export_drops};
+        ADDR_ID[15:2]: read_value = BLOCK_ID;
+        ADDR_CONFIG[15:2]: read_value = {12'b0, 4'(EXPORT_DEPTH), 4'b0, 4'(EXPORT_CREDITS), 5'b0, 3'(BYPASS_DEPTH)};
+        ADDR_ERROR[15:2]: read_value = {22'b0, error_sticky};
+        ADDR_EXPORT[15:2]: read_value = {20'b0, export_occupancy, 4'b0, export_credits};
+        ADDR_P0_REJECTS[15:2]: read_value = {16'b0, p0_rejects};
+        ADDR_P1_REJECTS[15:2]: read_value = {16'b0, p1_rejects};
+        ADDR_EXPORT_DROPS[15:2]: read_value = {16'b0, export_drops};
         default: mapped = 1'b0;
       endcase
     end
+  end
+
+  logic read_clock;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= read_value;
   end
 
 endmodule
