@@ -342,7 +342,7 @@ module top_tb;
 
     // id, config, unmapped
     status_expect(16'h4000, 32'h4B46_0001, "ID");
-    status_expect(16'h4004, 32'h0008_0802, "CONFIG");
+    status_expect(16'h4004, 32'h0008_0800 | 32'(koper_pkg::BYPASS_DEPTH), "CONFIG");
     axi_read(16'h4020, data, response);
     check(response == 2'b10 && data == 0, "unmapped read gives SLVERR and 0");
     axi_write(16'h4400, 32'h1, 4'hF, 0, response);
@@ -1923,6 +1923,19 @@ module top_tb;
       $display("TOP DEV FAIL, %0d of %0d checks missed", errors, checks);
     end
     $finish;
+  end
+
+  // the bank ends keep their own copies of the debug request fields, which is exact only while the fields stay
+  // still from the cycle before the request rises to the end of the access
+  logic [47:0] debug_fields_before;
+
+  always @(posedge clk) begin
+    logic [47:0] fields;
+    fields = {dut.bank_write, dut.bank_proc, dut.bank_index, dut.bank_word, dut.bank_half, dut.bank_data, dut.bank_strobe};
+    if (reset_done && dut.bank_request === 1'b1) begin
+      check(fields === debug_fields_before, "debug request fields move while the request is raised");
+    end
+    debug_fields_before = fields;
   end
 
   // control outputs are known from the end of the first reset on
