@@ -108,6 +108,7 @@ module koper_fma_tb;
   int          reader_bundle_count = 16;
   int          timeout_bundle_count = 70;
   int          seed = 0;
+  bit          trace = 0;
   real         period_ns = 0.0;
   int          cycle = 0;
   int          errors = 0;
@@ -319,8 +320,9 @@ module koper_fma_tb;
   int            last_accept [2];
   int            flight_count = 0;
 
-  // completed bundles, kept for the tests that inspect them
+  // completed bundles, kept for the tests that inspect them and for reports
   flight_t       finished [$];
+  flight_t       retired [$];
   bit            keep_finished = 0;
 
   // export model
@@ -1014,6 +1016,7 @@ module koper_fma_tb;
       f.forwarded = '0;
       f.operand_value = '0;
       flights.push_back(f);
+      if (trace) note($sformatf("bundle %0d proc %0d pair %0d sampled: %h", f.sequence_number, p, f.pair, b));
     end
   endfunction
 
@@ -1149,6 +1152,10 @@ module koper_fma_tb;
           if (keep_finished) begin
             finished.push_back(flights[i]);
           end
+          retired.push_back(flights[i]);
+          if (retired.size() > 64) begin
+            void'(retired.pop_front());
+          end
           flights.delete(i);
         end
       end
@@ -1167,6 +1174,29 @@ module koper_fma_tb;
       end
     end
     status_record(n);
+  endfunction
+
+  // a bundle's operands as the model saw them, for a mismatch report
+  function automatic void describe_bundle(int sequence_number);
+    foreach (retired[i]) begin
+      if (retired[i].sequence_number == sequence_number) begin
+        flight_t f = retired[i];
+        $display("  bundle %0d: proc %0d pair %0d sampled at %0d, data %h", sequence_number, f.proc, f.pair, f.sample,
+                 f.b);
+        for (int r = 0; r < register_count; r++) begin
+          if (f.d.needed[r]) begin
+            $display("    r%0d read at R%0d: even %h%s odd %h%s", r, f.d.second_read[r], f.register_value[r][0],
+                     f.register_known[r][0] ? "" : "?", f.register_value[r][1], f.register_known[r][1] ? "" : "?");
+          end
+        end
+        for (int k = 0; k < slot_count; k++) begin
+          if (f.b.slots[k].enable) begin
+            $display("    slot %0d: result even %h odd %h, forwarded %b", k, f.result[k][0], f.result[k][1],
+                     f.forwarded[k]);
+          end
+        end
+      end
+    end
   endfunction
 
   // checks on sampled outputs
@@ -1216,6 +1246,9 @@ module koper_fma_tb;
                        seen_exp_data[32 * h +: 32], export_expect.data[32 * h +: 32],
                        export_expect.sequence_number, export_expect.proc, export_expect.pair,
                        export_expect.fp64));
+        if (errors <= 10) begin
+          describe_bundle(export_expect.sequence_number);
+        end
       end
     end
   endfunction
@@ -1312,6 +1345,7 @@ module koper_fma_tb;
       end
     end
     load_flight.push_back(l);
+    if (trace) note($sformatf("load proc %0d pair %0d quad %0d mask %b accepted", l.proc, l.pair, l.quad, l.mask));
     load_last_accept[l.proc] = n;
     load_count_accepted++;
     void'(load_requests.pop_front());
@@ -1367,6 +1401,7 @@ module koper_fma_tb;
   // the write takes effect between acceptance and response
   function automatic void debug_write_accepted(inout axi_txn_t t, input int n);
     t.accept_edge = n;
+    if (trace) note($sformatf("debug write %h data %h strobe %b accepted", t.address, t.data, t.strobe));
     if (is_bank(t.address)) begin
       int index = address_index(t.address);
       pending_debug_index = index;
@@ -1378,6 +1413,7 @@ module koper_fma_tb;
   endfunction
 
   function automatic void debug_write_finished(inout axi_txn_t t, input int n, input bit maybe_written);
+    if (trace) note($sformatf("debug write %h answered %b%s", t.address, t.response, maybe_written ? ", may be written" : ""));
     if (is_bank(t.address)) begin
       int index = address_index(t.address);
       bit other = 0;
@@ -1438,6 +1474,7 @@ module koper_fma_tb;
 
   function automatic void debug_read_accepted(inout axi_txn_t t, input int n);
     t.accept_edge = n;
+    if (trace) note($sformatf("debug read %h accepted", t.address));
     if (is_bank(t.address)) begin
       int index = address_index(t.address);
       watch_index = index;
@@ -2101,6 +2138,8 @@ module koper_fma_tb;
       workload_generate(p, n);
     end else if (generator_mode == 2) begin
       mixed_generate(p, n);
+    end else if (generator_mode == 3) begin
+      stress_generate(p, n);
     end
   endfunction
 
@@ -3326,6 +3365,84 @@ module koper_fma_tb;
       axi_check(target, original);
     end
 
+    // debug writes to a bank that results of other words write at every other edge
+    for (int i = 0; i < 16; i++) begin
+      int p = i % 2;
+      int s = cycle + 4;
+      int register = 5 + 8 * random_below(4);
+      logic [15:0] target = bank_address(p, register, 2 * (8 + random_below(8)) + random_below(2));
+      for (int j = 0; j < 12; j++) begin
+        issue(p, s + 2 * j, random_below(8), fp32_bundle(slot_op(5'(5 + 8 * random_below(4)), 1, 2, 3), slot_off(),
+                                                         slot_off(), slot_off()));
+      end
+      run(10 + i);
+      axi_write(target, random32(), (i < 8) ? 4'hF : 4'(1 + random_below(15)));
+      settle();
+      axi_read(target, data);
+    end
+
+    // debug writes to a bank that both results and loads write, each on words of its own
+    for (int i = 0; i < 24; i++) begin
+      int p = i % 2;
+      int s = cycle + 4;
+      int load_pairs [4];
+      logic [15:0] target = bank_address(p, 5 + 8 * random_below(4), 2 * (16 + random_below(8)) + random_below(2));
+      for (int j = 0; j < 12; j++) begin
+        issue(p, s + 2 * j, random_below(8), fp32_bundle(slot_op(5'(5 + 8 * random_below(4)), 1, 2, 3), slot_off(),
+                                                         slot_off(), slot_off()));
+      end
+      for (int j = 0; j < 4; j++) begin
+        load_pairs[j] = 8 + random_below(8);
+        queue_load(p, load_pairs[j], 1 + 2 * random_below(4), 8'hFF, random256(), s + 4 + 3 * j + random_below(3));
+      end
+      run(4 + i);
+      axi_write(target, random32(), (i < 12) ? 4'hF : 4'(1 + random_below(15)));
+      settle();
+      axi_read(target, data);
+      for (int j = 0; j < 4; j++) begin
+        for (int r = 5; r < 32; r += 8) begin
+          check_register(p, r, load_pairs[j], random_below(2));
+        end
+      end
+    end
+
+    // debug writes while loads drain into the other half of the banks, on the lane of the debug write's bank
+    for (int i = 0; i < 16; i++) begin
+      int p = i % 2;
+      int bank = random_below(8);
+      int load_pair = 8 + random_below(8);
+      int load_quad = 2 * random_below(4) + (bank < 4 ? 1 : 0);
+      int debug_pair = 16 + random_below(8);
+      logic [15:0] target = bank_address(p, bank + 8 * random_below(4), 2 * debug_pair + random_below(2));
+      settle();
+      queue_load(p, load_pair, load_quad, 8'hFF, random256(), cycle + 2 + random_below(8));
+      axi_write(target, random32(), 4'hF);
+      settle();
+      axi_read(target, data);
+      for (int lane = 0; lane < 4; lane++) begin
+        check_register(p, 4 * load_quad + lane, load_pair, 0);
+        check_register(p, (4 * load_quad + lane + 4) % 32, load_pair, 0);
+        check_register(p, (4 * load_quad + lane + 4) % 32, load_pair, 1);
+      end
+    end
+
+    // debug writes that wait for their bank behind loads to other words of that bank
+    for (int i = 0; i < 12; i++) begin
+      int p = i % 2;
+      int pair = random_below(8);
+      int register = 4 * (1 + 2 * random_below(4)) + random_below(4);
+      logic [3:0] strobe = (i < 4) ? 4'hF : 4'(1 + random_below(15));
+      settle();
+      for (int j = 0; j < 6; j++) begin
+        queue_load(p, 8 + random_below(24), register / 4, 8'hFF, random256(), cycle + 2);
+      end
+      run(1 + random_below(4));
+      axi_write(bank_address(p, register, 2 * pair + random_below(2)), random32(), strobe);
+      settle();
+      check_register(p, register, pair, 0);
+      check_register(p, register, pair, 1);
+    end
+
     // bundle read and load on one word: old at n+1, new from n+7
     for (int i = 0; i < 4; i++) begin
       int p = i % 2;
@@ -3651,6 +3768,91 @@ module koper_fma_tb;
     end
   endtask
 
+  // everything at once: random bundles with errors and spacing faults, loads, debug traffic and credit pauses
+  int stress_count [2];
+  int stress_limit;
+
+  function automatic void stress_generate(int p, int n);
+    bundle_t b;
+    int pair = random_below(8);
+    bit export_flag;
+    if (stress_count[p] >= stress_limit || !chance(55)) begin
+      return;
+    end
+    export_flag = chance(60) && exports_recent(n) + ((p == 1 && drive_bundle_valid[0] && drive_bundle[0].export_flag) ? 1 : 0) < 3;
+    if (chance(25)) begin
+      b = random_fp64_bundle(p, pair, n, export_flag);
+    end else begin
+      b = random_fp32_bundle(p, pair, n, export_flag, random_below(5));
+    end
+    if (chance(4)) b.reserved = 2'(1 + random_below(3));
+    if (chance(4)) begin
+      b.slots[random_below(4)] = slot_op(5'(random32()), 5'(8 * random_below(4) + 1), 5'(8 * random_below(4) + 1),
+                                         5'(8 * random_below(4) + 1));
+    end
+    drive_bundle_valid[p] = 1;
+    drive_bundle_pair[p] = pair;
+    drive_bundle[p] = b;
+    stress_count[p]++;
+  endfunction
+
+  task automatic test_stress();
+    logic [31:0] data;
+    initialize_banks();
+    clear_slot_status();
+    stress_limit = 1200;
+    stress_count[0] = 0;
+    stress_count[1] = 0;
+    generator_mode = 3;
+    while (stress_count[0] < stress_limit || stress_count[1] < stress_limit) begin
+      int pick = random_below(10);
+      credit_delay_max = 1 + random_below(4);
+      if (pick < 3) begin
+        axi_read(bank_address(random_below(2), random_below(32), 2 * random_below(8) + random_below(2)), data);
+      end else if (pick < 5) begin
+        axi_write(bank_address(random_below(2), random_below(32), 2 * random_below(8) + random_below(2)), random32(),
+                  4'(random32()));
+      end else if (pick < 7) begin
+        axi_read(status_address_random(), data);
+      end else if (pick < 8) begin
+        credit_hold = 1;
+        run(8 + random_below(30));
+        credit_hold = 0;
+      end else if (pick < 9) begin
+        queue_load(random_below(2), random_below(8), random_below(8), 8'(random32()), random256(), 0,
+                   chance(50));
+        run(random_below(6));
+      end else begin
+        run(random_below(20));
+      end
+    end
+    generator_mode = 0;
+    settle();
+    check_after_traffic();
+  endtask
+
+  function automatic logic [15:0] status_address_random();
+    case (random_below(6))
+      0: return ADDR_ERROR;
+      1: return ADDR_EXPORT;
+      2: return 16'(ADDR_P0_REJECTS + 4 * random_below(3));
+      3: return slot_address(random_below(2), random_below(4), 4 * random_below(2));
+      4: return fp64_address(random_below(2), 4 * random_below(2));
+      default: return ADDR_CONFIG;
+    endcase
+  endfunction
+
+  task automatic check_after_traffic();
+    logic [31:0] data;
+    axi_read(ADDR_ERROR, data);
+    axi_read(ADDR_P0_REJECTS, data);
+    axi_read(ADDR_P1_REJECTS, data);
+    axi_read(ADDR_EXPORT_DROPS, data);
+    axi_read(ADDR_EXPORT, data);
+    read_slot_status();
+    readback_random(32);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -3663,6 +3865,7 @@ module koper_fma_tb;
       "axi": test_axi();
       "reset": test_reset();
       "reset_random": test_reset_random();
+      "stress": test_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -3671,6 +3874,7 @@ module koper_fma_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
