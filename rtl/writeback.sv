@@ -234,7 +234,7 @@ module writeback
       end
       write_bytes[b] = {8{result_write[b]}};
 
-      if (~result_write[b] & load_drain) begin
+      if (~result_write[b] & load_drain & load_group[b]) begin
         write_address[b] = {load_pair, load_quad[2:1]};
         write_data[b] = load_data[64*b[1:0] +: 64];
         write_bytes[b] = {{4{load_mask[2*b[1:0] + 1]}}, {4{load_mask[2*b[1:0]]}}};
