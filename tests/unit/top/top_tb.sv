@@ -1613,6 +1613,47 @@ module top_tb;
     $display("   %0d reset runs", runs);
   endtask
 
+  // debug writes while loads drain into the other half of the banks: the load's word and data must stay in
+  // its own four banks
+  task automatic test_debug_write_beside_loads();
+    logic [255:0] data;
+    for (int n = 0; n < 16; n++) begin
+      int p;
+      int quad;
+      int register;
+      logic [31:0] value;
+      logic [1:0] response;
+      p = n % 2;
+      quad = (n / 2) % 4;
+      // a register in the other half of the banks, on the load's own word and on a word of its own
+      register = 4 * (quad ^ 1) + (n % 4);
+      for (int r = 0; r < 32; r++) debug_set(p, 20, r, 32'h1111_0000 + 32'(r));
+      debug_set(p, 6, register, 32'h2222_0000 + 32'(n));
+      for (int j = 0; j < 8; j++) data[32*j +: 32] = 32'hA000_0000 + 32'(256 * n + j);
+      value = 32'h5A00_0000 + 32'(n);
+      tick();
+      load_valid = 1'b1;
+      load_proc = p[0];
+      load_pair = 5'd10;
+      load_quad = 3'(quad);
+      load_mask = 8'hFF;
+      load_data = data;
+      tick(n % 5);
+      axi_write(bank_address(p, 6, register), value, 4'hF, 0, response);
+      check(response == 2'b00, $sformatf("debug write beside loads, response %0d", response));
+      set_word(p, 6, register, value);
+      tick(2);
+      load_valid = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        set_word(p, 20, 4 * quad + j, data[64*j +: 32]);
+        set_word(p, 21, 4 * quad + j, data[64*j + 32 +: 32]);
+      end
+      tick(12);
+      debug_expect(p, 6, register, "debug write beside loads");
+      for (int r = 0; r < 32; r++) debug_expect(p, 20, r, "load beside a debug write");
+    end
+  endtask
+
   // status clears: SLOT_CLEAR and FP64_CLEAR reach their own counters only, and an event at the clearing edge
   // counts after the clear (the clearing edge and the result edges are read at the top's wires)
   longint clear_edge;
@@ -1912,6 +1953,8 @@ module top_tb;
     test_resets();
     $display("-- test_reset_sweep at %0d", cycle);
     test_reset_sweep();
+    $display("-- test_debug_write_beside_loads at %0d", cycle);
+    test_debug_write_beside_loads();
     $display("-- test_status_clears at %0d", cycle);
     test_status_clears();
     $display("-- test_counter_saturation at %0d", cycle);
