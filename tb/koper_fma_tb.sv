@@ -120,11 +120,16 @@ module koper_fma_tb;
   // clocks
   int clk_edges = 0;
 
-  initial begin
-    period_ns = 0.9375;
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.9375;
+  function automatic real clock_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) begin
+      value = 0.9375;
     end
+    return value;
+  endfunction
+
+  initial begin
+    period_ns = clock_period();
     clk = 0;
     ctl_clk = 0;
     clk_edges = 0;
@@ -140,7 +145,7 @@ module koper_fma_tb;
   end
 
   initial begin
-    #(2000000.0 * period_ns);
+    #(200000.0 * clock_period());
     $display("watchdog: simulation time limit reached at cycle %0d", cycle);
     $display("BENCH FAIL");
     $finish;
@@ -274,12 +279,6 @@ module koper_fma_tb;
     end
   endfunction
 
-  // the current possible values, for an either outcome
-  function automatic bit bank_single(int index, output logic [31:0] value);
-    value = bank_value[index];
-    return bank_known[index];
-  endfunction
-
   function automatic void bank_forget(int index);
     bank_known[index] = 0;
     bank_choices[index] = 0;
@@ -351,7 +350,6 @@ module koper_fma_tb;
   int            exports_seen = 0;
   int            export_first_edge = 0;
   int            export_last_edge = 0;
-  int            export_dropped_total = 0;
 
   // status model
 
@@ -390,7 +388,6 @@ module koper_fma_tb;
 
   load_t load_flight [$];
   int    load_sequence = 0;
-  int    load_count_accepted = 0;
   int    load_last_accept [2];
 
   // exact write edges, for the ready counters
@@ -405,9 +402,6 @@ module koper_fma_tb;
   bit rst_sampled [$];
   bit ctl_rst_sampled [$];
   int reset_a = 0;
-  int reset_r = 0;
-  int ctl_reset_a = 0;
-  int ctl_reset_r = 0;
   int slave_reset_x = 0;
   int slave_reset_y = 0;
 
@@ -463,7 +457,6 @@ module koper_fma_tb;
   load_request_t load_requests [$];
   bit            drive_load_valid = 0;
   load_request_t drive_load;
-  int            loads_done = 0;
 
   // export receiver
   int credit_due [$];
@@ -495,7 +488,6 @@ module koper_fma_tb;
     bit          cancelled;
     logic [1:0]  response;
     logic [31:0] read_data;
-    int          waited;
     bit          started;
     int          caught;
   } axi_txn_t;
@@ -512,7 +504,6 @@ module koper_fma_tb;
   axi_txn_t last_read;
   int       axi_last_response_edge = 0;
   int       axi_reset_seen = 0;
-  int       pending_debug_index = 0;
   logic [31:0] pending_debug_old = '0;
   bit       pending_debug_old_known = 0;
   int       axi_idle_lag = 0;
@@ -978,7 +969,6 @@ module koper_fma_tb;
         export_drops++;
       end
       error_bits[ERR_OVERFLOW] = 1;
-      export_dropped_total++;
     end else begin
       export_buffer.push_back(e);
     end
@@ -1347,9 +1337,7 @@ module koper_fma_tb;
     load_flight.push_back(l);
     if (trace) note($sformatf("load proc %0d pair %0d quad %0d mask %b accepted", l.proc, l.pair, l.quad, l.mask));
     load_last_accept[l.proc] = n;
-    load_count_accepted++;
     void'(load_requests.pop_front());
-    loads_done++;
   endfunction
 
   function automatic void drive_receiver(int n);
@@ -1404,7 +1392,6 @@ module koper_fma_tb;
     if (trace) note($sformatf("debug write %h data %h strobe %b accepted", t.address, t.data, t.strobe));
     if (is_bank(t.address)) begin
       int index = address_index(t.address);
-      pending_debug_index = index;
       pending_debug_old_known = bank_known[index] && bank_choices[index] == 0 && bank_flux[index] == 0;
       pending_debug_old = bank_value[index];
       bank_flux[index]++;
@@ -1588,7 +1575,6 @@ module koper_fma_tb;
   bit          drive_arvalid = 0;
   bit          drive_bready = 0;
   bit          drive_rready = 0;
-  int          ctl_reset_pending = 0;
 
   // the ctl_clk side of the bench: the master resets with the slave, two ctl_clk edges after the pin
   function automatic void axi_edge(int n);
@@ -1867,27 +1853,19 @@ module koper_fma_tb;
     end
   endtask
 
+  // A of rst_n, and the ctl_clk edges X and Y at which the slave sees the reset and its end
   function automatic void track_resets(int n);
-    if (!drive_rst_n && (n == 1 || rst_sampled[n - 2])) begin
+    bit was_high = n > 1 && rst_sampled[n - 2];
+    int first_ctl_edge = (n % 2 == 0) ? n + 2 : n + 3;
+    if (!drive_rst_n && was_high) begin
       reset_a = n;
-    end
-    if (drive_rst_n && n > 1 && !rst_sampled[n - 2]) begin
-      reset_r = n;
-      slave_reset_y = (n + 2) % 2 == 0 ? n + 2 : n + 3;
-    end
-    if (!drive_rst_n && (n == 1 || rst_sampled[n - 2])) begin
-      slave_reset_x = (n + 2) % 2 == 0 ? n + 2 : n + 3;
+      slave_reset_x = first_ctl_edge;
       slave_reset_y = 1 << 30;
       if (write_busy && write_txn.address_done && write_txn.data_done) write_txn.caught = n;
       if (read_busy && read_txn.started) read_txn.caught = n;
     end
-    if (n % 2 == 0) begin
-      if (!drive_ctl_rst_n && (n < 4 || ctl_rst_sampled[n - 3])) begin
-        ctl_reset_a = n;
-      end
-      if (drive_ctl_rst_n && n >= 4 && !ctl_rst_sampled[n - 3]) begin
-        ctl_reset_r = n;
-      end
+    if (drive_rst_n && !was_high && n > 1) begin
+      slave_reset_y = first_ctl_edge;
     end
   endfunction
 
@@ -1907,12 +1885,6 @@ module koper_fma_tb;
   endfunction
 
   // test helpers
-
-  task automatic wait_until(int edge_number);
-    while (cycle < edge_number) begin
-      tick();
-    end
-  endtask
 
   function automatic void issue(int proc, int edge_number, int pair, bundle_t b);
     scheduled_t s;
@@ -2050,22 +2022,6 @@ module koper_fma_tb;
     drain_loads();
   endtask
 
-  // register halves of one pair, set through loads
-  task automatic load_register(int proc, int pair, int register, logic [31:0] even, logic [31:0] odd);
-    logic [255:0] data = '0;
-    logic [7:0] mask = '0;
-    int lane = register % 4;
-    data[64 * lane +: 64] = {odd, even};
-    mask[2 * lane +: 2] = 2'b11;
-    queue_load(proc, pair, register / 4, mask, data);
-  endtask
-
-  function automatic logic [31:0] model_half(int proc, int register, int pair, int half, output bit known);
-    int index = half_index(proc, register, pair, half);
-    known = bank_known[index] && bank_choices[index] == 0 && bank_flux[index] == 0;
-    return bank_value[index];
-  endfunction
-
   // read a register half over AXI and compare with the model
   task automatic check_register(int proc, int register, int pair, int half);
     logic [31:0] data;
@@ -2128,10 +2084,8 @@ module koper_fma_tb;
 
   // generators
 
-  int workload_phase = 0;
   int workload_bundles [2];
   int workload_limit = 0;
-  int workload_exports [2];
 
   function automatic void generate_bundle(int p, int n);
     if (generator_mode == 1) begin
@@ -2229,10 +2183,10 @@ module koper_fma_tb;
     end
     b = fp64_bundle(slot_op(5'(2 * random_below(16)), 5'(src[0]), 5'(src[1]), 5'(src[2]), 2'(random_below(4))),
                     export_flag);
-    if (chance(50)) begin
-      b.slots[0].src_a[0] = 1;
-      b.slots[0].dst[0] = 1;
-    end
+    b.slots[0].src_a[0] = chance(50);
+    b.slots[0].src_b[0] = chance(50);
+    b.slots[0].src_c[0] = chance(50);
+    b.slots[0].dst[0] = chance(50);
     begin
       logic [31:0] junk = random32();
       b.slots[1] = junk[22:0];
@@ -2835,7 +2789,7 @@ module koper_fma_tb;
   task automatic test_mixed();
     initialize_banks();
     clear_slot_status();
-    mixed_limit = 500;
+    mixed_limit = 1000;
     for (int p = 0; p < processor_count; p++) begin
       mixed_count[p] = 0;
       mixed_next[p] = cycle + 4 + p;
@@ -3005,10 +2959,6 @@ module koper_fma_tb;
   endtask
   // decode errors
 
-  task automatic expect_status(logic [15:0] address, logic [31:0] expected);
-    axi_check(address, expected);
-  endtask
-
   task automatic test_errors();
     bundle_t b;
     int s;
@@ -3021,10 +2971,10 @@ module koper_fma_tb;
       issue(p, s, 3, fp32_bundle(slot_op(1, 0, 8, 16), slot_off(), slot_off(), slot_off(), 1));
       issue(other, s, 3, random_fp32_bundle(other, 3, s, 1));
       settle();
-      expect_status(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT));
-      expect_status(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 1);
+      axi_check(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT));
+      axi_check(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 1);
       axi_write(ADDR_ERROR, 32'hFFFF_FFFF);
-      expect_status(ADDR_ERROR, 0);
+      axi_check(ADDR_ERROR, 0);
 
       // sources spread over slots, one bank needing three
       issue(p, cycle + 4, 5, fp32_bundle(slot_op(1, 3, 2, 2), slot_op(9, 11, 2, 2), slot_off(),
@@ -3035,8 +2985,8 @@ module koper_fma_tb;
       // FP64 sources over three pairs of one bank pair
       issue(p, cycle + 16, 8, fp64_bundle(slot_op(2, 0, 8, 16), 1));
       settle();
-      expect_status(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT));
-      expect_status(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 5);
+      axi_check(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT));
+      axi_check(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 5);
 
       // ignored fields raise nothing: disabled slots and FP64 slots 1 to 3
       b = fp32_bundle(slot_op(1, 0, 3, 4), slot_off(), slot_off(), slot_off(), 1);
@@ -3057,7 +3007,7 @@ module koper_fma_tb;
       // an FP32 bundle with no slot exports an empty entry
       issue(p, cycle + 16, 12, fp32_bundle(slot_off(), slot_off(), slot_off(), slot_off(), 1));
       settle();
-      expect_status(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 5);
+      axi_check(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 5);
 
       // format, alone and with a conflict
       for (int r = 1; r < 4; r++) begin
@@ -3066,15 +3016,15 @@ module koper_fma_tb;
         issue(p, cycle + 4 * r, 13, b);
       end
       settle();
-      expect_status(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT) | 32'(1) << (4 * p + ERR_FORMAT));
+      axi_check(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT) | 32'(1) << (4 * p + ERR_FORMAT));
       axi_write(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT));
-      expect_status(ADDR_ERROR, 32'(1) << (4 * p + ERR_FORMAT));
+      axi_check(ADDR_ERROR, 32'(1) << (4 * p + ERR_FORMAT));
       b = fp32_bundle(slot_op(1, 0, 8, 16), slot_off(), slot_off(), slot_off(), 1);
       b.reserved = 2'b10;
       issue(p, cycle + 4, 14, b);
       settle();
-      expect_status(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT) | 32'(1) << (4 * p + ERR_FORMAT));
-      expect_status(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 9);
+      axi_check(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT) | 32'(1) << (4 * p + ERR_FORMAT));
+      axi_check(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 9);
       axi_write(ADDR_ERROR, 32'hFFFF);
 
       // spacing: S accepted, S+1 dropped, S+2 accepted, S+3 dropped; a rejected bundle still counts as accepted
@@ -3091,15 +3041,15 @@ module koper_fma_tb;
         issue(other, s + 2 * i, 22, random_fp32_bundle(other, 22, s + 2 * i, i % 2 == 0 && i < 3));
       end
       settle();
-      expect_status(ADDR_ERROR, 32'(1) << (4 * p + ERR_SPACING) | 32'(1) << (4 * p + ERR_CONFLICT));
-      expect_status(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 9 + 4);
-      expect_status(p == 0 ? ADDR_P1_REJECTS : ADDR_P0_REJECTS, 0);
+      axi_check(ADDR_ERROR, 32'(1) << (4 * p + ERR_SPACING) | 32'(1) << (4 * p + ERR_CONFLICT));
+      axi_check(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 9 + 4);
+      axi_check(p == 0 ? ADDR_P1_REJECTS : ADDR_P0_REJECTS, 0);
 
-      // the counter clears on any write
-      axi_write(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, random32());
-      expect_status(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 0);
-      axi_write(ADDR_ERROR, 32'(1) << (4 * p + ERR_SPACING));
-      expect_status(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT));
+      // the counter clears on any write, and the registers ignore the strobes
+      axi_write(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, random32(), 4'(random32()));
+      axi_check(p == 0 ? ADDR_P0_REJECTS : ADDR_P1_REJECTS, 0);
+      axi_write(ADDR_ERROR, 32'(1) << (4 * p + ERR_SPACING), 4'h0);
+      axi_check(ADDR_ERROR, 32'(1) << (4 * p + ERR_CONFLICT));
       axi_write(ADDR_ERROR, 32'hFFFF);
     end
 
@@ -3121,9 +3071,9 @@ module koper_fma_tb;
     allow_export_burst = 1;
     settle();
     allow_export_burst = 0;
-    expect_status(ADDR_P0_REJECTS, rejects[0]);
-    expect_status(ADDR_P1_REJECTS, rejects[1]);
-    expect_status(ADDR_ERROR, error_bits);
+    axi_check(ADDR_P0_REJECTS, rejects[0]);
+    axi_check(ADDR_P1_REJECTS, rejects[1]);
+    axi_check(ADDR_ERROR, error_bits);
     read_slot_status();
     readback_random(32);
   endtask
@@ -3161,30 +3111,30 @@ module koper_fma_tb;
       end
     end
     settle();
-    expect_status(ADDR_EXPORT_DROPS, 0);
-    expect_status(ADDR_EXPORT, 32'h0000_0008);
+    axi_check(ADDR_EXPORT_DROPS, 0);
+    axi_check(ADDR_EXPORT, 32'h0000_0008);
 
     // credits withheld past the credit count and the buffer depth
     credit_hold = 1;
     exported_burst(20, 4);
     while (schedule[0].size() > 0 || schedule[1].size() > 0) tick();
     run(30);
-    expect_status(ADDR_EXPORT, 32'h0000_0800);
-    expect_status(ADDR_EXPORT_DROPS, 4);
-    expect_status(ADDR_ERROR, 32'(1) << ERR_OVERFLOW);
+    axi_check(ADDR_EXPORT, 32'h0000_0800);
+    axi_check(ADDR_EXPORT_DROPS, 4);
+    axi_check(ADDR_ERROR, 32'(1) << ERR_OVERFLOW);
     credit_hold = 0;
     settle();
-    expect_status(ADDR_EXPORT, 32'h0000_0008);
+    axi_check(ADDR_EXPORT, 32'h0000_0008);
     axi_write(ADDR_EXPORT_DROPS, 0);
-    expect_status(ADDR_EXPORT_DROPS, 0);
+    axi_check(ADDR_EXPORT_DROPS, 0);
     axi_write(ADDR_ERROR, 32'(1) << ERR_OVERFLOW);
-    expect_status(ADDR_ERROR, 0);
+    axi_check(ADDR_ERROR, 0);
 
     // a surplus credit while the count is 8, then one at the edge that spends a credit
     credit_extra.push_back(cycle + 3);
     run(10);
-    expect_status(ADDR_ERROR, 32'(1) << ERR_SURPLUS);
-    expect_status(ADDR_EXPORT, 32'h0000_0008);
+    axi_check(ADDR_ERROR, 32'(1) << ERR_SURPLUS);
+    axi_check(ADDR_EXPORT, 32'h0000_0008);
     axi_write(ADDR_ERROR, 32'(1) << ERR_SURPLUS);
     begin
       int s = cycle + 6;
@@ -3192,7 +3142,7 @@ module koper_fma_tb;
       credit_extra.push_back(s + 14);
     end
     settle();
-    expect_status(ADDR_ERROR, 32'(1) << ERR_SURPLUS);
+    axi_check(ADDR_ERROR, 32'(1) << ERR_SURPLUS);
     axi_write(ADDR_ERROR, 32'(1) << ERR_SURPLUS);
 
     // rst_n alone with credits outstanding
@@ -3200,24 +3150,24 @@ module koper_fma_tb;
     exported_burst(5, 4);
     while (schedule[0].size() > 0 || schedule[1].size() > 0) tick();
     run(24);
-    expect_status(ADDR_EXPORT, 32'h0000_0003);
+    axi_check(ADDR_EXPORT, 32'h0000_0003);
     exported_burst(6, 4);
     while (schedule[0].size() > 0 || schedule[1].size() > 0) tick();
     run(3);
     pulse_rst(8);
     credit_hold = 0;
     run(4);
-    expect_status(ADDR_EXPORT, 32'h0000_0008);
-    expect_status(ADDR_ERROR, 0);
+    axi_check(ADDR_EXPORT, 32'h0000_0008);
+    axi_check(ADDR_ERROR, 0);
     credit_hold = 1;
     exported_burst(10, 4);
     while (schedule[0].size() > 0 || schedule[1].size() > 0) tick();
     run(30);
-    expect_status(ADDR_EXPORT, 32'h0000_0200);
+    axi_check(ADDR_EXPORT, 32'h0000_0200);
     credit_hold = 0;
     settle();
-    expect_status(ADDR_EXPORT, 32'h0000_0008);
-    expect_status(ADDR_EXPORT_DROPS, 0);
+    axi_check(ADDR_EXPORT, 32'h0000_0008);
+    axi_check(ADDR_EXPORT_DROPS, 0);
     readback_random(16);
   endtask
   // debug access
@@ -3800,7 +3750,7 @@ module koper_fma_tb;
     logic [31:0] data;
     initialize_banks();
     clear_slot_status();
-    stress_limit = 1200;
+    stress_limit = 2000;
     stress_count[0] = 0;
     stress_count[1] = 0;
     generator_mode = 3;
@@ -3899,11 +3849,8 @@ module koper_fma_tb;
     axi_last_response_edge = -100;
     axi_reset_seen = 0;
     reset_a = -100;
-    reset_r = -100;
     slave_reset_x = -100;
     slave_reset_y = -100;
-    ctl_reset_a = -100;
-    ctl_reset_r = -100;
     load_sequence = 0;
     flight_count = 0;
     for (int i = 0; i < HALVES; i++) begin
