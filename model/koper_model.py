@@ -1,10 +1,8 @@
 #!/usr/bin/env python3
-"""Exact reference arithmetic of the koper-fma slots and gang network.
+"""Reference FMA arithmetic on exact rationals.
 
-Values are decoded into exact rationals, the fused sum is formed with
-Fraction, and the single rounding is done on that exact value.  No
-floating-point operation of the host is used, so the model does not share
-an algorithm with the SystemVerilog model that it checks.
+No floating-point operation of the host is used, so this model shares no
+algorithm with the SystemVerilog model that it checks.
 """
 
 from fractions import Fraction
