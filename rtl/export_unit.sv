@@ -65,16 +65,15 @@ module export_unit
   assign second_slot = take_first ? tail + 1'b1 : tail;
 
   // the two entries of one edge land in neighbouring slots, so each slot parity
-  // has one data port and no slot needs its own input multiplexer
-  logic [WIDTH-1:0] first_entry;
-  logic [WIDTH-1:0] second_entry;
+  // has one data port and no slot needs its own input multiplexer; processor 0's
+  // entry goes to the tail's parity, processor 1's to the other or, alone, to the tail
   logic [1:0][WIDTH-1:0] parity_entry;
 
-  assign first_entry = take_first ? {1'b0, entry_pair[0], entry_fp64[0], entry_slots[0], entry_data[0]}
-                                  : {1'b1, entry_pair[1], entry_fp64[1], entry_slots[1], entry_data[1]};
-  assign second_entry = {1'b1, entry_pair[1], entry_fp64[1], entry_slots[1], entry_data[1]};
-  assign parity_entry[0] = tail[0] ? second_entry : first_entry;
-  assign parity_entry[1] = tail[0] ? first_entry : second_entry;
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    assign parity_entry[p] = (take_first & (tail[0] == p[0]))
+                           ? {1'b0, entry_pair[0], entry_fp64[0], entry_slots[0], entry_data[0]}
+                           : {1'b1, entry_pair[1], entry_fp64[1], entry_slots[1], entry_data[1]};
+  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_write;
