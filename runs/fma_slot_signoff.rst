@@ -1,0 +1,108 @@
+Tile sign-off
+=============
+
+The tile was taken from its placement through the clock tree, repair at the slow and fast corners, global and
+detailed routing, the repair stage on the routed layout, fillers and GDS (``make gds``), and judged by the sign-off
+command. The first two runs used the slot as committed in 175c60b (forwarding depth 2), which instantiates
+``slot_trailing`` before the tile's design description listed ``rtl/slot_trailing.sv``. They read a copy of the
+description and of the tile's configuration, outside the repository, with that one file added. The last run used
+the committed files at 85b87c8 (forwarding depth 4).
+
+Port buffers
+------------
+
+A first run of the timing, layout and deck groups failed one item::
+
+    FAIL  electrical   12 of 13 items passed, 158 s
+            fail port_buffers: 110 ports meet logic with no buffer or pad between: cy_in, cy_out, gang_sec_a[0],
+            gang_sec_a[10], gang_sec_a[11] and 105 more
+
+Repair had buffered only the ports whose loads or wires needed it. Placement now puts a buffer on every port and
+keeps it through the later repairs. The carry path pays for it, but sign-off still finds it met::
+
+    0.5798 v input external delay
+    0.6028 v input264/Y (BUFx12f_ASAP7_75t_SL)
+    0.6443 v output482/Y (BUFx6f_ASAP7_75t_SL)
+    0.6461 v cy_out (out)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ports without a buffer
+     - 110
+     - 0
+   * - setup slack at SS (ps)
+     - 27.5
+     - 13.2
+   * - hold slack at FF (ps)
+     - 9.6
+     - 10.6
+   * - cell area (um2)
+     - 1,294.3
+     - 1,336.9
+
+The flow reads the same carry path at -12.0 ps, because the layout tool derates the clock path to the port
+delays' reference pin early at capture and late at launch without taking the common part back (about 25 ps at
+SS). Sign-off counts that arrival once. The repair on the routed layout therefore runs on this path every time
+and gains nothing.
+
+Whole runs
+----------
+
+The first whole run (commit 198f06f, depth 2) passed every layout, timing and deck check and failed two::
+
+    FAIL  mutants      1 of 2 items passed, 1013 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for fma_slot: run once with --record, and commit it
+
+The mutants that survive lie in the RTL's own logic (``res_thread``, the leading-zero counter and anticipator,
+the tiny flag of the normalizer, bit 21 of the status counter, and the order, push, age and reset of the bypass
+entries). The testbench that tests the tile through the top does not observe them, so they stand in the pending
+list as a miss of the testbench, which needs better tests there.
+
+The forwarding depth then moved to 4 and the description gained the missing file. The tile was rebuilt from
+synthesis and run again whole with ``--record`` (commit 85b87c8)::
+
+    OPEN  mutants      1 of 2 items passed, 1123 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN fma_slot (not signed off): 25 passed; open: mutants
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - depth 2 (198f06f)
+     - depth 4 (85b87c8)
+   * - synthesized cells
+     - 8,724
+     - 9,216
+   * - setup slack, SS / TT / FF (ps)
+     - 13.2 / 29.1 / 37.8
+     - 10.7 / 27.4 / 36.4
+   * - hold slack, SS / TT / FF (ps)
+     - 32.1 / 19.1 / 10.6
+     - 32.6 / 20.5 / 12.1
+   * - clock latency at SS, skew, port skew (ps)
+     - 137, 21, 15
+     - 144, 19, 11
+   * - clock pin slew at TT (ps)
+     - 28.5
+     - 29.6
+   * - cell area, core area (um2)
+     - 1,336.9, 1,828.3
+     - 1,455.8, 1,995.3
+   * - power (mW), IR drop (%)
+     - 2.33, not kept
+     - 2.39, 0.24
+   * - DRC markers outside the stock rules, router markers
+     - 0, 0
+     - 0, 0
+
+The worst setup path at SS is ``cy_in`` to ``cy_out`` in both runs. Not judged here: the tile's hand-off views
+from the final stage, which were written but are read only by the top's runs, and IR drop beyond the tile's own
+M6 pins, which the run takes as ideal supplies.

@@ -1,0 +1,19 @@
+date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+2026-12-23,fma_slot,3c262eb,detail_place,-0.0125,-0.0125,,,,1263,polarity kept: 8491 synthesized cells; equivalence and sign-off equiv and rtl pass
+2026-12-23,fma_slot,3c262eb,detail_place,-0.0089,-0.0089,,,,1277,polarity and register policy free: 8600 synthesized cells; all three checks pass; not adopted
+2026-12-23,fma_slot,198f06f,detail_place,-0.0009,-0.0009,,,,1274,ideal clock at the slow corner; every port buffered
+2026-12-23,fma_slot,198f06f,clock_tree,-0.0256,-0.0256,-0.0179,,,1286,tree of 72 cells; hold before repair
+2026-12-23,fma_slot,198f06f,tree_repair,-0.0186,-0.0186,0.0101,,,1328,slow and fast corners; worst path cy_in to cy_out
+2026-12-23,fma_slot,198f06f,global_route,-0.0157,-0.0157,0.0104,0,,1339,
+2026-12-23,fma_slot,198f06f,detail_route,-0.0119,-0.0119,0.0096,,0,1339,extracted
+2026-12-23,fma_slot,198f06f,eco,-0.0120,-0.0120,0.0106,,0,1347,repair on the routed layout gained nothing on cy_in to cy_out
+2026-12-23,fma_slot,198f06f,final,-0.0120,-0.0120,0.0107,,0,1347,flow's extracted reports; the port-to-port path reads about 25 ps worse than at sign-off
+2026-12-23,fma_slot,198f06f,signoff,0.0132,0.0,0.0106,0,0,1337,SIGNOFF FAIL: mutants 23 of 30 and no record row; all layout and timing checks pass
+2026-12-24,fma_slot,85b87c8,detail_place,-0.0024,-0.0024,,,,1396,forwarding depth 4: 9216 synthesized cells and 1277 flops
+2026-12-24,fma_slot,85b87c8,clock_tree,-0.0294,-0.0294,-0.0224,,,1410,tree of 88 cells; hold before repair
+2026-12-24,fma_slot,85b87c8,tree_repair,-0.0227,-0.0227,0.0100,,,1446,slow and fast corners; worst path cy_in to cy_out
+2026-12-24,fma_slot,85b87c8,global_route,-0.0192,-0.0192,0.0108,0,,1457,
+2026-12-24,fma_slot,85b87c8,detail_route,-0.0169,-0.0169,0.0095,,0,1457,extracted
+2026-12-24,fma_slot,85b87c8,eco,-0.0169,-0.0169,0.0121,,0,1466,hold padded; cy_in to cy_out unchanged
+2026-12-24,fma_slot,85b87c8,final,-0.0169,-0.0169,0.0121,,0,1466,flow's extracted reports; the port-to-port path reads about 27 ps worse than at sign-off
+2026-12-24,fma_slot,85b87c8,signoff,0.0107,0.0,0.0121,0,0,1456,SIGNOFF OPEN: mutants 23 of 30 pending; recorded
