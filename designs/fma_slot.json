@@ -64,10 +64,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 30,
     "instance": "dut.u_proc0_slot0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=fp32_random +seed=1",
+      "+test=fp64_random +seed=2",
+      "+test=mixed +seed=3",
+      "+test=dependency +seed=4",
+      "+test=errors +seed=5",
+      "+test=export +seed=6",
+      "+test=axi +seed=7",
+      "+test=reset +seed=8",
+      "+test=reset_random +seed=9",
+      "+test=stress +seed=10",
+      "+test=stress +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -77,3 +77,8 @@ name = ["s_axi_*"]
 modes = ["shift"]
 input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
+
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
