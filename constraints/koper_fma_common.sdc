@@ -66,9 +66,13 @@ set_output_delay {*}$control -max 500 [get_ports {scan_out[32]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[32]}]
 
 # scan enable, timed only where the layout flow leaves it free
+# scan_en switches only while every clock runs at the 10 ns shift period, so its paths get ten clk cycles for
+# setup. At one cycle its 13,000 loads took a fast tree of over 3,000 buffers.
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
     set_input_delay {*}$outside -max 500 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_multicycle_path 10 -setup -end -from [get_ports scan_en]
+    set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 }
 
 # asynchronous resets
