@@ -206,18 +206,27 @@ check-layout-bad:
 # The top reads the tile's hand-off views: its abstract and one Liberty view a corner, each written in a
 # session of its own from the tile's layout at TILE_STAGE and its functional constraints without driving cells.
 ifeq ($(LEVEL),koper_fma)
-TILE_STAGE ?= detail_place
+TILE_STAGE ?= final
 TILE_DESIGN_JSON ?= designs/fma_slot.json
 TILE_OUT := $(BUILD)/fma_slot
 TILE_VIEWS := $(TILE_OUT)/views
 VIEW_CORNERS := slow typical fast
 TILE_VIEW_FILES := $(TILE_VIEWS)/fma_slot.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/fma_slot_$(corner).lib)
-TOP_FLOW := flow/koper_fma/blocks.tcl flow/koper_fma/top.tcl
+TOP_FLOW := flow/koper_fma/blocks.tcl flow/koper_fma/top.tcl $(wildcard flow/koper_fma/hooks/*.tcl)
+
+# The top's stages take their hooks from a folder of their own.
+export FLOW_HOOKS := flow/koper_fma/hooks
 
 .PHONY: tile tile_views global_route congestion
 
+# TILE_REBUILD=0 takes the tile's layout at TILE_STAGE as it stands, without running its flow
+TILE_REBUILD ?= 1
 tile:
+ifeq ($(TILE_REBUILD),1)
 	$(MAKE) LEVEL=fma_slot DESIGN_JSON=$(TILE_DESIGN_JSON) $(TILE_STAGE)
+else
+	@test -f $(TILE_OUT)/$(TILE_STAGE).odb || { echo "no tile layout $(TILE_OUT)/$(TILE_STAGE).odb"; exit 1; }
+endif
 
 $(TILE_OUT)/$(TILE_STAGE).odb: tile ;
 
@@ -233,14 +242,89 @@ $(TILE_VIEWS)/fma_slot.lef: $(TILE_VIEWS)/fma_slot_slow.lib ;
 
 tile_views: $(TILE_VIEW_FILES)
 
+TOP_STAGES := floorplan grid global_place detail_place clock_tree tree_repair global_route antenna detail_route eco fill final
 $(OUT)/sums/synth.sum: $(TILE_VIEW_FILES) flow/koper_fma/blocks.tcl
-$(foreach stage,floorplan grid global_place detail_place global_route,$(OUT)/sums/$(stage).sum): $(TILE_VIEW_FILES) $(TOP_FLOW)
+$(foreach stage,$(TOP_STAGES),$(OUT)/sums/$(stage).sum): $(TILE_VIEW_FILES) $(TOP_FLOW) flow/koper_fma/clock.tcl
 
-# global route of the placed top, its congestion and a picture of it
-$(eval $(call layout_stage,global_route,$(OUT)/detail_place.odb))
+# from the clock tree to the final layout
+.PHONY: clock_tree tree_repair antenna detail_route eco fill final route gds picture
+$(eval $(call layout_stage,clock_tree,$(OUT)/detail_place.odb))
+$(eval $(call layout_stage,tree_repair,$(OUT)/clock_tree.odb))
+$(eval $(call layout_stage,global_route,$(OUT)/tree_repair.odb))
+$(eval $(call layout_stage,antenna,$(OUT)/global_route.odb))
+$(eval $(call layout_stage,detail_route,$(OUT)/antenna.odb))
+$(eval $(call layout_stage,eco,$(OUT)/detail_route.odb))
+$(eval $(call layout_stage,fill,$(OUT)/eco.odb))
+$(eval $(call layout_stage,final,$(OUT)/fill.odb))
 
+route: detail_route
+	@head -4 $(OUT)/reports/detail_route.timing.txt
+
+final: $(OUT)/final.odb
+	@cat $(OUT)/reports/final.corners.txt
+
+# congestion of the global routes, with the router's overflowing gcells marked
 $(OUT)/reports/congestion.png: $(OUT)/global_route.odb flow/koper_fma/picture.tcl
-	$(PICTURE) flow/koper_fma/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
+	PICTURE_KIND=congestion $(PICTURE) flow/koper_fma/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
 
 congestion: $(OUT)/reports/congestion.png
+
+# picture of the final layout
+$(OUT)/reports/layout.png: $(OUT)/final.odb flow/koper_fma/picture.tcl
+	PICTURE_KIND=layout $(PICTURE) flow/koper_fma/picture.tcl > $(OUT)/picture.log 2>&1 || { tail -20 $(OUT)/picture.log; exit 1; }
+
+picture: $(OUT)/reports/layout.png
+
+# GDS: the kit's cells and the tiles' own GDS merged into the final DEF by the stock flow's KLayout script
+# The banks have no layout and stay empty cells. The technology file names its LEFs relative to the DEF's
+# folder, or the signal vias are lost.
+TOP_FLOW_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)
+TOP_KIT_VTS := L SL R
+TOP_KIT_GDS := $(foreach vt,$(TOP_KIT_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_KIT_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(TOP_KIT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(TILE_VIEWS)/fma_slot.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+TILE_GDS := $(TILE_OUT)/final.gds
+
+$(OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TILE_VIEWS)/fma_slot.lef
+	python3 $(TOP_FLOW_DIR)/util/generate_klayout_tech.py --template $< --output $@ --lef-files $(TOP_KIT_LEF) --reference-dir $(OUT)
+
+$(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
+	@test -f $(TILE_GDS) || { echo "no tile GDS $(TILE_GDS)"; exit 1; }
+	@rm -f $@
+	GDS_ALLOW_EMPTY='fakeregfile_128x64' klayout -zz -rd design_name=$(RTL_TOP) -rd in_def=$(OUT)/final.def \
+	    -rd in_files="$(TOP_KIT_GDS) $(TILE_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
+	    -r $(TOP_FLOW_DIR)/util/def2stream.py > $(OUT)/gds.log 2>&1 || { tail -20 $(OUT)/gds.log; exit 1; }
+	@if grep -q "ERROR\|WARNING.*via" $(OUT)/gds.log; then grep "ERROR\|WARNING" $(OUT)/gds.log | head; rm -f $@; exit 1; fi
+
+gds: $(OUT)/final.gds
+
+# static drop of each rail at the typical corner, fed at bump positions
+TILE_REPORT ?= $(BUILD)/signoff/fma_slot/report.json
+.PHONY: ir-drop
+ir-drop: $(OUT)/final.odb
+	TILE_REPORT=$(TILE_REPORT) $(LAYOUT) flow/koper_fma/ir_drop.tcl > $(OUT)/ir_drop.log 2>&1 || { tail -20 $(OUT)/ir_drop.log; exit 1; }
+	@cat $(OUT)/reports/ir_drop.txt
+
+# flat timing of both levels' final netlists and extracted wires, each mode and corner in a session of its own
+FLAT_DIR := $(OUT)/flat
+FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+define flat_run
+	OUT=$(OUT) TILE_OUT=$(TILE_OUT) FLAT_DIR=$(1) FLAT_MODE=$(word 1,$(subst :, ,$(2))) FLAT_CORNER=$(word 2,$(subst :, ,$(2))) \
+	    $(3) $(LAYOUT) flow/koper_fma/flat_timing.tcl > $(1)/$(subst :,_,$(2)).log 2>&1
+endef
+
+.PHONY: flat-timing flat-timing-bad
+flat-timing: $(OUT)/final.odb
+	@mkdir -p $(FLAT_DIR)
+	@status=0; $(foreach run,$(FLAT_RUNS),$(call flat_run,$(FLAT_DIR),$(run)) || status=1; \
+	    grep -h "^flat timing\|rror" $(FLAT_DIR)/$(subst :,_,$(run)).log;) exit $$status
+
+# the same at a clk period of 800 ps, which the layout misses and the check must refuse
+flat-timing-bad: $(OUT)/final.odb
+	@mkdir -p $(FLAT_DIR)/tight
+	@if $(call flat_run,$(FLAT_DIR)/tight,func:slow,FLAT_PERIOD=800); then \
+	    echo "flat timing at 800 ps: not refused"; exit 1; fi; \
+	grep -h "^flat timing" $(FLAT_DIR)/tight/func_slow.log; \
+	grep -q "negative slack" $(FLAT_DIR)/tight/func_slow.log || { echo "flat timing at 800 ps: failed for another reason"; exit 1; }; \
+	echo "flat timing at 800 ps refused as expected"
 endif

@@ -10,8 +10,10 @@ read_constraints func
 apply_routing_layers
 
 # The paths between the spine and the tiles are timed through the tiles' slow view, so the placer pulls
-# the spine's registers towards the tile pins that their paths reach.
-global_placement -timing_driven -density $place_density
+# the spine's registers towards the tile pins that their paths reach. Its own repair passes run while the
+# cells are still spread far apart, and there they buffered about 23,000 nets for wires that legal places
+# no longer have, so the netlist is left to the repairs after placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 puts "global place: [stitch_top_chains $out/scan_chains.txt] scan flops in $scan_chains chains"
 puts "global place: [check_top_constrained] synchronizer inputs bounded by their maximum delay alone"
 

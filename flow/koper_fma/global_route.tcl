@@ -1,31 +1,62 @@
 source flow/lib/common.tcl
 source flow/koper_fma/top.tcl
+source flow/koper_fma/clock.tcl
 
-read_kit $place_corners
-read_block_views $place_corners
-load_stage detail_place
+read_kit $repair_corners
+read_block_views $repair_corners
+load_stage tree_repair
 apply_dont_use
-read_constraints func
+read_constraints func 1
 apply_routing_layers
 
-# The route may end with overflow here, because its congestion figures and map are what this stage is for.
-global_route -allow_congestion -congestion_report_file $out/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
+# M4 to M7 carry the spine's long buses with few vias and no cell pins, so they keep a smaller reserve for
+# detailed routing than the pin layers below.
+set_global_routing_layer_adjustment M4-$max_routing_layer $upper_routing_adjustment
+
+proc report_overflow {report} {
+    set overflow [dict create Horizontal 0 Vertical 0]
+    set gcells [dict create Horizontal 0 Vertical 0]
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {violation type: (\w+) congestion} $line -> direction]} { dict incr gcells $direction }
+        if {[regexp {congestion:(\d+)} $line -> tracks]} { dict incr overflow $direction $tracks }
+    }
+    close $channel
+    dict for {direction tracks} $overflow {
+        puts "global route: [string tolower $direction] overflow $tracks tracks in [dict get $gcells $direction] gcells"
+    }
+}
 
 # overflow by direction, from the router's report of congested gcells
-set overflow [dict create Horizontal 0 Vertical 0]
-set gcells [dict create Horizontal 0 Vertical 0]
-set channel [open $out/reports/congestion.rpt]
-foreach line [split [read $channel] \n] {
-    if {[regexp {violation type: (\w+) congestion} $line -> direction]} { dict incr gcells $direction }
-    if {[regexp {congestion:(\d+)} $line -> tracks]} { dict incr overflow $direction $tracks }
-}
+set overflow [route_globally -allow_congestion -congestion_report_file $out/reports/congestion.rpt]
+report_overflow $out/reports/congestion.rpt
+estimate_parasitics -global_routing
+refresh_port_budgets func
+
+# repair on the routes' parasitics
+# Repaired cells are legalized and their nets routed again within one incremental session.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+puts "global route: [limit_vt_share SL L $slvt_max_share] SLVT cells of [lindex [vt_count SL] 1]"
+detailed_placement
+set overflow [route_globally -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion.repaired.rpt]
+global_connect
+
+estimate_parasitics -global_routing
+refresh_port_budgets func
+check_placement -verbose
+puts "global route: [check_top_constrained] synchronizer inputs bounded by their maximum delay alone"
+puts "global route: overflow after repair $overflow"
+set channel [open $out/reports/global_route.overflow.txt w]
+puts $channel $overflow
 close $channel
-dict for {direction tracks} $overflow {
-    puts "global_route: [string tolower $direction] overflow $tracks tracks in [dict get $gcells $direction] gcells"
-}
 
 run_hook global_route
+report_clock_tree global_route
 report_stage global_route
+report_corners global_route
 report_top_paths global_route
 save_stage global_route
+write_guides $out/global_route.guide

@@ -12,7 +12,11 @@ set layout_vts {LVT SLVT}
 set slvt_max_share 0.28
 
 # corners by stage
+# Placement times the slow corner alone. From the clock tree on, the slow and fast corners are loaded
+# together, so that setup and hold are repaired in one session.
 set place_corners {slow}
+set repair_corners {slow fast}
+set final_corners {slow typical fast}
 
 # views of the tile and the banks
 # The tile's abstract and Liberty views are written from its own layout, one corner a session. The bank macro
@@ -34,6 +38,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_layer M4
 set routing_adjustment 0.25
+set upper_routing_adjustment 0.15
 
 # wires across the middle of the spine
 # The worst cut lies between slot 1 and slot 2, where each processor still feeds two slots and the long buses
@@ -49,8 +54,10 @@ set spine_buses {
     debug 1 86
     control 1 10
 }
+# At 8% the global routes overflowed by about 100 tracks beside the feeders' crossbars at every density
+# tried, so the margin is 15%.
 set spine_tracks_per_um 29.0
-set spine_routing_margin 0.08
+set spine_routing_margin 0.15
 
 # pins by edge, west and east from south to north, north and south from west to east
 set pin_layer_side M6
@@ -88,8 +95,27 @@ set grid_pin_layer M9
 set bump_pitch 50.0
 
 # placement
-set place_density 0.60
+# The top's cells fill about a third of the free rows. A low target spreads them over the spine, since at
+# 0.6 the feeders and the cells beside the tile rows gathered where the horizontal tracks ran out.
+set place_density 0.40
 set tap_distance 25
+
+# clock tree
+# Tree wires are estimated on M5, whose resistance is about a third of the platform's clock wire value.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 45
+set control_delay_buffer BUFx4_ASAP7_75t_L
+set bank_clock_buffer BUFx4_ASAP7_75t_L
+
+# repair after the tree
+set hold_margin 10
+set setup_margin 5
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
 # Chains 0 to 31 run through one tile chain each and chain 32 holds the ctl_clk flip-flops.

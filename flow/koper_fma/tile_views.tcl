@@ -29,9 +29,18 @@ set sdc $views/${design_top}_$corner.sdc
 set channel [open $sdc w]
 puts -nonewline $channel [constraints_without_drivers constraints/${design_top}_func.sdc]
 close $channel
+# Behind the tile's clock tree the view carries the tree's insertion delay, with the tile's extracted wires.
+set stage $::env(TILE_STAGE)
+set tree_built [expr {$stage ni {floorplan grid global_place detail_place}}]
+set ::clock_tree_built $tree_built
 read_sdc $sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$tree_built} {
+    set_propagated_clock [all_clocks]
+    read_spef $out/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design_top}_$corner $views/${design_top}_$corner.lib
 if {$corner eq "slow"} {

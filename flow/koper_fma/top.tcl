@@ -201,15 +201,19 @@ proc report_top_paths {name} {
     close $summary
 }
 
-# unconstrained endpoints, but for the reset synchronizers' first stages
+# unconstrained endpoints, but for the reset synchronizers' first stages and unread inputs
 # The reset pins are asynchronous and have no clock, so the timer counts the first stages' D pins as
-# unconstrained, though a set_max_delay bounds each of them. Any other unconstrained endpoint stops the stage.
+# unconstrained, though a set_max_delay bounds each of them. Behind the tree it also lists the AXI address
+# bits that the slave ignores, which drive nothing. Any other unconstrained endpoint stops the stage.
 proc check_top_constrained {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    set block [ord::get_db_block]
     set open {}
     set bounded 0
     foreach line [split $text \n] {
         if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
+        set bterm [$block findBTerm $endpoint]
+        if {$bterm ne "NULL" && $bterm ne "" && [$bterm getIoType] eq "INPUT" && ![llength [[$bterm getNet] getITerms]]} continue
         set inst [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
         if {[string first / $endpoint] >= 0 && [is_synchronizer_first_stage $inst]} { incr bounded; continue }
         lappend open $endpoint

@@ -1,0 +1,44 @@
+source flow/lib/common.tcl
+source flow/koper_fma/top.tcl
+source flow/koper_fma/clock.tcl
+
+read_kit $repair_corners
+read_block_views $repair_corners
+load_stage detail_place
+apply_dont_use
+read_constraints func
+apply_routing_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+# banks off the tree
+# The tree builder would put the banks' clock pins on the tiles' branch, which it times by the tiles' insertion
+# delay, and clock them well before the registers beside them. They join the register tree once it stands.
+set detached [detach_bank_clocks]
+puts "clock tree: [llength $detached] bank clock pins taken off the tree"
+
+# trees from the clk and ctl_clk pins
+# Each tile's clock pin is a sink with the insertion delay of its timing view, so the registers inside the
+# tiles come out level with the top's own.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+puts "clock tree: [attach_bank_clocks $detached $bank_clock_buffer] bank clock pins joined to their gates' branches"
+estimate_parasitics -placement
+refresh_port_budgets func
+
+# ctl_clk to the latency of the clk registers
+puts "clock tree: [balance_control_clock slow $control_delay_buffer] delay buffers at the root of ctl_clk"
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the tree's mean arrival
+refresh_port_budgets func
+estimate_parasitics -placement
+check_placement -verbose
+puts "clock tree: [check_top_constrained] synchronizer inputs bounded by their maximum delay alone"
+
+run_hook clock_tree
+report_clock_tree clock_tree
+report_clock_balance $out/reports/clock_tree.balance.txt
+report_stage clock_tree
+report_top_paths clock_tree
+save_stage clock_tree
