@@ -115,3 +115,11 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
      - The read-cycle assignment rule is specified, visibility follows from the operand's read edge and the number of
        later FP32 results on the slot, and latency is measured with an R0 operand.
      - Dependent pairs at every distance from 2 to 12 with irregular gaps, with R0 and R1 operands.
+   * - 14
+     - The operand feeder was changed to load its twelve operand registers straight from the banks (R0 operands at
+       c+1, R1 operands at c+2) in place of capture registers and a crossbar. A bundle two cycles behind then loads
+       its R0 operands at c+3, while the odd halves of the bundle ahead are still needed on ``op_`` at c+4.
+     - major
+     - The odd halves move to a holding register at c+3, and the even halves are driven on ``op_`` from the operand
+       registers at the same edge.
+     - The workload and the alternating FP32 and FP64 run, both at the full bundle rate.

@@ -345,13 +345,13 @@ write is 11 cycles for FP32 and for FP64. The odd thread runs one edge behind th
      - R0 bank reads
      - same
    * - c+1
-     - R0 words captured beside the banks, R1 bank reads
+     - operands read in R0 loaded from their banks into the operand registers beside the banks, R1 bank reads
      - same
    * - c+2
-     - R1 words captured
+     - operands read in R1 loaded from their banks
      - same
    * - c+3
-     - twelve operand registers loaded through the crossbar, even thread driven on ``op_``
+     - odd thread halves moved to a holding register, even thread driven on ``op_``
      - same, operands unpacked, 27-bit slices of the even thread driven on ``op_`` and full operands to the gang network
    * - c+4
      - slot input register (even), odd thread driven on ``op_``

@@ -32,8 +32,9 @@ placed eight times (``u_proc0_slot0`` to ``u_proc1_slot3``). The top ``koper_fma
      - bundle capture, spacing, format and bank checks, read-cycle assignment, FP64 reservation
    * - ``operand_feeder``
      - top, per processor
-     - capture registers beside the banks, crossbar from eight 64-bit bank words to twelve operand registers, thread
-       serializer, FP64 unpack and slicing
+     - twelve 64-bit operand registers beside the banks, each loaded from its bank through an 8:1 select at the
+       edge after its read (c+1 for R0, c+2 for R1), a holding register for the odd halves, thread serializer,
+       FP64 unpack and slicing
    * - ``gang_network``
      - top, per processor
      - addend alignment, compression of four quarter products with the addend, wide add across the slots' section
@@ -211,6 +212,12 @@ M4 and M6. The wires need 2,246 / 29 = 77 um of spine, and with 8% routing margi
      - 398 um of tiles and two bank ends of 51 um
    * - bank column height 137 um
      - four macros of 33.6 um with 1 um gaps, within the die height
+
+The first synthesis gave far fewer cells than the estimate: about 9,000 cells and 1,080 um\ :sup:`2` per tile at a
+forwarding depth of 4, and about 49,000 cells for the top's own logic. The floorplan scripts size the tile from its
+synthesized area at 62% and the die from the tile's abstract, so the first layouts have a tile of 63.7 x 31.9 um and
+a die of 365.9 x 150.9 um, with the spine still at 84 um from the bus table and the bank columns (137 um) within the
+die height. The run records give the measurements behind these sizes.
 
 Layers
 ------
