@@ -120,6 +120,6 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
        c+1, R1 operands at c+2) in place of capture registers and a crossbar. A bundle two cycles behind then loads
        its R0 operands at c+3, while the odd halves of the bundle ahead are still needed on ``op_`` at c+4.
      - major
-     - The odd halves move to a holding register at c+3, and the even halves are driven on ``op_`` from the operand
+     - The odd halves move to a holding register at c+3, while the even halves are loaded into the ``op_`` output
        registers at the same edge.
      - The workload and the alternating FP32 and FP64 run, both at the full bundle rate.
