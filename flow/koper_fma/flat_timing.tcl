@@ -35,10 +35,11 @@ puts -nonewline $channel [constraints_text constraints/${design_top}_$mode.sdc $
 close $channel
 set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # extracted wires of the top and of each tile copy
 read_spef $top_out/final.spef
-set tiles [lsort [get_full_name [get_cells -filter "ref_name == $tile_master" *]]]
+set tiles [lsort [lmap cell [get_cells -filter "ref_name == $tile_master" *] { get_full_name $cell }]]
 if {[llength $tiles] != 8} { error "flat timing: [llength $tiles] tiles, 8 expected" }
 foreach tile $tiles { read_spef -path $tile $tile_out/final.spef }
 
@@ -60,7 +61,7 @@ set failed 0
 proc slack_of {path_delay options} {
     set found [find_timing_paths -path_delay $path_delay {*}$options -group_path_count 1]
     if {![llength $found]} { return "" }
-    format %.1f [get_property [lindex $found 0] slack]
+    format %.1f [tcl::mathfunc::min {*}[lmap path $found { get_property $path slack }]]
 }
 foreach {group options} [concat [list "all paths" {}] $groups] {
     set setup [slack_of max $options]

@@ -96,10 +96,11 @@ dict for {key inst} $banks {
 }
 
 # keep-outs
-# Rows are cut a halo away from every block. The channel between the bank columns is kept free of placed logic,
+# Rows are cut a halo away from every block, wider above and below, where the tiles' pin edges face the
+# spine: the wires to those pins turn there, and rows would take the M2 tracks with their rails. The channel between the bank columns is kept free of placed logic,
 # but repair may still put buffers there, next to the outer column's pins.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 foreach proc {0 1} {
     set low [expr {$proc == 0 ? $margin + $bank_width : $die_width - $margin - $bank_width - $channel}]
     create_blockage -region [list $low $column_bottom [expr {$low + $channel}] [expr {$column_bottom + 3 * $bank_step + $bank_height}]] -soft

@@ -34,6 +34,7 @@ set bank_channel 6.0
 set bank_gap 1.0
 set bank_strip 28.0
 set macro_halo 1.0
+set macro_halo_y 2.7
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_layer M4
