@@ -14,7 +14,10 @@ SYNTH_SCRIPT = tools/synth.tcl
 LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
 # simulation of a netlist with the kit's cell models, timing checks off
-NETLIST_SIM = $(SIM_TOOL) sim -nospecify
+NETLIST_SIM = $(SIM_TOOL) sim -nospecify --threads $(THREADS)
+
+# four-state simulation of the RTL, every register and memory unknown at the start
+RTL_SIM = $(SIM_TOOL) sim --threads $(THREADS)
 
 # pictures from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
@@ -68,6 +71,6 @@ equiv: $(OUT)/$(EQUIV_STAGE).odb
 
 # every command that the flow runs is installed
 tools:
-	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(PICTURE_TOOL) signoff tclsh python3 sha256sum; do \
+	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(PICTURE_TOOL) signoff tclsh python3 sha256sum; do \
 	    command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
 	@echo "$(TOOL_VERSIONS)"
