@@ -328,3 +328,62 @@ flat-timing-bad: $(OUT)/final.odb
 	grep -q "negative slack" $(FLAT_DIR)/tight/func_slow.log || { echo "flat timing at 800 ps: failed for another reason"; exit 1; }; \
 	echo "flat timing at 800 ps refused as expected"
 endif
+
+
+# own checks beside the sign-off command
+# These read what the flow has built and fail when an input is missing. They never start a layout stage, so
+# `make signoff` builds every level first.
+OWN_DIR = $(BUILD)/$(LEVEL)/checks
+TOP_JSON := designs/koper_fma.json
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODEL_FILES := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+CELL_COPIES := $(BUILD)/cells
+CELL_MODELS := $(CELL_MODEL_FILES) $(CELL_COPIES)/cells_L.v $(CELL_COPIES)/cells_SL.v
+BANK_MODEL := model/fakeregfile_128x64.sv
+require = @for file in $(1); do test -s $$file || { echo "missing: $$file"; exit 1; }; done
+
+# the kit's cell models are RVT alone, so each Vt gets a renamed copy
+$(CELL_COPIES)/cells_%.v: $(CELL_MODEL_FILES)
+	@mkdir -p $(@D)
+	cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# four-state run of the top from unknown registers and banks, both resets at their minimum length and idle
+# inputs, in which no control output may stay unknown
+XCHECK_DIR := $(BUILD)/koper_fma/xcheck
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+XCHECK_RTL = model/cells/ICGx1_ASAP7_75t_R.sv $(BANK_MODEL) $(TOP_RTL)
+XCHECK_NETLISTS := $(BUILD)/fma_slot/synth/netlist.v $(BUILD)/koper_fma/synth/netlist.v
+
+define xcheck_run
+	@mkdir -p $(XCHECK_DIR)
+	$(1) --top xcheck_tb $(2) $(XCHECK_BENCH) $(3) > $(XCHECK_DIR)/$(4).log 2>&1; echo $$? > $(XCHECK_DIR)/$(4).status
+	@grep -h "^x check\|^XCHECK\|rror" $(XCHECK_DIR)/$(4).log | head -20
+endef
+xcheck_passed = @if [ "$$(cat $(XCHECK_DIR)/$(1).status)" != 0 ] || ! grep -q "^XCHECK PASS" $(XCHECK_DIR)/$(1).log; then \
+    echo "x check: failed"; exit 1; fi
+# the bad case never applies rst_n, so the clk domain's outputs must stay unknown
+xcheck_refused = @if [ "$$(cat $(XCHECK_DIR)/$(1).status)" = 0 ] || grep -q "^XCHECK PASS" $(XCHECK_DIR)/$(1).log \
+    || ! grep -q "^x check: load_ready unknown in" $(XCHECK_DIR)/$(1).log; then echo "run without rst_n: not refused"; exit 1; fi; \
+    echo "run without rst_n refused as expected"
+
+.PHONY: x-check x-check-bad x-check-netlist x-check-netlist-bad
+x-check: $(XCHECK_BENCH)
+	$(call xcheck_run,$(RTL_SIM),$(XCHECK_RTL),,rtl)
+	$(call xcheck_passed,rtl)
+
+x-check-bad: $(XCHECK_BENCH)
+	$(call xcheck_run,$(RTL_SIM),$(XCHECK_RTL),+no_rst_n,rtl_bad)
+	$(call xcheck_refused,rtl_bad)
+
+# the same on the synthesized netlists of both levels
+x-check-netlist: $(XCHECK_BENCH) $(CELL_MODELS)
+	$(call require,$(XCHECK_NETLISTS))
+	$(call xcheck_run,$(NETLIST_SIM),$(CELL_MODELS) $(BANK_MODEL) $(XCHECK_NETLISTS),,netlist)
+	$(call xcheck_passed,netlist)
+
+x-check-netlist-bad: $(XCHECK_BENCH) $(CELL_MODELS)
+	$(call require,$(XCHECK_NETLISTS))
+	$(call xcheck_run,$(NETLIST_SIM),$(CELL_MODELS) $(BANK_MODEL) $(XCHECK_NETLISTS),+no_rst_n,netlist_bad)
+	$(call xcheck_refused,netlist_bad)
