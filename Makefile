@@ -183,12 +183,14 @@ clean:
 
 # placed design against the floorplan and scan targets
 CHECK_STAGE ?= detail_place
+CHECK_SCRIPT := $(if $(filter koper_fma,$(LEVEL)),scripts/check_top_layout.tcl,scripts/check_layout.tcl)
 check-layout: $(OUT)/$(CHECK_STAGE).odb
 	CHECK_SETUP=$(LEVEL_SETUP) CHECK_DEF=$(OUT)/$(CHECK_STAGE).def CHECK_NETLIST=$(OUT)/synth/netlist.v \
 	    CHECK_CHAINS=$(OUT)/scan_chains.txt CHECK_LIMITS=signoff/$(LEVEL).limits.toml \
-	    $(LAYOUT) scripts/check_layout.tcl 2>&1 | grep -E "^(PASS|FAIL|info|[0-9]+ passed)|rror"; exit $${PIPESTATUS[0]}
+	    $(LAYOUT) $(CHECK_SCRIPT) 2>&1 | grep -E "^(PASS|FAIL|info|[0-9]+ passed)|rror"; exit $${PIPESTATUS[0]}
 
 # the same check on a small layout that breaks the targets, which it must refuse
+ifeq ($(LEVEL),fma_slot)
 BAD_CASE := tests/cases/layout_bad
 BAD_EXPECTED := die/aspect die/utilization pins/edges pins/layers scan/count scan/balance scan/links
 check-layout-bad:
@@ -201,6 +203,7 @@ check-layout-bad:
 	for item in $(BAD_EXPECTED); do \
 	    grep -q "^FAIL $$item:" $(OUT)/check_layout_bad.log || { echo "bad layout: $$item was not refused"; exit 1; }; \
 	done; echo "bad layout refused as expected"
+endif
 
 # top level
 # The top reads the tile's hand-off views: its abstract and one Liberty view a corner, each written in a
@@ -387,3 +390,28 @@ x-check-netlist-bad: $(XCHECK_BENCH) $(CELL_MODELS)
 	$(call require,$(XCHECK_NETLISTS))
 	$(call xcheck_run,$(NETLIST_SIM),$(CELL_MODELS) $(BANK_MODEL) $(XCHECK_NETLISTS),+no_rst_n,netlist_bad)
 	$(call xcheck_refused,netlist_bad)
+
+# own checks of the top
+ifeq ($(LEVEL),koper_fma)
+
+# the top's layout check on a copy of its placed database with tiles, a bank, a cell, a pin and a scan flop
+# moved and signal routing allowed on M8, which it must refuse
+TOP_BAD_CASE := tests/cases/top_layout_bad
+TOP_BAD_EXPECTED := settings/top_layer tiles/rows tiles/orientation tiles/gaps banks/pin_edges cells/macros pins/edges \
+    scan/links scan/domains
+check-layout-bad:
+	$(call require,$(OUT)/$(CHECK_STAGE).def $(OUT)/scan_chains.txt)
+	@mkdir -p $(OWN_DIR)
+	DAMAGE_DEF=$(OUT)/$(CHECK_STAGE).def DAMAGED_DEF=$(OWN_DIR)/layout_bad.def DAMAGE_CHAINS=$(OUT)/scan_chains.txt \
+	    DAMAGED_CHAINS=$(OWN_DIR)/layout_bad_chains.txt $(LAYOUT) $(TOP_BAD_CASE)/damage.tcl > $(OWN_DIR)/layout_damage.log 2>&1 \
+	    || { tail $(OWN_DIR)/layout_damage.log; exit 1; }
+	@grep "^damage:" $(OWN_DIR)/layout_damage.log
+	@CHECK_SETUP=$(TOP_BAD_CASE)/setup.tcl CHECK_DEF=$(OWN_DIR)/layout_bad.def CHECK_CHAINS=$(OWN_DIR)/layout_bad_chains.txt \
+	    CHECK_LIMITS=signoff/koper_fma.limits.toml $(LAYOUT) $(CHECK_SCRIPT) > $(OWN_DIR)/layout_bad.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|[0-9]+ passed)" $(OWN_DIR)/layout_bad.log; \
+	if [ $$status -ne 1 ]; then echo "bad layout: check ended with $$status, not 1"; exit 1; fi; \
+	for item in $(TOP_BAD_EXPECTED); do \
+	    grep -q "^FAIL $$item:" $(OWN_DIR)/layout_bad.log || { echo "bad layout: $$item was not refused"; exit 1; }; \
+	done; echo "bad layout refused as expected"
+
+endif
