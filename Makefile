@@ -414,4 +414,44 @@ check-layout-bad:
 	    grep -q "^FAIL $$item:" $(OWN_DIR)/layout_bad.log || { echo "bad layout: $$item was not refused"; exit 1; }; \
 	done; echo "bad layout refused as expected"
 
+# scan shift through every chain of the top's netlist, with the tiles' final netlists linked in
+# A chain's length is its own flops and those of the tile chain that it runs through.
+SCAN_STAGE ?= final
+TOP_SCAN_DIR := $(OUT)/scan
+TOP_SCAN_BENCH := tests/scan/top_scan_shift_tb.sv
+TILE_NETLIST ?= $(BUILD)/fma_slot/final.v
+TILE_SCAN_CHAINS := $(BUILD)/fma_slot/scan_chains.txt
+TOP_SCAN_LENGTHS = $(shell awk 'FNR == NR { if ($$1 == "chain") tile[count++] = $$5; next } \
+    $$1 == "chain" { if (chain != "") printf "+chain%d=%d ", chain, size; chain = $$2; size = $$5 } \
+    $$1 == "tile" { size += tile[$$2 % count] } END { if (chain != "") printf "+chain%d=%d", chain, size }' \
+    $(TILE_SCAN_CHAINS) $(OUT)/scan_chains.txt 2>/dev/null)
+
+define top_scan_shift
+	@mkdir -p $(TOP_SCAN_DIR)
+	$(NETLIST_SIM) --top top_scan_shift_tb $(TOP_SCAN_BENCH) $(1) $(TILE_NETLIST) $(BANK_MODEL) $(CELL_MODELS) \
+	    $(TOP_SCAN_LENGTHS) +seed=1 > $(2) 2>&1; echo $$? > $(2).status
+	@grep -h "^scan shift\|^SCAN\|rror" $(2) | tail -40
+endef
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(CELL_MODELS)
+	$(call require,$(OUT)/$(SCAN_STAGE).v $(OUT)/scan_chains.txt $(TILE_NETLIST) $(TILE_SCAN_CHAINS))
+	$(call top_scan_shift,$(OUT)/$(SCAN_STAGE).v,$(TOP_SCAN_DIR)/shift.log)
+	@if [ "$$(cat $(TOP_SCAN_DIR)/shift.log.status)" != 0 ] || ! grep -q "^SCAN PASS" $(TOP_SCAN_DIR)/shift.log \
+	    || [ "$$(grep -c "^scan shift: chain .* bits out as shifted in" $(TOP_SCAN_DIR)/shift.log)" != 33 ]; then \
+	    echo "scan shift: failed"; exit 1; fi
+
+# the same on a netlist whose chain 1 bypasses one of the top's flops, which it must refuse
+scan-sim-bad: $(CELL_MODELS)
+	$(call require,$(OUT)/$(SCAN_STAGE).odb $(OUT)/scan_chains.txt $(TILE_NETLIST) $(TILE_SCAN_CHAINS))
+	@mkdir -p $(TOP_SCAN_DIR)
+	SCAN_STAGE=$(SCAN_STAGE) BREAK_CHAIN=1 BROKEN_NETLIST=$(TOP_SCAN_DIR)/broken.v $(LAYOUT) tests/scan/break_chain.tcl \
+	    > $(TOP_SCAN_DIR)/break.log 2>&1 || { tail $(TOP_SCAN_DIR)/break.log; exit 1; }
+	@grep "^broken chain" $(TOP_SCAN_DIR)/break.log
+	$(call top_scan_shift,$(TOP_SCAN_DIR)/broken.v,$(TOP_SCAN_DIR)/broken.log)
+	@if [ "$$(cat $(TOP_SCAN_DIR)/broken.log.status)" = 0 ] || grep -q "^SCAN PASS" $(TOP_SCAN_DIR)/broken.log \
+	    || ! grep -q "chain 1 of .* bits wrong" $(TOP_SCAN_DIR)/broken.log; then echo "broken chain: not refused"; exit 1; fi
+	@echo "broken chain refused as expected"
+
+
 endif
