@@ -453,5 +453,35 @@ scan-sim-bad: $(CELL_MODELS)
 	    || ! grep -q "chain 1 of .* bits wrong" $(TOP_SCAN_DIR)/broken.log; then echo "broken chain: not refused"; exit 1; fi
 	@echo "broken chain refused as expected"
 
+# SLVT share of the whole block: the top's cells and each tile's, counted in the tile's own final layout
+SLVT_STAGE ?= final
+TILE_DEF ?= $(BUILD)/fma_slot/final.def
+SLVT_BLOCK_LEFS := $(BUILD)/fma_slot/views/fma_slot.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLVT_MACROS := fakeregfile_128x64
+
+define whole_slvt
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/$(2).counts
+	-CHECK_DEF=$(1) CHECK_COUNTS=$(OWN_DIR)/$(2).counts $(LAYOUT) scripts/slvt_share.tcl > $(OWN_DIR)/$(2).log 2>&1
+	$(call require,$(OWN_DIR)/$(2).counts)
+	@CHECK_DEF=$(OUT)/$(SLVT_STAGE).def CHECK_BLOCKS=$(OWN_DIR)/$(2).counts CHECK_BLOCK_LEFS="$(SLVT_BLOCK_LEFS)" \
+	    CHECK_MACROS="$(SLVT_MACROS)" $(LAYOUT) scripts/slvt_share.tcl > $(OWN_DIR)/$(2)_whole.log 2>&1; \
+	echo $$? > $(OWN_DIR)/$(2)_whole.status; grep -h "^PASS\|^FAIL\|rror" $(OWN_DIR)/$(2)_whole.log
+endef
+
+.PHONY: slvt-share slvt-share-bad
+slvt-share:
+	$(call require,$(OUT)/$(SLVT_STAGE).def $(TILE_DEF) $(SLVT_BLOCK_LEFS))
+	$(call whole_slvt,$(TILE_DEF),tile)
+	@[ "$$(cat $(OWN_DIR)/tile_whole.status)" = 0 ] && grep -q "^PASS slvt" $(OWN_DIR)/tile_whole.log
+
+# the same with every LVT cell of the tile swapped to SLVT, which it must refuse
+slvt-share-bad:
+	$(call require,$(OUT)/$(SLVT_STAGE).def $(TILE_DEF) $(SLVT_BLOCK_LEFS))
+	@mkdir -p $(OWN_DIR)
+	sed 's/_ASAP7_75t_L \([+;]\)/_ASAP7_75t_SL \1/' $(TILE_DEF) > $(OWN_DIR)/tile_all_slvt.def
+	$(call whole_slvt,$(OWN_DIR)/tile_all_slvt.def,tile_all_slvt)
+	@if [ "$$(cat $(OWN_DIR)/tile_all_slvt_whole.status)" != 1 ] || ! grep -q "^FAIL slvt" $(OWN_DIR)/tile_all_slvt_whole.log; then \
+	    echo "block with all-SLVT tiles: not refused"; exit 1; fi; echo "block with all-SLVT tiles refused as expected"
 
 endif
