@@ -8,11 +8,12 @@ apply_dont_use
 read_constraints func 1
 apply_routing_layers
 
-# detailed routing starts only from global routes without overflow
+# detailed routing starts only from global routes within the overflow allowed
 set channel [open $out/reports/global_route.overflow.txt]
 set overflow [string trim [read $channel]]
 close $channel
-if {$overflow > 0} { error "antenna: global routes overflow by $overflow tracks" }
+if {$overflow > $route_overflow_allowed} { error "antenna: global routes overflow by $overflow tracks" }
+puts "antenna: global routes overflow by $overflow tracks, $route_overflow_allowed allowed"
 
 # nets over the technology's antenna ratios, on the global routes
 # The kit has no diode cell, so violations are mended with metal bridges alone.

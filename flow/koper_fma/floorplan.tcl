@@ -52,12 +52,14 @@ puts [format "floorplan: spine %d wires, %.2f um; tiles %.2f x %.2f um; bank end
 # tiles
 # Processor 0 is the north row and processor 1 the south row, mirrored about the spine, so that both rows
 # turn their spine pins to it. Slot 0 is at the west and the carry pins of neighbours face each other.
+# Each block is moved by less than a track pitch so that its pins lie on the top's tracks, since the router
+# finds no access to pins between tracks.
 dict for {key inst} $tiles {
     lassign $key proc slot
     set x [expr {$margin + $bank_end + $slot * ($tile_width + $gap)}]
     set y [expr {$proc == 0 ? $margin + $core_height - $tile_height : $margin}]
     set orient [expr {$proc == 0 ? "R0" : "MX"}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -91,7 +93,7 @@ dict for {key inst} $banks {
     set x [snap [lindex [dict get $column_x $proc] [expr {$bank % 2}]] $margin $site_width]
     set y [expr {$column_bottom + ($bank / 2) * $bank_step}]
     set orient [expr {$proc == 0 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 

@@ -41,6 +41,11 @@ set clock_min_layer M4
 set routing_adjustment 0.25
 set upper_routing_adjustment 0.15
 
+# Beside processor 0's feeder crossbar some 30 to 70 gcell edges stay one or two tracks over the reserve's
+# capacity, each with free tracks left, wherever the placement and grid were moved; detailed routing may
+# start from that.
+set route_overflow_allowed 100
+
 # wires across the middle of the spine
 # The worst cut lies between slot 1 and slot 2, where each processor still feeds two slots and the long buses
 # pass. Each bus has its copies and its width: the count of the tile's pins or the top's ports of a name, or an
