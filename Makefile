@@ -484,4 +484,49 @@ slvt-share-bad:
 	@if [ "$$(cat $(OWN_DIR)/tile_all_slvt_whole.status)" != 1 ] || ! grep -q "^FAIL slvt" $(OWN_DIR)/tile_all_slvt_whole.log; then \
 	    echo "block with all-SLVT tiles: not refused"; exit 1; fi; echo "block with all-SLVT tiles refused as expected"
 
+# the top's drop analysis with each tile drawing a power far above its sign-off figure, which it must refuse
+# It runs on links to the final layout in a folder of its own, beside the tile's, so that the analysis finds
+# the tile's views and the good run's reports stay as they are.
+IR_BAD_DIR := $(BUILD)/koper_fma_ir_bad
+IR_BAD_TILE_MW := 200
+.PHONY: ir-drop-bad
+ir-drop-bad:
+	$(call require,$(OUT)/final.odb $(OUT)/final.spef)
+	@rm -rf $(IR_BAD_DIR) && mkdir -p $(IR_BAD_DIR)/reports
+	ln -s $(abspath $(OUT)/final.odb) $(IR_BAD_DIR)/final.odb
+	ln -s $(abspath $(OUT)/final.spef) $(IR_BAD_DIR)/final.spef
+	echo '{"figures": {"power_mw": $(IR_BAD_TILE_MW)}}' > $(IR_BAD_DIR)/tile_report.json
+	@OUT=$(IR_BAD_DIR) TILE_REPORT=$(IR_BAD_DIR)/tile_report.json $(LAYOUT) flow/koper_fma/ir_drop.tcl > $(IR_BAD_DIR)/ir_drop.log 2>&1; \
+	status=$$?; cat $(IR_BAD_DIR)/reports/ir_drop.txt 2>/dev/null; \
+	if [ $$status = 0 ] || ! grep -q "ir drop: .* over the top's share" $(IR_BAD_DIR)/ir_drop.log; then \
+	    echo "tiles at $(IR_BAD_TILE_MW) mW: not refused"; exit 1; fi; echo "tiles at $(IR_BAD_TILE_MW) mW refused as expected"
+
 endif
+
+
+# sign-off of both levels
+# Every level is built to its GDS, each sign-off configuration runs whole and alone, and then every own check of
+# both levels runs with the bad case that it must refuse. A failed step does not stop the next ones, and the
+# summary fails unless each step passed and each configuration gave SIGNOFF PASS.
+SIGNOFF_DIR := $(BUILD)/signoff_run
+TILE_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad check-layout check-layout-bad
+TOP_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad x-check x-check-bad x-check-netlist x-check-netlist-bad \
+    flat-timing flat-timing-bad ir-drop ir-drop-bad check-layout check-layout-bad
+signoff_step = mkdir -p $(SIGNOFF_DIR); { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_DIR)/status; \
+    tail -1 $(SIGNOFF_DIR)/$(1).log
+signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(THREADS) signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \
+    verdict=$$(grep "^SIGNOFF" $(SIGNOFF_DIR)/signoff_$(1).log | tail -1); echo "$${verdict:-signoff $(1): no verdict}"; \
+    echo "signoff_$(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo 0;; *) echo 1;; esac)" >> $(SIGNOFF_DIR)/status
+
+.PHONY: signoff
+signoff:
+	@rm -rf $(SIGNOFF_DIR) && mkdir -p $(SIGNOFF_DIR)
+	@$(call signoff_step,build_fma_slot,$(MAKE) LEVEL=fma_slot gds)
+	@$(call signoff_step,build_tile_views,$(MAKE) LEVEL=koper_fma tile_views)
+	@$(call signoff_step,build_koper_fma,$(MAKE) LEVEL=koper_fma gds)
+	@$(call signoff_level,fma_slot)
+	@$(call signoff_level,koper_fma)
+	@$(foreach check,$(TILE_CHECKS),$(call signoff_step,fma_slot_$(check),$(MAKE) LEVEL=fma_slot $(check));)
+	@$(foreach check,$(TOP_CHECKS),$(call signoff_step,koper_fma_$(check),$(MAKE) LEVEL=koper_fma CHECK_STAGE=final $(check));)
+	@awk '{ printf "%-36s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL" } $$2 != 0 { failed++ } \
+	    END { printf "signoff: %d steps, %d failed\n", NR, failed; exit failed > 0 }' $(SIGNOFF_DIR)/status
