@@ -107,6 +107,8 @@ module koper_fma_tb;
   int          sustained_bundle_count = 160;
   int          reader_bundle_count = 16;
   int          timeout_bundle_count = 70;
+  int          generated32_count = 2048;
+  int          generated64_count = 256;
   int          seed = 0;
   bit          trace = 0;
   real         period_ns = 0.0;
@@ -2358,6 +2360,86 @@ module koper_fma_tb;
     return v[261:260];
   endfunction
 
+  // generated cases, in the layout of the vector files with the expected result left to the model
+  function automatic logic [263:0] vector_of(logic [1:0] variant, logic [63:0] a, logic [63:0] b, logic [63:0] c);
+    return {2'b00, variant, a, b, c, 68'd0};
+  endfunction
+
+  // FP32 addend that cancels the leading 16 to 24 bits of the exact product, give or take a few units in its
+  // last place, so that the sum's leading one falls deep inside the adder
+  function automatic logic [263:0] cancel32_vector();
+    logic [31:0] bits_a = random32();
+    logic [31:0] bits_b = random32();
+    logic [23:0] significand_a = {1'b1, bits_a[22:0]};
+    logic [23:0] significand_b = {1'b1, bits_b[22:0]};
+    logic [47:0] product = 48'(significand_a) * 48'(significand_b);
+    int top = product[47] ? 47 : 46;
+    int kept_bits = 16 + random_below(9);
+    logic [47:0] kept = product & ~((48'd1 << (top + 1 - kept_bits)) - 1);
+    logic [23:0] significand_c = 24'(kept >> (top - 23));
+    int exponent_a = 100 + random_below(50);
+    int exponent_b = 100 + random_below(50);
+    int exponent_c = exponent_a + exponent_b - 173 + top;
+    logic [1:0] variant = 2'(random_below(4));
+    bit sign_c = !(bits_a[31] ^ bits_b[31] ^ variant[1]) ^ variant[0];
+    int nudge = random_below(5) - 2;
+    if (int'(significand_c) + nudge >= (1 << 23) && int'(significand_c) + nudge < (1 << 24)) begin
+      significand_c = 24'(int'(significand_c) + nudge);
+    end
+    return vector_of(variant, {32'd0, bits_a[31], 8'(exponent_a), bits_a[22:0]},
+                     {32'd0, bits_b[31], 8'(exponent_b), bits_b[22:0]},
+                     {32'd0, sign_c, 8'(exponent_c), significand_c[22:0]});
+  endfunction
+
+  // FP32 products from 2^-128 to 2^-124, alone or beside an addend at the bottom of the normal range, so that
+  // results fall on both sides of the flush boundary 2^-126
+  function automatic logic [263:0] boundary32_vector();
+    logic [31:0] bits_a = random32();
+    logic [31:0] bits_b = random32();
+    logic [31:0] bits_c = random32();
+    int total = 126 + random_below(3);
+    int exponent_a = 1 + random_below(total - 1);
+    int exponent_c = 1 + random_below(2);
+    if (chance(25)) bits_a[22:0] = '1;
+    if (chance(25)) bits_b[22:0] = '1;
+    if (chance(25)) bits_c[22:0] = '0;
+    return vector_of(2'(random_below(4)), {32'd0, bits_a[31], 8'(exponent_a), bits_a[22:0]},
+                     {32'd0, bits_b[31], 8'(total - exponent_a), bits_b[22:0]},
+                     {32'd0, bits_c[31], chance(40) ? 8'd0 : 8'(exponent_c), chance(40) ? 23'd0 : bits_c[22:0]});
+  endfunction
+
+  // FP64: an addend above a product of 1.0 and a significand with trailing zeros, placed so that the product's
+  // lowest one is the only bit below the guard bit; half of the cases put it at bit 104 of the wide sum
+  function automatic logic [263:0] sticky64_vector();
+    int lowest = chance(50) ? 104 : 55 + random_below(53);
+    int align = 109 - lowest;
+    logic [63:0] bits_a = random64();
+    logic [63:0] bits_b = random64();
+    logic [63:0] bits_c = random64();
+    logic [52:0] significand_b = (53'(bits_b) | 53'd1) << (lowest - 55);
+    int exponent_a = 1003 + random_below(40);
+    int exponent_b = 1003 + random_below(40);
+    int exponent_c = exponent_a + exponent_b - 967 - align;
+    return vector_of(2'(random_below(4)), {bits_a[63], 11'(exponent_a), 52'd0},
+                     {bits_b[63], 11'(exponent_b), significand_b[51:0]},
+                     {bits_c[63], 11'(exponent_c), bits_c[51:0]});
+  endfunction
+
+  // FP64: a subnormal operand times a normal one whose exponents cap the normalizing shift at 82 to 107, below
+  // the product's leading one, so that the result is subnormal
+  function automatic logic [263:0] subnormal64_vector();
+    int limit = 82 + random_below(26);
+    int lead = random_below(108 - limit);
+    logic [63:0] bits_a = random64();
+    logic [63:0] bits_b = random64();
+    logic [63:0] bits_c = random64();
+    logic [51:0] fraction_a = (bits_a[51:0] & ((52'd1 << lead) - 1)) | (52'd1 << lead);
+    logic [51:0] fraction_c = chance(60) ? 52'd0 : bits_c[51:0] >> random_below(52);
+    return vector_of(2'(random_below(4)), {bits_a[63], 11'd0, fraction_a},
+                     {bits_b[63], 11'(limit + 967), bits_b[51:0]},
+                     {bits_c[63], 11'd0, fraction_c});
+  endfunction
+
   // register halves written through loads, one load per quad
   logic [255:0] staged_data [8];
   logic [7:0]   staged_mask [8];
@@ -2646,15 +2728,23 @@ module koper_fma_tb;
       read_slot_status(0);
       clear_slot_status();
     end
+
+    // deep cancellation and results at the flush boundary
+    for (int i = 0; i < generated32_count; i++) begin
+      vector_table[i] = (i % 4 == 3) ? boundary32_vector() : cancel32_vector();
+    end
+    for (int first = 0; first + 64 <= generated32_count; first += 64) begin
+      fp32_vector_batch(first, 8, 0, 1);
+      read_slot_status(0);
+      clear_slot_status();
+    end
     read_slot_status();
     readback_random(16);
   endtask
 
-  task automatic test_fp64_random();
-    model_self_check(1);
-    initialize_banks();
-    clear_slot_status();
-    for (int first = 0; first + 16 <= 4000; first += 16) begin
+  // eight FP64 bundles, thread t of bundle j taking vector first + 2j + t
+  task automatic fp64_vector_batch(int first);
+    begin
       bundle_t planned [8];
       int pairs [8];
       for (int j = 0; j < batch_count; j++) begin
@@ -2695,16 +2785,38 @@ module koper_fma_tb;
         end
       end
       settle();
+    end
+  endtask
+
+  task automatic test_fp64_random();
+    model_self_check(1);
+    initialize_banks();
+    clear_slot_status();
+    for (int first = 0; first + 16 <= 4000; first += 16) begin
+      fp64_vector_batch(first);
       if (first % 64 == 0) begin
-        logic [31:0] data;
-        for (int p = 0; p < processor_count; p++) begin
-          axi_read(fp64_address(p, 4), data);
-          axi_write(fp64_address(p, 8), 0);
-        end
+        check_fp64_flags();
       end
+    end
+
+    // a lone sticky bit next to the guard bit, and results that the subnormal limit shifts
+    for (int i = 0; i < generated64_count; i++) begin
+      vector_table[i] = (i % 2 == 0) ? sticky64_vector() : subnormal64_vector();
+    end
+    for (int first = 0; first + 16 <= generated64_count; first += 16) begin
+      fp64_vector_batch(first);
+      check_fp64_flags();
     end
     read_slot_status();
     readback_random(16);
+  endtask
+
+  task automatic check_fp64_flags();
+    logic [31:0] data;
+    for (int p = 0; p < processor_count; p++) begin
+      axi_read(fp64_address(p, 4), data);
+      axi_write(fp64_address(p, 8), 0);
+    end
   endtask
 
   // sources of an FP64 bundle on distinct pairs, so that each thread's operands are its own vector's
@@ -2938,9 +3050,83 @@ module koper_fma_tb;
     end
   endtask
 
+  // chains: each slot rewrites two registers of its own at distances of 2 and 3, so that several live entries
+  // hold one register and the newest of them must be taken
+  function automatic logic [31:0] near_one();
+    logic [31:0] value = random32();
+    value[30:23] = 8'(124 + random_below(7));
+    return value;
+  endfunction
+
+  // written registers r8 to r15, factors r0 to r7 and r24 to r31, so a written register is read at R1 where its
+  // bank also gives a factor below it. Each slot takes one written register, in a random operand position, so the
+  // values neither grow nor shrink far along a chain.
+  function automatic bundle_t chain_bundle();
+    bundle_t b;
+    for (int attempt = 0; attempt < attempt_count; attempt++) begin
+      b = fp32_bundle(slot_off(), slot_off(), slot_off(), slot_off(), 1);
+      for (int k = 0; k < slot_count; k++) begin
+        if (chance(90)) begin
+          int destination = 8 + k + 4 * random_below(2);
+          int sources [3];
+          int moving = random_below(3);
+          for (int j = 0; j < operand_count; j++) begin
+            sources[j] = chance(50) ? random_below(8) : 24 + random_below(8);
+          end
+          sources[moving] = chance(70) ? 8 + k + 4 * random_below(2) : 8 + random_below(8);
+          b.slots[k] = slot_op(5'(destination), 5'(sources[0]), 5'(sources[1]), 5'(sources[2]),
+                               2'(random_below(4)));
+        end
+      end
+      if (!decode(b).conflict) begin
+        return b;
+      end
+    end
+    return fp32_bundle(slot_off(), slot_off(), slot_off(), slot_off(), 1);
+  endfunction
+
+  task automatic chain_phase(int proc, int pair, int count, int reset_at = -1);
+    int s;
+    stage_clear();
+    for (int t = 0; t < half_count; t++) begin
+      for (int r = 0; r < 8; r++) begin
+        stage(r, t, near_one());
+        stage(8 + r, t, random_fp32());
+        stage(24 + r, t, near_one());
+      end
+    end
+    stage_send(proc, pair);
+    drain_loads();
+    s = cycle + 4;
+    for (int i = 0; i < count; i++) begin
+      issue(proc, s, pair, chain_bundle());
+      s += 2 + random_below(2);
+    end
+
+    // a reset of the clk domain while entries of the chain are live
+    if (reset_at >= 0) begin
+      run(reset_at);
+      pulse_rst(8);
+      while (cycle < s) tick();
+      s = cycle + 2;
+      for (int i = 0; i < count / 2; i++) begin
+        issue(proc, s, pair, chain_bundle());
+        s += 2 + random_below(2);
+      end
+    end
+    settle();
+  endtask
+
   task automatic test_dependency();
     int pair = 0;
     initialize_banks();
+    for (int i = 0; i < 12; i++) begin
+      chain_phase(i % 2, random_below(32), 120);
+    end
+    for (int i = 0; i < 4; i++) begin
+      chain_phase(i % 2, random_below(32), 60, 40 + random_below(60));
+      check_after_clk_reset();
+    end
     for (int mode = 0; mode < 4; mode++) begin
       for (int d = 2; d <= 12; d++) begin
         for (int same = 0; same < 2; same++) begin
