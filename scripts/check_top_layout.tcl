@@ -161,6 +161,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     if {[$master getType] eq "CORE_WELLTAP"} { incr taps; continue }
+    if {[$master getType] eq "CORE_SPACER"} continue
     if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} { incr unplaced }
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt }
