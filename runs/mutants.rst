@@ -16,6 +16,7 @@ miss::
             fail pending/all: nothing fails under the pending row fma_slot:mutants:all: remove the row
 
 The row came from the whole sign-off run at 85b87c8 (23 of 30), before the last testbench commit, and was removed.
+A last run of the tile without it passed both checks (``PASS  mutants      2 of 2 items passed``).
 At the top every control mutant was caught, but eight of the thirty others survived::
 
     FAIL  mutants      1 of 2 items passed, 677 s
