@@ -19,7 +19,10 @@ lassign [misses] setup hold slews loads fanouts
 puts "eco: before, setup $setup, hold $hold, slew $slews, capacitance $loads, fanout $fanouts"
 
 # nothing left: the routed database stands as it is
-if {$setup >= 0 && $hold >= 0 && $slews + $loads + $fanouts == 0} {
+# Hold under 5 ps still gets the repair, because the final corners read the extracted wires of each corner
+# apart and found up to 2 ps less than here.
+set hold_floor 5.0
+if {$setup >= 0 && $hold >= $hold_floor && $slews + $loads + $fanouts == 0} {
     puts "eco: nothing to repair"
     foreach suffix {odb def v} {
         file copy -force $out/detail_route.$suffix $out/eco.$suffix

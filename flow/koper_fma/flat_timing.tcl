@@ -63,7 +63,10 @@ proc slack_of {path_delay options} {
     if {![llength $found]} { return "" }
     format %.1f [tcl::mathfunc::min {*}[lmap path $found { get_property $path slack }]]
 }
-foreach {group options} [concat [list "all paths" {}] $groups] {
+# Port budgets count from the mean clock arrival at the top's own registers, which the top's sign-off times;
+# flat, that mean takes in the tiles' registers too, so ports are left out here.
+set registers [all_registers]
+foreach {group options} [concat [list "registers" [list -from $registers -to $registers]] $groups] {
     set setup [slack_of max $options]
     set hold [slack_of min $options]
     set line [format "%-6s %-8s %-14s setup %8s hold %8s" $mode $corner $group \

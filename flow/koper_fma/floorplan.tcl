@@ -94,13 +94,15 @@ dict for {key inst} $banks {
     set y [expr {$column_bottom + ($bank / 2) * $bank_step}]
     set orient [expr {$proc == 0 ? "MY" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    align_pin_edge_to_track $inst [expr {($proc == 0) == ($bank % 2 == 0) ? 1 : -1}] [expr {$proc == 0 ? 1 : -1}] M5
     $inst setPlacementStatus FIRM
 }
 
 # keep-outs
 # Rows are cut a halo away from every block, wider above and below, where the tiles' pin edges face the
-# spine: the wires to those pins turn there, and rows would take the M2 tracks with their rails. The channel between the bank columns is kept free of placed logic,
-# but repair may still put buffers there, next to the outer column's pins.
+# spine: the wires to those pins turn there, and rows would take the M2 tracks with their rails. The channel
+# between the bank columns is kept free of placed logic, but repair may still put buffers there, next to the
+# outer column's pins.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo_y
 foreach proc {0 1} {

@@ -37,6 +37,31 @@ proc bus_width {width} {
     return $count
 }
 
+# A bank's M4 pins are 24 nm squares on its edge. The router reached them cleanly only where an M5 track
+# runs 2 to 8 nm outside the pins. With a track across them or just inside the edge, its vias broke the
+# spacing to the bank's own supply rails (about 1,250 faults at one column, 9 at another), so each bank
+# moves by whole sites towards the channel until a track runs just outside its pin edge.
+proc align_pin_edge_to_track {inst direction outside layer_name} {
+    global site_width
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]] getGridX]
+    set step [expr {round($site_width * $dbu) * $direction}]
+    set pin [lindex [lmap iterm [$inst getITerms] { expr {[[$iterm getMTerm] getSigType] eq "SIGNAL" ? $iterm : [continue]} }] 0]
+    $inst setPlacementStatus PLACED
+    for {set moves 0} {$moves < 10} {incr moves} {
+        set box [$pin getBBox]
+        set edge [expr {$outside > 0 ? [$box xMax] : [$box xMin]}]
+        foreach track $tracks {
+            set gap [expr {($track - $edge) * $outside}]
+            if {$gap >= 2 && $gap <= 8} { return $moves }
+        }
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $step}] $y
+    }
+    error "bank [$inst getName]: no place within reach puts an $layer_name track beside its pins"
+}
+
 proc snap {value origin step} {
     expr {$origin + round(($value - $origin) / $step) * $step}
 }
