@@ -82,3 +82,7 @@ output_ns = [0.0, 0.940]
 workload = "test=workload,seed=1"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# Bumps: each rail has one every 50 um, the two rails offset by half a pitch, and each feeds the rail's
+# nearest M9 strap at five points across its 16 um pad, as the drop analysis of the final layout places them.
+sources.VDD = [["M9", 18.120, 17.000], ["M9", 18.120, 21.000], ["M9", 18.120, 25.000], ["M9", 18.120, 29.000], ["M9", 18.120, 33.000], ["M9", 68.120, 17.000], ["M9", 68.120, 21.000], ["M9", 68.120, 25.000], ["M9", 68.120, 29.000], ["M9", 68.120, 33.000], ["M9", 118.120, 17.000], ["M9", 118.120, 21.000], ["M9", 118.120, 25.000], ["M9", 118.120, 29.000], ["M9", 118.120, 33.000], ["M9", 168.120, 17.000], ["M9", 168.120, 21.000], ["M9", 168.120, 25.000], ["M9", 168.120, 29.000], ["M9", 168.120, 33.000], ["M9", 218.120, 17.000], ["M9", 218.120, 21.000], ["M9", 218.120, 25.000], ["M9", 218.120, 29.000], ["M9", 218.120, 33.000], ["M9", 268.120, 17.000], ["M9", 268.120, 21.000], ["M9", 268.120, 25.000], ["M9", 268.120, 29.000], ["M9", 268.120, 33.000], ["M9", 318.120, 17.000], ["M9", 318.120, 21.000], ["M9", 318.120, 25.000], ["M9", 318.120, 29.000], ["M9", 318.120, 33.000], ["M9", 368.120, 17.000], ["M9", 368.120, 21.000], ["M9", 368.120, 25.000], ["M9", 368.120, 29.000], ["M9", 368.120, 33.000], ["M9", 18.120, 67.000], ["M9", 18.120, 71.000], ["M9", 18.120, 75.000], ["M9", 18.120, 79.000], ["M9", 18.120, 83.000], ["M9", 68.120, 67.000], ["M9", 68.120, 71.000], ["M9", 68.120, 75.000], ["M9", 68.120, 79.000], ["M9", 68.120, 83.000], ["M9", 118.120, 67.000], ["M9", 118.120, 71.000], ["M9", 118.120, 75.000], ["M9", 118.120, 79.000], ["M9", 118.120, 83.000], ["M9", 168.120, 67.000], ["M9", 168.120, 71.000], ["M9", 168.120, 75.000], ["M9", 168.120, 79.000], ["M9", 168.120, 83.000], ["M9", 218.120, 67.000], ["M9", 218.120, 71.000], ["M9", 218.120, 75.000], ["M9", 218.120, 79.000], ["M9", 218.120, 83.000], ["M9", 268.120, 67.000], ["M9", 268.120, 71.000], ["M9", 268.120, 75.000], ["M9", 268.120, 79.000], ["M9", 268.120, 83.000], ["M9", 318.120, 67.000], ["M9", 318.120, 71.000], ["M9", 318.120, 75.000], ["M9", 318.120, 79.000], ["M9", 318.120, 83.000], ["M9", 368.120, 67.000], ["M9", 368.120, 71.000], ["M9", 368.120, 75.000], ["M9", 368.120, 79.000], ["M9", 368.120, 83.000], ["M9", 18.120, 117.000], ["M9", 18.120, 121.000], ["M9", 18.120, 125.000], ["M9", 18.120, 129.000], ["M9", 18.120, 133.000], ["M9", 68.120, 117.000], ["M9", 68.120, 121.000], ["M9", 68.120, 125.000], ["M9", 68.120, 129.000], ["M9", 68.120, 133.000], ["M9", 118.120, 117.000], ["M9", 118.120, 121.000], ["M9", 118.120, 125.000], ["M9", 118.120, 129.000], ["M9", 118.120, 133.000], ["M9", 168.120, 117.000], ["M9", 168.120, 121.000], ["M9", 168.120, 125.000], ["M9", 168.120, 129.000], ["M9", 168.120, 133.000], ["M9", 218.120, 117.000], ["M9", 218.120, 121.000], ["M9", 218.120, 125.000], ["M9", 218.120, 129.000], ["M9", 218.120, 133.000], ["M9", 268.120, 117.000], ["M9", 268.120, 121.000], ["M9", 268.120, 125.000], ["M9", 268.120, 129.000], ["M9", 268.120, 133.000], ["M9", 318.120, 117.000], ["M9", 318.120, 121.000], ["M9", 318.120, 125.000], ["M9", 318.120, 129.000], ["M9", 318.120, 133.000], ["M9", 368.120, 117.000], ["M9", 368.120, 121.000], ["M9", 368.120, 125.000], ["M9", 368.120, 129.000], ["M9", 368.120, 133.000]]
+sources.VSS = [["M9", 55.620, 29.500], ["M9", 55.620, 33.500], ["M9", 55.620, 37.500], ["M9", 55.620, 41.500], ["M9", 55.620, 45.500], ["M9", 105.620, 29.500], ["M9", 105.620, 33.500], ["M9", 105.620, 37.500], ["M9", 105.620, 41.500], ["M9", 105.620, 45.500], ["M9", 155.620, 29.500], ["M9", 155.620, 33.500], ["M9", 155.620, 37.500], ["M9", 155.620, 41.500], ["M9", 155.620, 45.500], ["M9", 205.620, 29.500], ["M9", 205.620, 33.500], ["M9", 205.620, 37.500], ["M9", 205.620, 41.500], ["M9", 205.620, 45.500], ["M9", 255.620, 29.500], ["M9", 255.620, 33.500], ["M9", 255.620, 37.500], ["M9", 255.620, 41.500], ["M9", 255.620, 45.500], ["M9", 305.620, 29.500], ["M9", 305.620, 33.500], ["M9", 305.620, 37.500], ["M9", 305.620, 41.500], ["M9", 305.620, 45.500], ["M9", 355.620, 29.500], ["M9", 355.620, 33.500], ["M9", 355.620, 37.500], ["M9", 355.620, 41.500], ["M9", 355.620, 45.500], ["M9", 55.620, 79.500], ["M9", 55.620, 83.500], ["M9", 55.620, 87.500], ["M9", 55.620, 91.500], ["M9", 55.620, 95.500], ["M9", 105.620, 79.500], ["M9", 105.620, 83.500], ["M9", 105.620, 87.500], ["M9", 105.620, 91.500], ["M9", 105.620, 95.500], ["M9", 155.620, 79.500], ["M9", 155.620, 83.500], ["M9", 155.620, 87.500], ["M9", 155.620, 91.500], ["M9", 155.620, 95.500], ["M9", 205.620, 79.500], ["M9", 205.620, 83.500], ["M9", 205.620, 87.500], ["M9", 205.620, 91.500], ["M9", 205.620, 95.500], ["M9", 255.620, 79.500], ["M9", 255.620, 83.500], ["M9", 255.620, 87.500], ["M9", 255.620, 91.500], ["M9", 255.620, 95.500], ["M9", 305.620, 79.500], ["M9", 305.620, 83.500], ["M9", 305.620, 87.500], ["M9", 305.620, 91.500], ["M9", 305.620, 95.500], ["M9", 355.620, 79.500], ["M9", 355.620, 83.500], ["M9", 355.620, 87.500], ["M9", 355.620, 91.500], ["M9", 355.620, 95.500], ["M9", 55.620, 129.500], ["M9", 55.620, 133.500], ["M9", 55.620, 137.500], ["M9", 55.620, 141.500], ["M9", 55.620, 145.500], ["M9", 105.620, 129.500], ["M9", 105.620, 133.500], ["M9", 105.620, 137.500], ["M9", 105.620, 141.500], ["M9", 105.620, 145.500], ["M9", 155.620, 129.500], ["M9", 155.620, 133.500], ["M9", 155.620, 137.500], ["M9", 155.620, 141.500], ["M9", 155.620, 145.500], ["M9", 205.620, 129.500], ["M9", 205.620, 133.500], ["M9", 205.620, 137.500], ["M9", 205.620, 141.500], ["M9", 205.620, 145.500], ["M9", 255.620, 129.500], ["M9", 255.620, 133.500], ["M9", 255.620, 137.500], ["M9", 255.620, 141.500], ["M9", 255.620, 145.500], ["M9", 305.620, 129.500], ["M9", 305.620, 133.500], ["M9", 305.620, 137.500], ["M9", 305.620, 141.500], ["M9", 305.620, 145.500], ["M9", 355.620, 129.500], ["M9", 355.620, 133.500], ["M9", 355.620, 137.500], ["M9", 355.620, 141.500], ["M9", 355.620, 145.500]]
