@@ -95,6 +95,26 @@ the last hot spots from 120 to 84 tracks.
      - +5.3
      - +10.1
 
+   * - as above, wider row keep-out at the tile pin edges (2.7 um)
+     - 16,448
+     - 39 / 34
+     - +12.1
+     - +10.1
+   * - as above, banks moved onto the M5 track phase (routed run)
+     - 20,023
+     - 65 / 75
+     - +15.8
+     - +10.1
+
+The overflow left is one or two tracks on 30 to 70 gcell edges beside processor 0's feeder crossbar, where
+the M5 supply straps' via stacks take M4 tracks, and the router reported each edge with free tracks left.
+It moved between 34 and 75 tracks with placements that differed only in where the banks stood, and neither
+a wider M5 strap pitch (51), a free strip at the pin edges (125), routability-driven placement (37) nor
+smaller pin-layer reserves (37) removed it. Detailed routing was started from it, with the stage's gate set
+to 100 tracks, and ended with no violation of the routing rules, so the global overflow is listed as open
+rather than as a routing fault. A real cure would spread the crossbar's own gates, for example with a
+density bound over the feeder's region.
+
 The tile grew between the first and the later runs (63.7 x 31.9 um to 66.4 x 33.2 um, forwarding depth 4),
 so the first two rows stand on another floorplan. Runs with routability-driven placement gave the same
 routes as without it and are not listed.

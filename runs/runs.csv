@@ -17,3 +17,14 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,fma_slot,85b87c8,eco,-0.0169,-0.0169,0.0121,,0,1466,hold padded; cy_in to cy_out unchanged
 2026-12-24,fma_slot,85b87c8,final,-0.0169,-0.0169,0.0121,,0,1466,flow's extracted reports; the port-to-port path reads about 27 ps worse than at sign-off
 2026-12-24,fma_slot,85b87c8,signoff,0.0107,0.0,0.0121,0,0,1456,SIGNOFF OPEN: mutants 23 of 30 pending; recorded
+2026-12-24,koper_fma,7c7a2f5,global_route,-0.0647,-0.6571,0.0090,2891,,12975,repair buffered every net over the tiles against switching neighbours: 49659 repair buffers
+2026-12-24,koper_fma,7c7a2f5,global_route,0.0051,0.0,0.0100,2474,,11682,neighbour cure off: 32240 repair buffers; overflow beside the feeders and the tile pin edges
+2026-12-24,koper_fma,0329970,global_route,0.0121,0.0,0.0101,34,,10314,density 0.40 and 15% spine margin; upper layers keep a 15% reserve
+2026-12-24,koper_fma,bbf1f2e,detail_route,0.0302,0.0,-0.0025,73,1376,10514,1256 spacing faults at processor 0's inner bank column pins
+2026-12-24,koper_fma,44f623b,detail_place,0.0556,0.0,,,,,ideal clocks at SS
+2026-12-24,koper_fma,44f623b,tree_repair,0.0251,0.0,0.0083,,,10152,slow and fast corners; ctl_clk delayed by 11 buffers to the clk register latency
+2026-12-24,koper_fma,44f623b,global_route,0.0158,0.0,0.0101,75,,10443,75 tracks over the reserve beside the feeder crossbar with free tracks left
+2026-12-24,koper_fma,44f623b,detail_route,0.0427,0.0,0.0007,,0,10443,extracted; banks on the M5 track phase
+2026-12-24,koper_fma,44f623b,eco,0.0424,0.0,0.0120,,0,10639,hold padded under 5 ps on the routed layout
+2026-12-24,koper_fma,44f623b,final,0.0424,0.0,0.0120,,0,10639,three corners; hold at SS 0.0203; 74317 cells besides fill
+2026-12-24,koper_fma,44f623b,flat,0.0202,0.0,0.0121,,,,both levels flat at SS and FF in both modes; worst register path inside a tile

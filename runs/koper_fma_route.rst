@@ -1,0 +1,79 @@
+=================================
+koper_fma: detailed route to GDS
+=================================
+
+The first detailed route stopped before it began:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_proc1_slot0/scan_in[2] (fma_slot). 5947 pins have none
+   ... 5947 pins of blocks lie on no track of their layer (place_macro puts them on tracks)
+
+The floorplan placed the tiles and banks with ``place_macro -exact`` at positions computed in sites, which
+left their pins between the top's tracks. Without ``-exact`` each block moves by less than a track pitch
+and every pin lies on a track.
+
+The next route ended after five rounds with 1,376 violations, 1,256 of them spacing, end-of-line and corner
+faults on M4 at x = 24.35 um, the pin edge of processor 0's inner bank column:
+
+.. code-block:: text
+
+   Corner Spacing | net:_015317_ net:VDD | (24.3500, 11.1600) - (24.3730, 11.1840) on Layer M4
+   [WARNING DRT-9910] 1376 violations are left after 5 rounds; this layout does not close.
+
+The bank's M4 pins are 24 nm squares 24 nm beyond the ends of its own M4 supply rails. At that column an M5
+track crossed every pin, and the router's vias there came too close to the rails. A wider row keep-out (2 um)
+changed nothing, and turning the west banks R180 in place of MY neither (1,328). Widening the channel
+between the columns by four sites cleared that column and moved the same faults to processor 1's inner column
+(1,222), which confirmed the cause. Each bank now moves by whole sites towards its channel until an M5 track
+runs 2 to 8 nm outside its pin edge, the phase at which all columns had routed cleanly. A first form of that
+rule, which only kept tracks off the pins, left 9 faults at three pins of processor 1's inner column.
+
+After routing, hold at FF was +0.7 ps in the routing stage and -1.1 ps at SS in the final stage, which reads
+each corner's extracted wires apart. The routed repair now also runs when hold is under 5 ps; it added
+hold buffers on the routed layout and left setup as it was.
+
+.. list-table:: Stages of the routed run (ps; flow's own timing, both corners loaded)
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold FF
+     - overflow
+     - router violations
+     - cell area (um2)
+   * - tree repair
+     - +25.1
+     - +8.3
+     - --
+     - --
+     - 10,152
+   * - global route
+     - +15.8
+     - +10.1
+     - 75
+     - --
+     - 10,443
+   * - detailed route
+     - +42.7
+     - +0.7
+     - --
+     - 0
+     - 10,443
+   * - routed repair
+     - +42.4
+     - +12.0
+     - --
+     - 0
+     - 10,639
+   * - final, three corners
+     - +42.4
+     - +12.0 (SS +20.3)
+     - --
+     - 0
+     - 10,639
+
+The final layout holds 74,317 standard cells besides fill (20,023 repair buffers, about 10,600 of them for
+hold, 1,318 repair inverters and 780 tree buffers), the eight tiles and sixteen banks, on a die of
+376.7 x 159.0 um. The GDS merges the kit's cells and the tile's own GDS into the final DEF, with the banks as
+empty cells, since the kit gives them no layout.
