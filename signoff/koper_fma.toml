@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into chains after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the debug registers are 32-bit words, so the slave ignores the byte address bits"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
