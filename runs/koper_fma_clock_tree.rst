@@ -20,11 +20,11 @@ from the input of its wrapper's clock gate, which is ungated and stands beside t
 ctl_clk
 =======
 
-Built alone, the ctl_clk tree reached its flip-flops at 88 ps against 358 ps for the clk registers at SS, so
-every debug bit between the clocks would have needed about 270 ps of hold padding. Eleven BUFx4 cells are
-chained at the ctl_clk port, each added while the gap stayed over half a buffer's delay.
+Built alone, the ctl_clk tree reached its flip-flops at 86 to 88 ps against 358 to 369 ps for the clk
+registers at SS, so every debug bit between the clocks would have needed about 270 ps of hold padding. BUFx4
+cells are chained at the ctl_clk port, each added while the gap stays over half a buffer's delay.
 
-.. list-table:: Mean clock arrival after repair (ps)
+.. list-table:: Mean clock arrival in the final layout, extracted (ps)
    :header-rows: 1
 
    * - corner
@@ -34,20 +34,25 @@ chained at the ctl_clk port, each added while the gap stayed over half a buffer'
      - tile registers (pin plus view)
      - banks
    * - SS
-     - 358.1
-     - 358.3
-     - 207 to 212
-     - about 340
-     - 365 to 403
+     - 373.1
+     - 377.8
+     - 202 to 215
+     - about 335 to 350
+     - 387 to 419
    * - FF
-     - 209.7
-     - 207.3
-     - 123 to 132
-     - about 200
-     - 205 to 240
+     - 219.7
+     - 219.0
+     - 119 to 131
+     - about 195 to 207
+     - 225 to 251
 
-Before any hold repair the worst hold between the clocks was +5.6 ps (clk to ctl_clk) and +7.3 ps (ctl_clk to
-clk) at FF, with no endpoint below zero, so the crossings took only the padding of the 10 ps margin. The tree
-builder's own report gives clk registers 77 ps apart with derates, and 7,100 of the 9,060 hold buffers of the
-repair went to scan links between flip-flops on different branches (6,100 of them at SI pins in an earlier
-run), which shift mode needs. After repair at both corners setup is +33.7 ps at SS and hold +9.4 ps at FF.
+In the final run the ctl_clk chain took twelve buffers (86 ps to 375 ps at SS). Before any hold repair the
+worst hold between the clocks had been +5.6 ps (clk to ctl_clk) and +7.3 ps (ctl_clk to clk) at FF, with no
+endpoint below zero, so the crossings took only the padding of the 10 ps margin. Flat, with both levels'
+extracted wires, the crossings hold by +25.4 ps and +41.3 ps at FF (see the flat timing record).
+
+The tree builder's own report gives clk registers 88 ps apart with derates. The repair added about 10,300
+hold buffers for 7,264 endpoints. In an earlier run 6,100 of 8,600 such buffers ended at SI pins, on scan
+links between flip-flops on different branches; shift mode needs them, but chains ordered by clock branch
+would save most of them.
+After repair at both corners setup is +25.1 ps at SS and hold +8.3 ps at FF.
