@@ -19,6 +19,9 @@ NETLIST_SIM = $(SIM_TOOL) sim -nospecify --threads $(THREADS)
 # four-state simulation of the RTL, every register and memory unknown at the start
 RTL_SIM = $(SIM_TOOL) sim --threads $(THREADS)
 
+# the same from a random two-state start of one module, seeded by SEED
+RTL_SIM_RANDOM = $(RTL_SIM) --two-state=random:$(SEED) --two-state-module $(RANDOM_MODULE)
+
 # pictures from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
