@@ -1,5 +1,5 @@
 #!/bin/sh
-# runs the top development testbench on the slot and gang RTL: SIM=verilator or poppy, START=zero or a seed
+# runs the top development testbench on the slot and gang RTL: SIM=verilator or fourstate (the four-state simulator of tools/tools.mk), START=zero or a seed
 # for a random start state of the design
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -20,12 +20,18 @@ case ${SIM:-verilator} in
       "$out/dev/top_tb" +real +verilator+rand+reset+2 +verilator+seed+"$start" "$@" > "$log" 2>&1
     fi
     ;;
-  poppy)
+  fourstate)
+    # the simulator's command lines come from tools/tools.mk
+    show() {
+      make -s --no-print-directory -f tools/tools.mk -f - THREADS=4 SEED="$start" RANDOM_MODULE=koper_fma show VARIABLE="$1" <<'END'
+show:
+	@echo $($(VARIABLE))
+END
+    }
     if [ "$start" = zero ]; then
-      poppy sim $models $files tests/unit/top/top_tb.sv --top top_tb --threads 4 +real "$@" > "$log" 2>&1
+      $(show RTL_SIM) $models $files tests/unit/top/top_tb.sv --top top_tb +real "$@" > "$log" 2>&1
     else
-      poppy sim $models $files tests/unit/top/top_tb.sv --top top_tb --threads 4 \
-        --two-state=random:"$start" --two-state-module koper_fma +real "$@" > "$log" 2>&1
+      $(show RTL_SIM_RANDOM) $models $files tests/unit/top/top_tb.sv --top top_tb +real "$@" > "$log" 2>&1
     fi
     ;;
 esac
