@@ -97,11 +97,10 @@ proc clock_source {inst} {
 
 # stitch the top's scan flops into the tiles' chains by placement
 # Chains 0 to 31 take the clk flops: the northern half of them in 16 strips from the west for the north
-# row's tiles, the southern half for the south row's, so that all 32 chains are alike in length. A south row
-# chain runs from its scan input through its strip into the tile chain, whose output is the scan output. A
-# north row chain runs through its tile first and then through its strip, so that the long wire from the
-# south edge ends at the tile's scan input and not at its late scan output. Each strip runs as a serpentine
-# from the north. Chain 32 takes the ctl_clk flops alone.
+# row's tiles, the southern half for the south row's, so that all 32 chains are alike in length. Each chain
+# runs from its scan input through its tile first and then through its strip, so that every tile's scan
+# input stays on its port as in the RTL, and the equivalence check finds the tiles' pins unchanged. Each
+# strip runs as a serpentine from its tile's side of the spine. Chain 32 takes the ctl_clk flops alone.
 proc stitch_top_chains {file} {
     global scan_in_port scan_out_port tile_master tile_chains clock_port
     set block [ord::get_db_block]
@@ -127,23 +126,17 @@ proc stitch_top_chains {file} {
         for {set strip 0} {$strip < $per_row} {incr strip} {
             set size [expr {[llength $half] / $per_row + ($strip < [llength $half] % $per_row ? 1 : 0)}]
             set items [lrange $half $start [expr {$start + $size - 1}]]
-            set order [lreverse [lmap item [serpentine $items [expr {5 * $dbu}]] { lindex $item 0 }]]
+            set order [lmap item [serpentine $items [expr {5 * $dbu}]] { lindex $item 0 }]
+            if {$proc == 0} { set order [lreverse $order] }
             incr start $size
             set tile [dict get $tiles [list $proc [expr {$strip / $tile_chains}]]]
             set bit [expr {$strip % $tile_chains}]
-            if {$proc == 0} {
-                set tile_output [$tile findITerm "${scan_out_port}\[$bit\]"]
-                $tile_output disconnect
-                set link [odb::dbNet_create $block "scan_link_$chain"]
-                $tile_output connect $link
-                drive_scan_output $chain [link_chain $channel $chain $link $order] [lindex $order end]
-                puts $channel "tile $chain [$tile getName] first"
-            } else {
-                set tile_input [$tile findITerm "${scan_in_port}\[$bit\]"]
-                $tile_input disconnect
-                $tile_input connect [link_chain $channel $chain [port_net "${scan_in_port}\[$chain\]"] $order]
-                puts $channel "tile $chain [$tile getName] last"
-            }
+            set tile_output [$tile findITerm "${scan_out_port}\[$bit\]"]
+            $tile_output disconnect
+            set link [odb::dbNet_create $block "scan_link_$chain"]
+            $tile_output connect $link
+            drive_scan_output $chain [link_chain $channel $chain $link $order] [lindex $order end]
+            puts $channel "tile $chain [$tile getName] first"
             incr chain
         }
     }
