@@ -20,38 +20,38 @@ paths read -0.6 ps of hold at ``load_data`` at FF for that reason alone.
      - hold FF
    * - register paths
      - +20.2
-     - +27.4
-     - +357.3
-     - +12.1
+     - +21.8
+     - +340.2
+     - +9.2
    * - tile to spine
-     - +94.7
-     - +62.4
-     - +468.6
-     - +19.6
+     - +94.4
+     - +50.7
+     - +458.1
+     - +20.8
    * - spine to tile
-     - +48.7
-     - +118.7
-     - +427.3
-     - +50.4
+     - +38.3
+     - +114.8
+     - +425.4
+     - +51.4
    * - carry chain
-     - +48.7
-     - +197.4
-     - +427.3
-     - +96.6
+     - +38.3
+     - +229.9
+     - +425.4
+     - +107.3
    * - clk to ctl_clk
-     - +310.6
-     - +55.5
-     - +576.9
-     - +25.4
+     - +343.9
+     - +46.7
+     - +594.8
+     - +16.1
    * - ctl_clk to clk
-     - +189.7
-     - +100.1
-     - +523.3
-     - +41.3
+     - +201.6
+     - +110.8
+     - +524.8
+     - +50.7
 
-Shift mode met as well (worst hold +12.1 ps at FF). The worst flat register path, +20.2 ps at SS, lies inside
+Shift mode met as well (worst hold +9.2 ps at FF). The worst flat register path, +20.2 ps at SS, lies inside
 a tile, against +13 ps for the tile alone at its own sign-off. ``make flat-timing-bad`` times the same layout
-at a clk period of 800 ps and is refused as expected (register paths -117.3 ps, tile to spine -42.8 ps).
+at a clk period of 800 ps and is refused as expected (register paths -117.3 ps, tile to spine -43.1 ps).
 
 The tile views behind these figures were written from the tile's final layout with forwarding depth 4. A
 later tile layout needs new views, a new top layout and this run again.

@@ -33,7 +33,7 @@ After routing, hold at FF was +0.7 ps in the routing stage and -1.1 ps at SS in 
 each corner's extracted wires apart. The routed repair now also runs when hold is under 5 ps; it added
 hold buffers on the routed layout and left setup as it was.
 
-.. list-table:: Stages of the routed run (ps; flow's own timing, both corners loaded)
+.. list-table:: Stages of the final run (ps; flow's own timing, both corners loaded)
    :header-rows: 1
 
    * - stage
@@ -43,37 +43,43 @@ hold buffers on the routed layout and left setup as it was.
      - router violations
      - cell area (um2)
    * - tree repair
-     - +25.1
-     - +8.3
+     - +32.9
+     - +10.0
      - --
      - --
-     - 10,152
+     - 10,117
    * - global route
-     - +15.8
-     - +10.1
-     - 75
+     - +14.5
+     - +10.0
+     - 87
      - --
-     - 10,443
+     - 10,419
    * - detailed route
-     - +42.7
-     - +0.7
+     - +38.0
+     - +7.7
      - --
      - 0
-     - 10,443
+     - 10,419
    * - routed repair
-     - +42.4
-     - +12.0
+     - nothing to repair
+     - --
      - --
      - 0
-     - 10,639
+     - 10,419
    * - final, three corners
-     - +42.4
-     - +12.0 (SS +20.3)
+     - +38.0
+     - +7.7 (SS +21.8)
      - --
      - 0
-     - 10,639
+     - 10,419
 
-The final layout holds 74,317 standard cells besides fill (20,023 repair buffers, about 10,600 of them for
-hold, 1,318 repair inverters and 780 tree buffers), the eight tiles and sixteen banks, on a die of
-376.7 x 159.0 um. The GDS merges the kit's cells and the tile's own GDS into the final DEF, with the banks as
-empty cells, since the kit gives them no layout.
+In the run before it the routed repair had padded hold from +0.7 ps to +12.0 ps (area 10,639 um2). The final
+run differs from it only in the scan stitching: the first sign-off run found the south row's tile scan inputs
+driven by the top's chains instead of the scan_in ports (``fail macros: 16 of 4096 macro inputs differ from
+the synthesised netlist``), which the equivalence and RTL checks compare as block inputs. Every chain now
+passes its tile first, as the north row's did.
+
+The final layout holds 68,457 standard cells besides taps and fill (17,348 repair buffers, about 12,000 of
+the buffers added for hold, 1,098 repair inverters and 770 tree buffers), the eight tiles and sixteen banks,
+on a die of 376.7 x 159.0 um. The GDS merges the kit's cells and the tile's own GDS into the final DEF, with
+the banks as empty cells, since the kit gives them no layout.

@@ -28,3 +28,8 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,44f623b,eco,0.0424,0.0,0.0120,,0,10639,hold padded under 5 ps on the routed layout
 2026-12-24,koper_fma,44f623b,final,0.0424,0.0,0.0120,,0,10639,three corners; hold at SS 0.0203; 74317 cells besides fill
 2026-12-24,koper_fma,44f623b,flat,0.0202,0.0,0.0121,,,,both levels flat at SS and FF in both modes; worst register path inside a tile
+2026-12-24,koper_fma,9863241,tree_repair,0.0329,0.0,0.0100,,,10117,every chain through its tile first
+2026-12-24,koper_fma,9863241,global_route,0.0145,0.0,0.0100,87,,10419,overflow beside the feeder crossbar with free tracks left
+2026-12-24,koper_fma,9863241,detail_route,0.0380,0.0,0.0077,,0,10419,extracted; routed repair found nothing under its 5 ps hold floor
+2026-12-24,koper_fma,9863241,final,0.0380,0.0,0.0077,,0,10419,three corners; hold at SS 0.0218; 68457 cells besides taps and fill
+2026-12-24,koper_fma,9863241,flat,0.0202,0.0,0.0092,,,,both levels flat at SS and FF in both modes; worst register path inside a tile
