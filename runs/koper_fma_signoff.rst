@@ -16,7 +16,7 @@ took its scan inputs from the top's chains, was stopped after 26 minutes once th
 Every chain now passes its tile first, and the AXI byte address bits, which the slave ignores, are listed as
 unread inputs. On the new layout equiv, rtl and structure pass, with lock, size, design, crossings,
 placement, coverage, bench, lvs, grid, parasitics, slack (36 of 36 items, every mode and corner with
-extracted wires), corners, routing and macros.
+extracted wires), corners, routing, macros and power (workload activity; each tile with its own run's 2.39 mW).
 
 .. code-block:: text
 
@@ -27,7 +27,7 @@ The top's placement buffers no ports, unlike the tile's, so 21 ports drive or ar
 The cure is the tile's: buffer every port in detailed placement and keep those buffers through later repairs.
 It stands in the pending list.
 
-The run had not finished drc, gatesim, power, ir, mutants and levels when the work was landed, after 46
+The run had not finished drc, gatesim, ir, mutants and levels when the work was landed, after 64
 minutes; those checks are unjudged here, not passed. The levels check needs the tile's own whole run to
 read PASS on the same GDS, and the tile's last whole run read OPEN. The global routes' residual overflow
 (87 tracks beside the feeder crossbar, free tracks left) is no sign-off check and stays open in the
