@@ -28,8 +28,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -t
 # messages of a layout log that fail the stage: a constraint whose names match nothing
 LAYOUT_FATAL := STA-0366|STA-0349|STA-0350|STA-0351|STA-0352|STA-0363|STA-0471
 
-# layout hooks named by the flow's stages
-export FLOW_HOOKS := tools/hooks
+# layout hooks named by the flow's stages, a folder for each level
+export FLOW_HOOKS := tools/hooks/$(LEVEL)
 
 # equivalence of the last layout netlist with the RTL
 # The checker refuses linked paths and inputs in its own folder, so it runs in the build folder's real path
