@@ -215,10 +215,7 @@ TILE_OUT := $(BUILD)/fma_slot
 TILE_VIEWS := $(TILE_OUT)/views
 VIEW_CORNERS := slow typical fast
 TILE_VIEW_FILES := $(TILE_VIEWS)/fma_slot.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/fma_slot_$(corner).lib)
-TOP_FLOW := flow/koper_fma/blocks.tcl flow/koper_fma/top.tcl $(wildcard flow/koper_fma/hooks/*.tcl)
-
-# The top's stages take their hooks from a folder of their own.
-export FLOW_HOOKS := flow/koper_fma/hooks
+TOP_FLOW := flow/koper_fma/blocks.tcl flow/koper_fma/top.tcl
 
 .PHONY: tile tile_views global_route congestion
 
