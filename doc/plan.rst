@@ -215,7 +215,7 @@ M4 and M6. The wires need 2,246 / 29 = 77 um of spine, and with 8% routing margi
 
 The first synthesis gave far fewer cells than the estimate: about 9,000 cells and 1,080 um\ :sup:`2` per tile at a
 forwarding depth of 4, and about 49,000 cells for the top's own logic. The floorplan scripts size the tile from its
-synthesized area at 62% and the die from the tile's abstract, so the first layouts have a tile of 63.7 x 31.9 um. Global
+synthesized area at 62% and the die from the tile's abstract, so the routed tile is 66.4 x 33.2 um. Global
 routing of the first top placement overflowed beside the operand feeders and along the tiles' pin edges, so the
 spine's routing margin was raised from 8% to 15%, which makes it 89.4 um tall, and the die 376.7 x 159.0 um, with the
 bank columns (137 um) within the die height. The run records give the measurements behind these sizes.
