@@ -34,3 +34,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,9863241,final,0.0380,0.0,0.0077,,0,10419,three corners; hold at SS 0.0218; 68457 cells besides taps and fill
 2026-12-24,koper_fma,9863241,flat,0.0202,0.0,0.0092,,,,both levels flat at SS and FF in both modes; worst register path inside a tile
 2026-12-24,koper_fma,9863241,signoff,,,,,,10419,whole run unfinished at landing: slack 36 of 36, routing and power pass; electrical port_buffers fails (21 ports); drc gatesim ir mutants levels unjudged
+2026-12-24,koper_fma,9863241,slvt_share,,,,,,,own check: 3681 SLVT cells of 154419 in the top and eight tiles (2.4%)
