@@ -106,3 +106,23 @@ synthesis and run again whole with ``--record`` (commit 85b87c8)::
 The worst setup path at SS is ``cy_in`` to ``cy_out`` in both runs. Not judged here: the tile's hand-off views
 from the final stage, which were written but are read only by the top's runs, and IR drop beyond the tile's own
 M6 pins, which the run takes as ideal supplies.
+
+Signed-off run
+--------------
+
+Once the testbench caught enough mutants, the same layout was run whole again with ``--record`` at ac6402d,
+on six cores in 13 minutes. Every check passed::
+
+    PASS  slack        30 of 30 items passed, 102 s
+    PASS  gatesim      24 of 24 items passed, 683 s
+    PASS  drc          3 of 3 items passed, 684 s
+            note: 9870 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  ir           2 of 2 items passed, 708 s
+    PASS  mutants      2 of 2 items passed, 766 s
+    SIGNOFF PASS fma_slot: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The figures match the depth-4 column above, apart from the workload window (1,399 to 3,909 ns, 4,877 cycles),
+which moved with the testbench's added cases. Five mutants still survive, each named in the run's notes: the
+unread ``res_thread`` tag, bit 21 of the operation counter, an age comparison and a push enable of the
+forwarding entries, and the bypass reset in the normalizer's valid logic. They stand as listed misses of the
+testbench; the run's bar of 85% is met with them.
