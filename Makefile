@@ -70,6 +70,10 @@ $(eval $(call layout_stage,detail_place,$(OUT)/global_place.odb))
 place: detail_place
 	@head -2 $(OUT)/reports/detail_place.timing.txt
 
+# chain order of a stage's layout
+# The top's chains are stitched again by clock leaf once its tree stands, so from then on another file holds them.
+chains_at = $(OUT)/scan_chains$(if $(and $(filter koper_fma,$(LEVEL)),$(filter-out floorplan grid global_place detail_place,$(1))),.tree).txt
+
 # tile stages from the clock tree to the final layout
 ifeq ($(LEVEL),fma_slot)
 .PHONY: clock_tree tree_repair global_route antenna detail_route eco fill final route gds
@@ -134,7 +138,8 @@ scan-sim: $(OUT)/$(SCAN_STAGE).odb $(SCAN_MODELS) $(SCAN_BENCH)
 
 # the same on a netlist whose chain 1 bypasses one flop, which it must refuse
 scan-sim-bad: $(OUT)/$(SCAN_STAGE).odb $(SCAN_MODELS) $(SCAN_BENCH)
-	SCAN_STAGE=$(SCAN_STAGE) BREAK_CHAIN=1 BROKEN_NETLIST=$(SCAN_DIR)/broken.v $(LAYOUT) tests/scan/break_chain.tcl \
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_CHAINS=$(call chains_at,$(SCAN_STAGE)) BREAK_CHAIN=1 BROKEN_NETLIST=$(SCAN_DIR)/broken.v \
+	    $(LAYOUT) tests/scan/break_chain.tcl \
 	    > $(SCAN_DIR)/break.log 2>&1 || { tail $(SCAN_DIR)/break.log; exit 1; }
 	@grep "^broken chain" $(SCAN_DIR)/break.log
 	$(call scan_shift,$(SCAN_DIR)/broken.v,$(SCAN_DIR)/broken.log)
@@ -186,7 +191,7 @@ CHECK_STAGE ?= detail_place
 CHECK_SCRIPT := $(if $(filter koper_fma,$(LEVEL)),scripts/check_top_layout.tcl,scripts/check_layout.tcl)
 check-layout: $(OUT)/$(CHECK_STAGE).odb
 	CHECK_SETUP=$(LEVEL_SETUP) CHECK_DEF=$(OUT)/$(CHECK_STAGE).def CHECK_NETLIST=$(OUT)/synth/netlist.v \
-	    CHECK_CHAINS=$(OUT)/scan_chains.txt CHECK_LIMITS=signoff/$(LEVEL).limits.toml \
+	    CHECK_CHAINS=$(call chains_at,$(CHECK_STAGE)) CHECK_LIMITS=signoff/$(LEVEL).limits.toml \
 	    $(LAYOUT) $(CHECK_SCRIPT) 2>&1 | grep -E "^(PASS|FAIL|info|[0-9]+ passed)|rror"; exit $${PIPESTATUS[0]}
 
 # the same check on a small layout that breaks the targets, which it must refuse
@@ -397,9 +402,9 @@ TOP_BAD_CASE := tests/cases/top_layout_bad
 TOP_BAD_EXPECTED := settings/top_layer tiles/rows tiles/orientation tiles/gaps banks/pin_edges cells/macros pins/edges \
     scan/links scan/domains
 check-layout-bad:
-	$(call require,$(OUT)/$(CHECK_STAGE).def $(OUT)/scan_chains.txt)
+	$(call require,$(OUT)/$(CHECK_STAGE).def $(call chains_at,$(CHECK_STAGE)))
 	@mkdir -p $(OWN_DIR)
-	DAMAGE_DEF=$(OUT)/$(CHECK_STAGE).def DAMAGED_DEF=$(OWN_DIR)/layout_bad.def DAMAGE_CHAINS=$(OUT)/scan_chains.txt \
+	DAMAGE_DEF=$(OUT)/$(CHECK_STAGE).def DAMAGED_DEF=$(OWN_DIR)/layout_bad.def DAMAGE_CHAINS=$(call chains_at,$(CHECK_STAGE)) \
 	    DAMAGED_CHAINS=$(OWN_DIR)/layout_bad_chains.txt $(LAYOUT) $(TOP_BAD_CASE)/damage.tcl > $(OWN_DIR)/layout_damage.log 2>&1 \
 	    || { tail $(OWN_DIR)/layout_damage.log; exit 1; }
 	@grep "^damage:" $(OWN_DIR)/layout_damage.log
@@ -421,7 +426,7 @@ TILE_SCAN_CHAINS := $(BUILD)/fma_slot/scan_chains.txt
 TOP_SCAN_LENGTHS = $(shell awk 'FNR == NR { if ($$1 == "chain") tile[count++] = $$5; next } \
     $$1 == "chain" { if (chain != "") printf "+chain%d=%d ", chain, size; chain = $$2; size = $$5 } \
     $$1 == "tile" { size += tile[$$2 % count] } END { if (chain != "") printf "+chain%d=%d", chain, size }' \
-    $(TILE_SCAN_CHAINS) $(OUT)/scan_chains.txt 2>/dev/null)
+    $(TILE_SCAN_CHAINS) $(call chains_at,$(SCAN_STAGE)) 2>/dev/null)
 
 define top_scan_shift
 	@mkdir -p $(TOP_SCAN_DIR)
@@ -432,7 +437,7 @@ endef
 
 .PHONY: scan-sim scan-sim-bad
 scan-sim: $(CELL_MODELS)
-	$(call require,$(OUT)/$(SCAN_STAGE).v $(OUT)/scan_chains.txt $(TILE_NETLIST) $(TILE_SCAN_CHAINS))
+	$(call require,$(OUT)/$(SCAN_STAGE).v $(call chains_at,$(SCAN_STAGE)) $(TILE_NETLIST) $(TILE_SCAN_CHAINS))
 	$(call top_scan_shift,$(OUT)/$(SCAN_STAGE).v,$(TOP_SCAN_DIR)/shift.log)
 	@if [ "$$(cat $(TOP_SCAN_DIR)/shift.log.status)" != 0 ] || ! grep -q "^SCAN PASS" $(TOP_SCAN_DIR)/shift.log \
 	    || [ "$$(grep -c "^scan shift: chain .* bits out as shifted in" $(TOP_SCAN_DIR)/shift.log)" != 33 ]; then \
@@ -440,9 +445,10 @@ scan-sim: $(CELL_MODELS)
 
 # the same on a netlist whose chain 1 bypasses one of the top's flops, which it must refuse
 scan-sim-bad: $(CELL_MODELS)
-	$(call require,$(OUT)/$(SCAN_STAGE).odb $(OUT)/scan_chains.txt $(TILE_NETLIST) $(TILE_SCAN_CHAINS))
+	$(call require,$(OUT)/$(SCAN_STAGE).odb $(call chains_at,$(SCAN_STAGE)) $(TILE_NETLIST) $(TILE_SCAN_CHAINS))
 	@mkdir -p $(TOP_SCAN_DIR)
-	SCAN_STAGE=$(SCAN_STAGE) BREAK_CHAIN=1 BROKEN_NETLIST=$(TOP_SCAN_DIR)/broken.v $(LAYOUT) tests/scan/break_chain.tcl \
+	SCAN_STAGE=$(SCAN_STAGE) SCAN_CHAINS=$(call chains_at,$(SCAN_STAGE)) BREAK_CHAIN=1 BROKEN_NETLIST=$(TOP_SCAN_DIR)/broken.v \
+	    $(LAYOUT) tests/scan/break_chain.tcl \
 	    > $(TOP_SCAN_DIR)/break.log 2>&1 || { tail $(TOP_SCAN_DIR)/break.log; exit 1; }
 	@grep "^broken chain" $(TOP_SCAN_DIR)/break.log
 	$(call top_scan_shift,$(TOP_SCAN_DIR)/broken.v,$(TOP_SCAN_DIR)/broken.log)

@@ -22,6 +22,7 @@ puts "clock tree: [llength $detached] bank clock pins taken off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
 puts "clock tree: [attach_bank_clocks $detached $bank_clock_buffer] bank clock pins joined to their gates' branches"
+puts "clock tree: [restitch_top_chains $out/scan_chains.txt $out/scan_chains.tree.txt] scan links between clock leaves"
 estimate_parasitics -placement
 refresh_port_budgets func
 

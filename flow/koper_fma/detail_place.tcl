@@ -9,6 +9,9 @@ set_dont_use *_ASAP7_75t_SL
 read_constraints func
 apply_routing_layers
 
+# a buffer at every port, kept by later repairs
+set_opt_config -keep_port_buffers 1
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

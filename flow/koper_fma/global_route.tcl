@@ -13,9 +13,15 @@ apply_routing_layers
 # detailed routing than the pin layers below.
 set_global_routing_layer_adjustment M4-$max_routing_layer $upper_routing_adjustment
 
-proc report_overflow {report} {
+# The router writes no report when nothing overflows, and may leave an earlier route's markers in it.
+proc report_overflow {report total} {
     set overflow [dict create Horizontal 0 Vertical 0]
     set gcells [dict create Horizontal 0 Vertical 0]
+    if {$total == 0} {
+        puts "global route: no overflow"
+        return
+    }
+    if {![file exists $report]} { error "global route: $total tracks over capacity and no report of them" }
     set channel [open $report]
     foreach line [split [read $channel] \n] {
         if {[regexp {violation type: (\w+) congestion} $line -> direction]} { dict incr gcells $direction }
@@ -28,8 +34,9 @@ proc report_overflow {report} {
 }
 
 # overflow by direction, from the router's report of congested gcells
+file delete $out/reports/congestion.rpt $out/reports/congestion.repaired.rpt $out/reports/congestion.rerouted.rpt
 set overflow [route_globally -allow_congestion -congestion_report_file $out/reports/congestion.rpt]
-report_overflow $out/reports/congestion.rpt
+report_overflow $out/reports/congestion.rpt $overflow
 estimate_parasitics -global_routing
 refresh_port_budgets func
 
@@ -42,6 +49,13 @@ repair_timing -hold -hold_margin $hold_margin
 puts "global route: [limit_vt_share SL L $slvt_max_share] SLVT cells of [lindex [vt_count SL] 1]"
 detailed_placement
 set overflow [route_globally -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion.repaired.rpt]
+
+# The incremental pass routes again only the nets near crowded edges. Where it leaves overflow, every net is
+# routed again with the repaired cells in place, which cleared the last crowded edge beside a feeder.
+if {$overflow > 0} {
+    puts "global route: $overflow tracks over capacity after repair, all nets routed again"
+    set overflow [route_globally -allow_congestion -congestion_report_file $out/reports/congestion.rerouted.rpt]
+}
 global_connect
 
 estimate_parasitics -global_routing

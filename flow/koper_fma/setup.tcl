@@ -34,17 +34,19 @@ set bank_channel 6.0
 set bank_gap 1.0
 set bank_strip 28.0
 set macro_halo 1.0
-set macro_halo_y 2.7
+# The rows stop 3.5 um short of the tiles' pin edges. At 2.7 um the last crowded gcell edges of the global
+# routes lay in the rows just below the north row's pins.
+set macro_halo_y 3.5
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_min_layer M4
 set routing_adjustment 0.25
-set upper_routing_adjustment 0.15
 
-# Beside processor 0's feeder crossbar some 30 to 70 gcell edges stay one or two tracks over the reserve's
-# capacity, each with free tracks left, wherever the placement and grid were moved; detailed routing may
-# start from that.
-set route_overflow_allowed 100
+# With a 15% reserve on M4 to M7, 30 to 90 gcell edges beside the feeder crossbars stayed one or two tracks
+# over capacity in every placement tried, and detailed routing closed them twice with no violation. The
+# reserve on these layers is therefore 5%, and detailed routing starts only from routes that fit.
+set upper_routing_adjustment 0.05
+set route_overflow_allowed 0
 
 # wires across the middle of the spine
 # The worst cut lies between slot 1 and slot 2, where each processor still feeds two slots and the long buses

@@ -188,6 +188,69 @@ proc drive_scan_output {chain net last} {
     $buffer setPlacementStatus PLACED
 }
 
+# scan chains again, by clock leaf
+# Stitched by placement alone, 8,110 of 13,250 links joined flip-flops on different leaves of the tree, and
+# hold repair buffered some 7,000 of them. Once the tree stands, each chain keeps its flip-flops, its head and
+# its last flip-flop, whose output the repairs may have merged with functional logic, and takes the others leaf
+# by leaf, in the order in which the placed chain first reached each leaf. Buffers left driving nothing are
+# removed. Returns the links that still join two leaves.
+proc restitch_top_chains {placed file} {
+    set block [ord::get_db_block]
+    set chains {}
+    set channel [open $placed]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^chain (\d+) } $line -> chain]} {
+            dict set chains $chain flops {}
+            dict set chains $chain tile ""
+        } elseif {[regexp {^flop (\S+) } $line -> name]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || $inst eq ""} { error "scan chain $chain: no flop $name" }
+            dict with chains $chain { lappend flops $inst }
+        } elseif {[regexp {^tile (\d+) (\S+) first$} $line -> index name]} {
+            dict set chains $index tile $name
+        } else {
+            error "scan chains: unread line '$line' in $placed"
+        }
+    }
+    close $channel
+
+    set channel [open $file w]
+    set crossings 0
+    dict for {chain entry} $chains {
+        set flops [dict get $entry flops]
+        set head [[[lindex $flops 0] findITerm SI] getNet]
+        set leaves {}
+        foreach inst [lrange $flops 0 end-1] {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order [concat {*}[dict values $leaves] [list [lindex $flops end]]]
+        link_chain $channel $chain $head $order
+        if {[dict get $entry tile] ne ""} { puts $channel "tile $chain [dict get $entry tile] first" }
+        foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+            if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} { incr crossings }
+        }
+    }
+    close $channel
+
+    # buffers of the old links
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || $output eq ""} continue
+            set net [$output getNet]
+            if {$net eq "NULL" || $net eq ""} continue
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    return $crossings
+}
+
 # functional paths between the spine and the tiles, and between the clocks' registers
 proc report_top_paths {name} {
     global out tile_master

@@ -6,7 +6,7 @@ load_stage $::env(SCAN_STAGE)
 # one flop of a chain is bypassed: the next flop's SI takes the net that fed it
 set chain $::env(BREAK_CHAIN)
 set flops {}
-set channel [open $out/scan_chains.txt]
+set channel [open $::env(SCAN_CHAINS)]
 set current -1
 while {[gets $channel line] >= 0} {
     if {[regexp {^chain (\d+)} $line -> current]} continue
