@@ -27,6 +27,15 @@ LAYOUT_INPUTS := $(FLOW_LIB) $(LEVEL_SETUP) $(SDC_FILES) $(wildcard $(FLOW_HOOKS
 
 all: place
 
+# the banks' view for sign-off, without the kit's placeholder power tables
+# The specification takes 1.5 mW for each bank, which the sign-off configuration adds to every instance.
+BANK_VIEW := $(BUILD)/views/fakeregfile_128x64.lib
+.PHONY: views
+views: $(BANK_VIEW)
+$(BANK_VIEW): $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib scripts/liberty_without_power.py
+	@mkdir -p $(@D)
+	python3 scripts/liberty_without_power.py $< $@
+
 # content sums
 # A stage runs again when the content of its inputs or settings changes, not their dates: each sum file is
 # rewritten only when the new sum differs.
@@ -303,12 +312,11 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 
 gds: $(OUT)/final.gds
 
-# static drop of each rail at the typical corner, fed at bump positions
-TILE_REPORT ?= $(BUILD)/signoff/fma_slot/report.json
-.PHONY: ir-drop
-ir-drop: $(OUT)/final.odb
-	TILE_REPORT=$(TILE_REPORT) $(LAYOUT) flow/koper_fma/ir_drop.tcl > $(OUT)/ir_drop.log 2>&1 || { tail -20 $(OUT)/ir_drop.log; exit 1; }
-	@cat $(OUT)/reports/ir_drop.txt
+# the bumps' feed points on the final layout, for the sign-off configuration's supply sources
+.PHONY: bumps
+bumps: $(OUT)/final.odb
+	$(LAYOUT) flow/koper_fma/bumps.tcl > $(OUT)/bumps.log 2>&1 || { tail -20 $(OUT)/bumps.log; exit 1; }
+	@grep "^bumps:" $(OUT)/bumps.log
 
 # flat timing of both levels' final netlists and extracted wires, each mode and corner in a session of its own
 FLAT_DIR := $(OUT)/flat
@@ -487,22 +495,6 @@ slvt-share-bad:
 	@if [ "$$(cat $(OWN_DIR)/tile_all_slvt_whole.status)" != 1 ] || ! grep -q "^FAIL slvt" $(OWN_DIR)/tile_all_slvt_whole.log; then \
 	    echo "block with all-SLVT tiles: not refused"; exit 1; fi; echo "block with all-SLVT tiles refused as expected"
 
-# the top's drop analysis with each tile drawing a power far above its sign-off figure, which it must refuse
-# It runs on links to the final layout in a folder of its own, beside the tile's, so that the analysis finds
-# the tile's views and the good run's reports stay as they are.
-IR_BAD_DIR := $(BUILD)/koper_fma_ir_bad
-IR_BAD_TILE_MW := 200
-.PHONY: ir-drop-bad
-ir-drop-bad:
-	$(call require,$(OUT)/final.odb $(OUT)/final.spef)
-	@rm -rf $(IR_BAD_DIR) && mkdir -p $(IR_BAD_DIR)/reports
-	ln -s $(abspath $(OUT)/final.odb) $(IR_BAD_DIR)/final.odb
-	ln -s $(abspath $(OUT)/final.spef) $(IR_BAD_DIR)/final.spef
-	echo '{"figures": {"power_mw": $(IR_BAD_TILE_MW)}}' > $(IR_BAD_DIR)/tile_report.json
-	@OUT=$(IR_BAD_DIR) TILE_REPORT=$(IR_BAD_DIR)/tile_report.json $(LAYOUT) flow/koper_fma/ir_drop.tcl > $(IR_BAD_DIR)/ir_drop.log 2>&1; \
-	status=$$?; cat $(IR_BAD_DIR)/reports/ir_drop.txt 2>/dev/null; \
-	if [ $$status = 0 ] || ! grep -q "ir drop: .* over the top's share" $(IR_BAD_DIR)/ir_drop.log; then \
-	    echo "tiles at $(IR_BAD_TILE_MW) mW: not refused"; exit 1; fi; echo "tiles at $(IR_BAD_TILE_MW) mW refused as expected"
 
 endif
 
@@ -514,10 +506,10 @@ endif
 SIGNOFF_DIR := $(BUILD)/signoff_run
 TILE_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad check-layout check-layout-bad
 TOP_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad x-check x-check-bad x-check-netlist x-check-netlist-bad \
-    flat-timing flat-timing-bad ir-drop ir-drop-bad check-layout check-layout-bad
+    flat-timing flat-timing-bad check-layout check-layout-bad
 signoff_step = mkdir -p $(SIGNOFF_DIR); { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_DIR)/status; \
     tail -1 $(SIGNOFF_DIR)/$(1).log
-signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(THREADS) signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \
+signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(THREADS) --record signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \
     verdict=$$(grep "^SIGNOFF" $(SIGNOFF_DIR)/signoff_$(1).log | tail -1); echo "$${verdict:-signoff $(1): no verdict}"; \
     echo "signoff_$(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo 0;; *) echo 1;; esac)" >> $(SIGNOFF_DIR)/status
 
@@ -527,6 +519,7 @@ signoff:
 	@$(call signoff_step,build_fma_slot,$(MAKE) LEVEL=fma_slot gds)
 	@$(call signoff_step,build_tile_views,$(MAKE) LEVEL=koper_fma tile_views)
 	@$(call signoff_step,build_koper_fma,$(MAKE) LEVEL=koper_fma gds)
+	@$(call signoff_step,build_views,$(MAKE) views)
 	@$(call signoff_level,fma_slot)
 	@$(call signoff_level,koper_fma)
 	@$(foreach check,$(TILE_CHECKS),$(call signoff_step,fma_slot_$(check),$(MAKE) LEVEL=fma_slot $(check));)
