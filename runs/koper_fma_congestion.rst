@@ -118,3 +118,60 @@ density bound over the feeder's region.
 The tile grew between the first and the later runs (63.7 x 31.9 um to 66.4 x 33.2 um, forwarding depth 4),
 so the first two rows stand on another floorplan. Runs with routability-driven placement gave the same
 routes as without it and are not listed.
+
+Overflow cleared
+================
+
+Three causes of the last overflow were found in the layout, and each fix was judged at global route (commit
+16849fa, with the tile's views unchanged).
+
+- Scan links. Stitched by placement alone, 8,110 of the 13,250 links joined flip-flops on different clock
+  leaves, and hold repair put about 12,000 buffers into the spine, most of them on those links, seven in one
+  2 x 2 um window beside processor 0's operand registers. Once the tree stands, each chain now takes its
+  flip-flops leaf by leaf (1,149 links across leaves remain), and 4,680 hold buffers are left at the end.
+- M5 strap pairs. Each M5 strap takes an M4 pad at every rail of its net. With the VDD and VSS straps side by
+  side, one gcell column lost nearly half of its M4 tracks, and every overflowing edge beside the feeders lay on
+  such a column. The two rails' straps now stand half a pitch apart.
+- The tiles' pin edges. The last edges after that lay in the rows just below the north row's pins; the rows now
+  stop 3.5 um short of the tiles (2.7 before).
+
+With these, M4 to M7 keep a 5% reserve, where 15% had left 30 to 90 edges one or two tracks over on every
+placement and detailed routing had closed them twice. Placement is routability-driven. Where the incremental
+pass after the repairs still leaves an edge over capacity, every net is routed again, which cleared a last edge
+beside a feeder in one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - links across leaves
+     - overflow first / repaired
+     - setup SS / hold FF at global route (ps)
+   * - as routed before (9863241)
+     - 8,110
+     - 87 (after repair)
+     - +14.5 / +10.0
+   * - port buffers, routability-driven placement, 5% reserve
+     - 8,110
+     - 1 / 5
+     - +20.8 / +10.2
+   * - chains by clock leaf
+     - 1,166
+     - 2 / 6
+     - +16.7 / +10.4
+   * - M5 straps half a pitch apart
+     - 1,413
+     - 2 / 1
+     - +12.6 / +10.3
+   * - rows 3.5 um from the pin edges, all nets routed again
+     - 1,122
+     - 0 / 1, then 0
+     - +18.7 / +4.1
+   * - with the wider M8 and M9 mesh (routed run)
+     - 1,149
+     - 0 / 0
+     - see the route record
+
+Runs that changed the spine margin (18%), the pin layers' reserve (20%) or had the placer read the upper
+layers' 5% reserve each left 2 or 3 edges over and were not kept. Spreading the cells under a crowded edge
+by padding made it worse (5 edges).

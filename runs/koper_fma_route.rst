@@ -83,3 +83,55 @@ The final layout holds 68,457 standard cells besides taps and fill (17,348 repai
 the buffers added for hold, 1,098 repair inverters and 770 tree buffers), the eight tiles and sixteen banks,
 on a die of 376.7 x 159.0 um. The GDS merges the kit's cells and the tile's own GDS into the final DEF, with
 the banks as empty cells, since the kit gives them no layout.
+
+Second routed run
+=================
+
+The layout was built again from the floorplan with the changes of the congestion record (ports buffered,
+chains by clock leaf, M5 straps apart, rows 3.5 um from the tiles' pin edges) and the M8 and M9 mesh of the
+drop record (2 um straps every 10 um). Global routes ended with no overflow, before and after repair, and
+detailed routing started from them. From the grid to GDS the run took 7.7 minutes on four threads.
+
+.. list-table:: Stages of the second run (ps; flow's own timing)
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold FF
+     - overflow
+     - router violations
+     - cell area (um2)
+   * - tree repair
+     - +13.8
+     - +10.0
+     - --
+     - --
+     - 9,618
+   * - global route
+     - +13.6
+     - +10.2
+     - 0
+     - --
+     - 9,835
+   * - detailed route
+     - +35.4
+     - +8.0
+     - --
+     - 0
+     - 9,835
+   * - routed repair
+     - nothing to repair
+     - --
+     - --
+     - 0
+     - 9,835
+   * - final, three corners
+     - +35.4
+     - +8.0 (SS +28.2)
+     - --
+     - 0
+     - 9,835
+
+The final layout holds 61,483 cells besides taps and fill (68,457 before), of which 10,287 are repair buffers
+and 4,680 hold buffers (17,348 and about 12,100 before). The layout check (30 items) and the scan shift through
+all 33 chains pass on it.

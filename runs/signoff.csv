@@ -18,3 +18,23 @@ fma_slot,setup_slack_ns,0.010657
 fma_slot,synth_cells,9216
 fma_slot,timed_endpoints,5630
 fma_slot,wire_length_um,47243.7
+koper_fma,bench_cycles,4877
+koper_fma,bench_fp32_fma_per_cycle,8
+koper_fma,bench_fp32_latency_cycles,11
+koper_fma,bench_fp64_fma_per_cycle,2
+koper_fma,bench_fp64_latency_cycles,11
+koper_fma,bench_workload_end_ns,3909
+koper_fma,bench_workload_start_ns,1399
+koper_fma,cell_area_um2,9835.07
+koper_fma,core_area_um2,58182
+koper_fma,die_area_um2,59907.2
+koper_fma,excepted_endpoints,8
+koper_fma,exceptions,4
+koper_fma,hold_slack_ns,0.007272
+koper_fma,max_delays_ns,0.9375
+koper_fma,period_ns,0.9375
+koper_fma,power_mw,80.4579
+koper_fma,setup_slack_ns,0.043111
+koper_fma,synth_cells,49194
+koper_fma,timed_endpoints,61964
+koper_fma,wire_length_um,1.10281e+06
