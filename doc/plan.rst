@@ -111,8 +111,9 @@ Scan
 ----
 
 The tile has 4 chains. The top has 33. Chains 0 to 31 are in the ``clk`` domain and each runs through one chain of one
-tile (four per tile), with the top's own ``clk`` flip-flops stitched into them by placement. Chain 32 holds the
-``ctl_clk`` flip-flops. Chains stay within one clock domain. Scan ports are on the south edge, and shift runs at
+tile (four per tile), with the top's own ``clk`` flip-flops stitched into them by placement. Once the top's clock tree
+stands, each chain takes its flip-flops leaf by leaf, so that few links cross between clock leaves and need hold
+buffers. Chain 32 holds the ``ctl_clk`` flip-flops. Chains stay within one clock domain. Scan ports are on the south edge, and shift runs at
 100 MHz with every clock at 10 ns.
 
 Floorplan
@@ -230,9 +231,13 @@ Power
 =====
 
 The top's M8 and M9 mesh carries both rails and is fed at bump positions. It connects to the tiles' M6 supply pins
-and to the spine's lower straps and rails. Static IR drop is at most 2% per rail, and because the drops of the two
+and to the spine's lower straps and rails. Because M8 and M9 are no better conductors than the lower layers in this
+kit, their straps are 2 um wide, the largest width the rules allow, every 10 um for each rail. The bumps stand on a
+checkerboard centred on the die with 16 um pads, each rail's bumps 50 um apart along a row and the rows 50 um apart,
+the rails alternating along a row so that both reach every edge. Static IR drop is at most 2% per rail, and because the drops of the two
 levels add, it is shared out as 0.5% inside the tile and 1.5% at the top. Each SRAM macro is assumed to draw 1.5 mW
-(an estimate, because the macros have no power model), 24 mW for the sixteen. The logic's power comes from the
+(an estimate, because the macros have no power model), 24 mW for the sixteen. The kit's view of the bank carries
+placeholder power tables, so the power and drop analyses read a copy of it without them and add the 1.5 mW. The logic's power comes from the
 activity of the sustained workload run of the testbench, which the IR-drop analysis of both levels uses. Every IR-drop
 figure that includes the macros is an estimate.
 

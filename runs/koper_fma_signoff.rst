@@ -32,3 +32,58 @@ minutes; those checks are unjudged here, not passed. The levels check needs the 
 read PASS on the same GDS, and the tile's last whole run read OPEN. The global routes' residual overflow
 (87 tracks beside the feeder crossbar, free tracks left) is no sign-off check and stays open in the
 congestion record.
+
+Second layout
+=============
+
+The layout was rebuilt at 9ec6df2 with every port buffered, the chains ordered by clock leaf, global routes
+without overflow and the wider M8 and M9 mesh (route, congestion and drop records). Its first drop check alone,
+on the old layout, had failed at 5.4% and 12.9%, which the drop record explains. The tile's whole run at ac6402d
+read SIGNOFF PASS on the same tile GDS, so the levels check could pass.
+
+The whole run of the top, on eight cores, took 59 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 1010 s
+           fail pending/port_buffers: nothing fails under the pending row koper_fma:electrical:port_buffers: remove the row
+   PASS  slack        36 of 36 items passed, 1020 s
+   PASS  gatesim      24 of 24 items passed, 1602 s
+   PASS  power        4 of 4 items passed, 1630 s
+   PASS  ir           2 of 2 items passed, 2551 s
+   PASS  routing      6 of 6 items passed, 3132 s
+   PASS  mutants      2 of 2 items passed, 3404 s
+   PASS  drc          3 of 3 items passed, 3548 s
+           note: the deck ran on 122 of the die's 608 windows; --seed draws others
+           note: 116088 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF FAIL koper_fma (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every port now has its buffer, so the pending row failed for having nothing left to excuse; it was removed,
+together with the row of the removed drop analysis. The run recorded its figures.
+
+.. list-table:: Sign-off figures of the top
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS / TT / FF (ps)
+     - +43.1 / +165.4 / +217.5
+   * - hold slack, SS / TT / FF (ps)
+     - +27.7 / +14.1 / +7.3
+   * - clock latency at SS, skew, port skew (ps)
+     - 371, 55, 28
+   * - clock pin slew at TT (ps)
+     - 33.0
+   * - placed cells, cell area (um2), utilization
+     - 61,459, 9,835, 55.3%
+   * - power (mW), of it the banks and tiles
+     - 80.5, 43.4
+   * - IR drop, VDD / VSS
+     - 0.98% / 0.90%
+   * - cells of all levels
+     - 122,704
+   * - mutants caught, all / control
+     - 86.7% / 100%
+
+Not judged by this run: the rules of the deck outside the 122 windows that the command drew.

@@ -35,3 +35,11 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,9863241,flat,0.0202,0.0,0.0092,,,,both levels flat at SS and FF in both modes; worst register path inside a tile
 2026-12-24,koper_fma,9863241,signoff,,,,,,10419,whole run unfinished at landing: slack 36 of 36, routing and power pass; electrical port_buffers fails (21 ports); drc gatesim ir mutants levels unjudged
 2026-12-24,koper_fma,9863241,slvt_share,,,,,,,own check: 3681 SLVT cells of 154419 in the top and eight tiles (2.4%)
+2026-12-24,fma_slot,ac6402d,signoff,0.010657,,0.012089,,0,1456,whole run SIGNOFF PASS on six cores in 13 minutes; figures recorded
+2026-12-24,koper_fma,16849fa,global_route,0.0187,0.0,0.0041,0,,,port buffers; chains by clock leaf; M5 straps apart; rows 3.5 um from tile pins; 1 track after repair cleared by routing all nets again
+2026-12-24,koper_fma,9ec6df2,global_route,0.0136,0.0,0.0102,0,,9835,2 um M8 and M9 straps every 10 um; no overflow before or after repair
+2026-12-24,koper_fma,9ec6df2,detail_route,0.0354,0.0,0.0080,,0,9835,extracted; routed repair found nothing to mend
+2026-12-24,koper_fma,9ec6df2,final,0.0354,0.0,0.0080,,0,9835,three corners; hold at SS 0.0282; 61483 cells besides taps and fill; 4680 hold buffers
+2026-12-24,koper_fma,9ec6df2,flat,0.0202,0.0,0.0103,,,,both levels flat at SS and FF in both modes; worst register path inside a tile
+2026-12-24,koper_fma,9ec6df2,slvt_share,,,,,,,own check: 3874 SLVT cells of 147411 in the top and eight tiles (2.6%)
+2026-12-24,koper_fma,9ec6df2,signoff,0.043111,,0.007272,,0,9835,whole run: 28 checks pass (ir VDD 0.98% VSS 0.90%; drc; levels); electrical failed only on its stale pending row
