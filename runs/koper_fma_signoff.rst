@@ -87,3 +87,22 @@ together with the row of the removed drop analysis. The run recorded its figures
      - 86.7% / 100%
 
 Not judged by this run: the rules of the deck outside the 122 windows that the command drew.
+
+Signed-off run
+==============
+
+With the stale row removed, the same layout was run whole again in the working tree at ae87b7d, on eight cores in
+53 minutes. Every check passed, the lock comparison included, and the figures equal those recorded before:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 1112 s
+   PASS  slack        36 of 36 items passed, 1116 s
+   PASS  ir           2 of 2 items passed, 2211 s
+   PASS  mutants      2 of 2 items passed, 3031 s
+   PASS  drc          3 of 3 items passed, 3156 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS koper_fma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clean-checkout run of ``make signoff`` read SIGNOFF PASS on the same layout as well (make signoff record).

@@ -44,3 +44,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,9ec6df2,slvt_share,,,,,,,own check: 3874 SLVT cells of 147411 in the top and eight tiles (2.6%)
 2026-12-24,koper_fma,9ec6df2,signoff,0.043111,,0.007272,,0,9835,whole run: 28 checks pass (ir VDD 0.98% VSS 0.90%; drc; levels); electrical failed only on its stale pending row
 2026-12-24,both,905efef,make_signoff,0.043111,,0.007272,,0,9835,clean checkout: 24 steps pass; SIGNOFF PASS fma_slot and koper_fma (lock N/A outside the workspace); DEFs identical to the working build
+2026-12-24,koper_fma,ae87b7d,signoff,0.043111,,0.007272,,0,9835,whole run SIGNOFF PASS in the working tree, lock compared; figures as recorded before
