@@ -206,7 +206,7 @@ check-layout: $(OUT)/$(CHECK_STAGE).odb
 # the same check on a small layout that breaks the targets, which it must refuse
 ifeq ($(LEVEL),fma_slot)
 BAD_CASE := tests/cases/layout_bad
-BAD_EXPECTED := die/aspect die/utilization pins/edges pins/layers scan/count scan/balance scan/links
+BAD_EXPECTED := die/aspect die/outline die/utilization pins/edges pins/layers scan/count scan/balance scan/links
 check-layout-bad:
 	@mkdir -p $(OUT)
 	@CHECK_SETUP=$(BAD_CASE)/setup.tcl CHECK_DEF=$(BAD_CASE)/placed.def CHECK_NETLIST=$(BAD_CASE)/netlist.v \
@@ -407,7 +407,7 @@ ifeq ($(LEVEL),koper_fma)
 # the top's layout check on a copy of its placed database with tiles, a bank, a cell, a pin and a scan flop
 # moved and signal routing allowed on M8, which it must refuse
 TOP_BAD_CASE := tests/cases/top_layout_bad
-TOP_BAD_EXPECTED := settings/top_layer tiles/rows tiles/orientation tiles/gaps banks/pin_edges cells/macros pins/edges \
+TOP_BAD_EXPECTED := die/outline settings/top_layer tiles/rows tiles/orientation tiles/gaps banks/pin_edges cells/macros pins/edges \
     scan/links scan/domains
 check-layout-bad:
 	$(call require,$(OUT)/$(CHECK_STAGE).def $(call chains_at,$(CHECK_STAGE)))

@@ -79,7 +79,8 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
      - major
      - The spine is sized from a bus table kept with the floorplan scripts and counted from the final port widths, which
        gives 84 um and a die of about 500 x 185 um.
-     - Top global route at the milestone placement, overflow and congestion map.
+     - Top global route of each placement from the spine change on, with its overflow and congestion map (the
+       congestion record).
    * - 9
      - The top's ``clk`` registers are balanced to the tiles' insertion delay of about 290 ps while a small ``ctl_clk``
        tree reaches its flip-flops in 60 to 90 ps, so every debug bit between the clocks needed about 200 ps of hold

@@ -327,7 +327,17 @@ Targets
    * - throughput
      - 8 FP32 FMAs or 2 FP64 FMAs per cycle for the block
    * - size
-     - about 22,000 cells per tile and 17,000 of top logic, about 193,000 placed cells and 16 SRAM macros in all
+     - 9,216 cells per tile and 49,194 of top logic at forwarding depth 4, with 16 SRAM macros; the first estimates
+       were about 22,000 per tile, 17,000 of top logic and 193,000 placed cells in all
+   * - outline
+     - tile 66.4 x 33.2 um (at most 2,210 um\ :sup:`2`), top 376.7 x 159.0 um (at most 59,910 um\ :sup:`2`),
+       frozen with the RTL
+
+The planned sizes were corrected at the RTL freeze to the synthesis counts of the frozen RTL. The first estimates
+came before any synthesis, and synthesis at forwarding depth 4 gave 9,216 cells a tile and 49,194 for the top. The
+sign-off size
+ceiling is twice each measured count (18,400 and 98,400 cells). No cell was added or removed to reach a size. The
+outline of each level is frozen with the RTL, and the layout check holds both levels to it.
 
 The sustained workload run of the testbench measures the throughput over its steady-state windows and the latency as
 the smallest bundle distance at which a dependent R0 operand on another slot reads the new value.

@@ -49,6 +49,12 @@ set width [um [$die dx]]
 set height [um [$die dy]]
 verdict die/aspect [expr {abs($height - [dict get $target aspect] * $width) < 0.001}] [format "die %.3f x %.3f um" $width $height]
 
+# the outline frozen with the RTL, a goal of the locked limits
+if {![regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([0-9.]+)} $limits -> outline]} {
+    error "no die_area_um2 goal in $::env(CHECK_LIMITS)"
+}
+verdict die/outline [expr {$width * $height <= $outline}] [format "die %.1f um2, outline at most %s um2" [expr {$width * $height}] $outline]
+
 set synthesized 0.0
 set channel [open $::env(CHECK_NETLIST)]
 while {[gets $channel line] >= 0} {

@@ -178,8 +178,16 @@ verdict cells/macros [expr {![llength $overlaps]}] "[llength $overlaps] cells on
 set share [expr {$cells ? double($slvt) / $cells : 1.0}]
 verdict cells/slvt [expr {$share <= [target slvt_share]}] [format "%d SLVT cells of the top's %d, %.1f%%" $slvt $cells [expr {100 * $share}]]
 
-# pins by edge
+# the outline frozen with the RTL, a goal of the locked limits
 set die [$block getDieArea]
+if {![regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([0-9.]+)} $limits -> outline]} {
+    error "no die_area_um2 goal in $::env(CHECK_LIMITS)"
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict die/outline [expr {$die_area <= $outline}] [format "die %.1f x %.1f um, %.1f um2, outline at most %s um2" \
+    [um [$die dx]] [um [$die dy]] $die_area $outline]
+
+# pins by edge
 proc pin_edge {box} {
     global die
     if {[$box yMin] <= [$die yMin]} { return south }

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 98400
 
 [limits]
 ir_drop_pct = 1.5
@@ -68,3 +68,7 @@ max = 11
 [[goal]]
 figure = "bench_fp64_latency_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"
+max = 59910

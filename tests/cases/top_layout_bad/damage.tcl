@@ -14,6 +14,10 @@ proc block_at {master proc index} {
     error "no $master of processor $proc at $index"
 }
 
+# die 10 um wider than the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * $dbu}] [$die yMax]]
+
 # tile 2 of the north row 10 um further east
 set tile [block_at $tile_master 0 2]
 lassign [$tile getLocation] x y
