@@ -22,6 +22,11 @@ RTL_SIM = $(SIM_TOOL) sim --threads $(THREADS)
 # the same from a random two-state start of one module, seeded by SEED
 RTL_SIM_RANDOM = $(RTL_SIM) --two-state=random:$(SEED) --two-state-module $(RANDOM_MODULE)
 
+# parasitics of a saved stage, extracted from its DEF as sign-off extracts them
+# The layout tool's own extraction read about 15% more wire capacitance than sign-off's on the tile's final
+# layout, so the final stage and the routed repair's first look take this one.
+export FLOW_EXTRACT := $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+
 # pictures from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
