@@ -1,0 +1,682 @@
+=======================
+koper-fma integration
+=======================
+
+koper-fma is delivered to the chip as the hard block ``koper_fma``, 376.704 x 159.030 um, which holds the slot tile
+``fma_slot`` eight times and sixteen ``fakeregfile_128x64`` register-bank macros at the two ends of its spine. It runs
+on ``clk`` at 937.5 ps and on ``ctl_clk`` at 1,875 ps, which the chip divides from ``clk``. The port behaviour, the
+resets and the debug registers are specified in the interface specification, and the floorplan and its sizes are
+derived in the plan.
+
+The top's current layout was built from commit 9ec6df2 and the tile's from ac6402d. Both levels read SIGNOFF PASS in
+whole runs of the sign-off command, the top at ae87b7d on the layout of 9ec6df2 and the tile at ac6402d (the top's
+and the tile's sign-off records). Each figure below names the run that produced it, and figures that rest on the
+bank's typical-only view or on its assumed power are marked as estimates.
+
+Outline
+=======
+
+The layout is drawn in orientation N, with its origin at the lower-left corner of the die. The edges are named for
+that orientation, with west at x = 0 and south at y = 0.
+
+.. list-table:: Outline, final layout of 9ec6df2
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 376.704 x 159.030 um (59,907 um\ :sup:`2`)
+   * - core
+     - 373.464 x 155.790 um, 1.62 um inside the die edge on each side
+   * - signal layers
+     - M1 to M7, with only M7 over the tiles
+   * - supply layers
+     - M8 and M9 mesh, with no signals
+   * - tile ``fma_slot``
+     - 66.42 x 33.21 um, routed on M1 to M6, supply pins on M6 (layout of ac6402d)
+   * - bank ``fakeregfile_128x64``
+     - 8.36 x 33.6 um, pins on one long edge on M4, no layout in the kit
+
+The blocks inside the outline stand as follows. Positions are the lower-left corners of the placed blocks.
+
+.. list-table:: Blocks, final layout of 9ec6df2
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - instances
+     - orientation
+     - position (um)
+   * - ``u_proc0_slot0`` to ``u_proc0_slot3``
+     - N
+     - x = 52.464, 120.912, 189.408, 257.856, y = 124.224
+   * - ``u_proc1_slot0`` to ``u_proc1_slot3``
+     - FS
+     - same x, y = 1.662
+   * - ``u_proc0_bank0`` to ``u_proc0_bank7``
+     - FN
+     - x = 1.728 for even banks and 15.984 for odd banks, y = 10.800, 45.648, 80.496, 115.296 for banks 0 and 1,
+       2 and 3, 4 and 5, 6 and 7
+   * - ``u_proc1_bank0`` to ``u_proc1_bank7``
+     - N
+     - x = 366.498 for even banks and 352.674 for odd banks, same y
+
+The macro of each bank is the instance ``u_macro`` inside its wrapper (``u_proc0_bank0.u_macro``). Because the kit
+gives the banks no layout, they are empty cells in the block's GDS, and any layout that the chip uses for them is
+merged at these instances.
+
+Pins
+====
+
+Each signal pin is a rectangle 32 nm wide along the edge and 70 nm deep, touching the die edge. The west and east
+pins are on M6 and the north and south pins on M7. Buses run in ascending bit order from south to north on the west
+and east edges and from west to east on the north and south edges. Positions are the pin centres along the edge, read
+from the DEF of the final layout of 9ec6df2. There are 933 signal pins besides VDD and VSS.
+
+.. list-table:: West edge, x = 0, pitch 0.448 to 0.512 um
+   :header-rows: 1
+   :widths: 50 10 10 30
+
+   * - ports
+     - count
+     - layer
+     - y (um)
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``, ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``,
+       ``s_axi_wstrb``
+     - 56
+     - M6
+     - 1.872 to 28.496
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - 4
+     - M6
+     - 28.944 to 30.416
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``, ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``,
+       ``s_axi_rresp``
+     - 54
+     - M6
+     - 30.864 to 56.528
+   * - ``ctl_clk``
+     - 1
+     - M6
+     - 57.040
+   * - ``ctl_rst_n``
+     - 1
+     - M6
+     - 57.488
+   * - ``bundle1_valid``, ``bundle1_pair``, ``bundle1_data``
+     - 102
+     - M6
+     - 58.000 to 106.832
+   * - ``clk``
+     - 1
+     - M6
+     - 107.344
+   * - ``rst_n``
+     - 1
+     - M6
+     - 107.792
+   * - ``bundle0_valid``, ``bundle0_pair``, ``bundle0_data``
+     - 102
+     - M6
+     - 108.304 to 157.200
+
+.. list-table:: North edge, y = 159.030, pitch 0.256 um
+   :header-rows: 1
+   :widths: 50 10 10 30
+
+   * - ports
+     - count
+     - layer
+     - x (um)
+   * - ``load_valid``, ``load_ready``, ``load_proc``, ``load_pair``, ``load_quad``, ``load_mask``
+     - 19
+     - M7
+     - 153.296 to 157.904
+   * - ``load_data``
+     - 256
+     - M7
+     - 158.160 to 223.440
+
+.. list-table:: East edge, x = 376.704, pitch 0.576 to 0.640 um
+   :header-rows: 1
+   :widths: 50 10 10 30
+
+   * - ports
+     - count
+     - layer
+     - y (um)
+   * - ``exp_credit``, ``exp_valid``, ``exp_proc``, ``exp_pair``, ``exp_fp64``, ``exp_slots``
+     - 13
+     - M6
+     - 1.936 to 8.848
+   * - ``exp_data``
+     - 256
+     - M6
+     - 9.424 to 157.136
+
+.. list-table:: South edge, y = 0, pitch 4.032 um
+   :header-rows: 1
+   :widths: 50 10 10 30
+
+   * - ports
+     - count
+     - layer
+     - x (um)
+   * - ``scan_en``
+     - 1
+     - M7
+     - 55.312
+   * - ``scan_in`` and ``scan_out``, interleaved bit by bit (``scan_in[k]`` at 59.344 + 8.064k, ``scan_out[k]``
+       4.032 um east of it)
+     - 66
+     - M7
+     - 59.344 to 321.424
+
+Supply
+======
+
+VDD and VSS enter through the top's M8 and M9 mesh. Their pins are the M9 straps, which run the full height of the
+die, and the ends of the M8 straps at the west and east edges. Below the mesh, M7 straps of 0.544 um at a 10.8 um pitch
+carry both rails down to the tiles' M6 straps, and M5 straps over each bank join its M4 rails to the spine's M6
+straps.
+
+.. list-table:: M8 and M9 straps, grid script and final DEF of 9ec6df2
+   :header-rows: 1
+   :widths: 10 14 10 16 25 25
+
+   * - layer
+     - direction
+     - width
+     - pitch per rail
+     - VDD centres
+     - VSS centres
+   * - M9
+     - vertical
+     - 2.0 um
+     - 10 um
+     - x = 10.62 to 370.62 um, 37 straps
+     - x = 5.62 to 365.62 um, 37 straps
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 10 um
+     - y = 10.62 to 150.62 um, 15 straps
+     - y = 5.62 to 155.62 um, 16 straps
+
+The two rails alternate 5 um apart on each layer. The grid script gives both layers an offset of 4 um, which puts
+the centre of the first strap (VSS) 5.62 um from the die edge, and extends the straps to the die boundary.
+They are as wide as the rules allow, because the kit gives M8 and M9 the sheet resistance of the lower layers.
+
+Bumps
+-----
+
+The sign-off configuration of the top feeds each rail at the bumps of a checkerboard centred on the die, with 16 um
+pads, the rails alternating at 25 um along a row, and rows 50 um apart. Each bump feeds the two M9 straps of its
+rail under its pad, at four points on each strap 4 um apart (2 and 6 um either side of the bump centre). The points
+are generated from the final layout of 9ec6df2 (``make bumps``) and are those of the configuration's supply sources,
+184 for VDD and 176 for VSS.
+
+.. list-table:: Bump centres (um)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - row y
+     - VDD x
+     - VSS x
+   * - 29.515
+     - 13.352 + 50k, k = 0 to 7 (8 bumps)
+     - 38.352 + 50k, k = 0 to 6 (7 bumps)
+   * - 79.515
+     - 38.352 + 50k, k = 0 to 6 (7 bumps)
+     - 13.352 + 50k, k = 0 to 7 (8 bumps)
+   * - 129.515
+     - 13.352 + 50k, k = 0 to 7 (8 bumps)
+     - 38.352 + 50k, k = 0 to 6 (7 bumps)
+
+The drop figures below hold for supplies that are ideal at these points. A bump map of the chip that feeds the block
+elsewhere needs the drop analysed again.
+
+Static drop
+-----------
+
+The specification allows a static drop of 2% of the 0.70 V supply on each rail. The drops of the two levels add, so
+the tile takes 0.5% and the top 1.5%. The analysis runs on the activity of the testbench's sustained workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 22 32
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+   * - tile
+     - 0.5%
+     - 0.23%
+     - 0.24%
+     - tile sign-off at ac6402d
+   * - top
+     - 1.5%
+     - 0.98% (6.83 mV), estimate
+     - 0.90% (6.28 mV), estimate
+     - top sign-off on the layout of 9ec6df2
+   * - block
+     - 2%
+     - 1.21%, estimate
+     - 1.14%, estimate
+     - sum of the two levels
+
+The kit's bank view carries placeholder power tables, so the power and drop analyses read a copy of it without them
+and take each bank at the specification's 1.5 mW, 24 mW for the sixteen. On that basis the block draws 80.5 mW on the
+workload, 43.4 mW of it in the banks and tiles (top sign-off record), and the top's figures in the table above are
+estimates. With the placeholder tables a bank draws 5.9 mW on the workload. A scratch copy of the sign-off drop
+analysis, which read 1.2% for this mesh with the banks at 1.5 mW against 0.98% at sign-off, put the top's drop
+at about 3.9% with the banks at 5.9 mW (drop record). That estimate is above both the top's share and the block's
+2%, so the drop must be judged again once the banks have a power model. Current density has not been checked.
+
+Clocks
+======
+
+``clk`` (937.5 ps) and ``ctl_clk`` (1,875 ps) enter on the west edge. The chip's clock generator divides ``ctl_clk``
+from ``clk`` and delivers it so that it rises with every other rising edge of ``clk`` (interface specification,
+Clocks and resets). The constraints declare both clocks at their pins with no offset between them, ``ctl_clk`` with
+a 50% duty cycle, and time all paths between them as synchronous paths with 28 ps of setup and 8 ps of hold
+uncertainty. No synchronizer stands between the two domains, so the coinciding rising edges must reach the two pins
+together.
+
+Inside the block, the ``ctl_clk`` tree is built to the latency of the ``clk`` register tree by a chain of buffers at
+its root, 12 of them in the layout of 9ec6df2 (clock-tree stage of the flow, with the reason in the clock tree
+record). Any offset between the two pins beyond the uncertainty comes out of the margins of the debug crossings,
+which flat timing of both levels on that layout measured as follows (flat timing, own check).
+
+.. list-table:: Clock crossings, flat timing of 9ec6df2 (ps)
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - crossing
+     - setup at SS
+     - hold at FF
+     - reduced by
+   * - ``clk`` to ``ctl_clk``
+     - +404.7
+     - +21.0
+     - a late ``ctl_clk`` (hold), an early one (setup)
+   * - ``ctl_clk`` to ``clk``
+     - +166.0
+     - +51.5
+     - an early ``ctl_clk`` (hold), a late one (setup)
+
+A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 21 ps, or leads it by more
+than about 51 ps, therefore breaks hold in the crossings at the fast corner.
+
+Latency and skew
+----------------
+
+The ``clk`` tree drives the top's registers, the eight tile clock pins and the banks' ``rclk`` and ``wclk`` pins. The
+tile pins are clocked earlier than the top's registers by the tile's insertion delay (144 ps at SS, tile sign-off
+at ac6402d), so that the tiles' registers fall in with the top's. Each bank's clock pins hang on a separate buffer,
+fed from the ungated input of the clock gate in the bank's wrapper (clock tree record). The arrivals below are
+the means of the early and late arrival, from the flow's final stage of the layout of 9ec6df2.
+
+.. list-table:: Clock arrival from the pins (ps)
+   :header-rows: 1
+   :widths: 10 18 18 24 30
+
+   * - corner
+     - ``clk``, top registers
+     - ``ctl_clk``, registers
+     - ``clk``, tile pins
+     - ``clk``, bank pins (estimate)
+   * - SS
+     - 359.9
+     - 373.7
+     - 189.5 to 211.2
+     - 373.7 to 392.5
+   * - TT
+     - 266.1
+     - 275.7
+     - 139.4 to 161.0
+     - 273.3 to 293.1
+   * - FF
+     - 212.9
+     - 217.3
+     - 111.3 to 132.3
+     - 217.1 to 236.6
+
+The flow's tree report for that stage gives 238.6 ps of ``clk`` skew at SS, which is the planned spread between the
+tile pins and the banks, and 47.9 ps of ``ctl_clk`` skew, both with the OCV derates and without common-path credit.
+Sign-off of the top (run at ae87b7d on the layout of 9ec6df2) extracts the wires afresh and reads the mean arrival at
+SS as 366.2 ps for ``clk`` and 371.2 ps for ``ctl_clk``, a clock latency of 371 ps, 55 ps of skew among the top's
+registers, and 28 ps of port skew. The port skew is the largest distance of a register on a port path from the mean
+arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 33.0 ps at TT.
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``ctl_clk`` domain. Both are active low and may change at any
+time. Each is synchronized in assertion and release by two flip-flops on the clock of its domain, so a reset takes
+effect only while its clock runs, and its minimum length is counted in cycles of that clock. The derivation of the
+minimum lengths, the numbering of reset edges and the full behaviour of each reset are in the interface specification,
+under Clocks and resets and under Reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 24 26
+
+   * - pin
+     - domain
+     - position
+     - minimum low time
+     - timing at the pin
+   * - ``rst_n``
+     - ``clk``
+     - west, y = 107.792 um, M6
+     - 8 ``clk`` cycles
+     - at most 937.5 ps to the synchronizer, no hold check
+   * - ``ctl_rst_n``
+     - ``ctl_clk``
+     - west, y = 57.488 um, M6
+     - 4 ``ctl_clk`` cycles
+     - at most 937.5 ps to the synchronizer, no hold check
+
+.. list-table:: A reset of one domain, as the ports show it
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - reset
+     - effect at the ports
+     - interface specification
+   * - ``rst_n`` alone
+     - Bundles, loads and export entries in flight are dropped, ``load_ready`` and ``exp_valid`` are low, and a
+       debug request that has not been answered ends with SLVERR. The ``ctl_clk`` domain runs on.
+     - Reset, ``rst_n`` alone
+   * - ``ctl_rst_n`` alone
+     - The AXI slave is reset, its readies are low, and a transfer in progress ends without a response. The ``clk``
+       domain and its ports run on.
+     - Reset, ``ctl_rst_n`` alone
+
+The two resets can be released in either order, and the slave accepts a request only when neither domain is in
+reset. The banks keep their contents through either reset. The receiver of the export port must be reset with the
+block by ``rst_n`` (interface specification, Export). In the four-state reset check, 13 control outputs are known
+after each reset (own check on the RTL and on the netlists of 9ec6df2).
+
+Port budgets
+============
+
+Budgets are external delays within the cycle of the port's clock, counted from the mean arrival of that clock at the
+block's registers (Clocks, Latency and skew). The chip's registers that face these ports must therefore be clocked at
+that arrival. All inputs, the clock pins included, are driven in the constraints by a ``BUFx4_ASAP7_75t_L``, which
+stands for a repeater or a tree buffer of the shader core at the block edge. Each output drives 4 fF, a repeater about
+15 um away with its wire. The same budgets hold in both modes, func and shift, and the sign-off configuration holds the
+constraints to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 12 20 20
+
+   * - ports
+     - dir
+     - clock
+     - max delay (ps)
+     - min delay (ps)
+   * - ``bundle0_*``, ``bundle1_*``
+     - in
+     - ``clk``
+     - 375
+     - 0
+   * - ``load_valid``, ``load_proc``, ``load_pair``, ``load_quad``, ``load_mask``, ``load_data``
+     - in
+     - ``clk``
+     - 515
+     - 0
+   * - ``load_ready``
+     - out
+     - ``clk``
+     - 515
+     - 0
+   * - ``exp_credit``
+     - in
+     - ``clk``
+     - 420
+     - 0
+   * - ``exp_valid``, ``exp_proc``, ``exp_pair``, ``exp_fp64``, ``exp_slots``, ``exp_data``
+     - out
+     - ``clk``
+     - 420
+     - 0
+   * - ``s_axi_`` inputs
+     - in
+     - ``ctl_clk``
+     - 940
+     - 0
+   * - ``s_axi_`` outputs
+     - out
+     - ``ctl_clk``
+     - 940
+     - 0
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, out
+     - ``clk``
+     - 500
+     - 0
+   * - ``scan_in[32]``, ``scan_out[32]``
+     - in, out
+     - ``ctl_clk``
+     - 500
+     - 0
+   * - ``rst_n``, ``ctl_rst_n``
+     - in
+     - none
+     - 937.5 to the synchronizer
+     - no hold check
+   * - ``scan_en``
+     - in
+     - none
+     - constant in each mode, see Scan
+     -
+
+Each port has a buffer between its pin and the logic (top sign-off record). At sign-off of the layout of 9ec6df2
+(run at ae87b7d), the tightest port path is the hold of the AXI inputs at FF, +7.3 ps at ``s_axi_wdata[26]``, which is
+also the worst hold of the block. An AXI input that changes more than 7 ps before the ``ctl_clk`` edge at the block's
+registers therefore breaks hold.
+
+Scan
+====
+
+The block has 33 scan chains. Chains 0 to 31 are in the ``clk`` domain, and each runs first through one chain of one
+tile and then through the top's flip-flops of a strip beside that tile, taken clock leaf by clock leaf. Chain 32
+holds the 166 ``ctl_clk`` flip-flops. The numbering of chains against tiles is in the interface specification under
+Top ports. The lengths below come from the stitched chain lists of the top's layout of 9ec6df2 and of the tile's
+layout of ac6402d.
+
+.. list-table:: Chain lengths (flip-flops)
+   :header-rows: 1
+   :widths: 36 10 18 18 18
+
+   * - chains
+     - clock
+     - in the tile chain
+     - at the top
+     - length
+   * - 0, 4, 8, 12, 16, 20, 24, 28
+     - ``clk``
+     - 320
+     - 409
+     - 729
+   * - 1 to 3, 5 to 7, 9 to 11, 13, 17 to 19, 21 to 23, 25 to 27, 29
+     - ``clk``
+     - 319
+     - 409
+     - 728
+   * - 14, 15, 30, 31
+     - ``clk``
+     - 319
+     - 408
+     - 727
+   * - 32
+     - ``ctl_clk``
+     - none
+     - 166
+     - 166
+
+The chains hold 23,466 flip-flops, 13,250 at the top and 1,277 in each tile. All 33 chains shift through in the scan
+shift check on the layout of 9ec6df2 (make signoff record).
+
+Shift runs at 100 MHz, with both clocks at 10 ns and rising together, and the chains shift in parallel, so a load or
+an unload takes 729 shift cycles (7.29 us). The scan ports have the budgets listed under Port budgets, against the
+clock of their chain.
+
+The constraints take ``scan_en`` as constant in each mode, 1 throughout shift and 0 throughout the functional mode, so
+sign-off does not time its transitions. It is also the test enable of all clock gates, which therefore pass the clock
+while ``scan_en`` is high. The layout was built with ``scan_en`` timed as an input arriving 500 ps after the ``clk``
+edge, with ten ``clk`` cycles to settle across its loads, because it switches only while both clocks run at the 10 ns
+shift period. The chip's test controller must therefore change ``scan_en`` only while the clocks run at the shift
+period, within 500 ps of a ``clk`` edge, and hold it low in functional operation. A capture with ``scan_en`` low is
+covered by the timing of the functional mode, but the switching of ``scan_en`` itself is timed only at the shift period.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views below into ``build/handoff``, from the top's layout of 9ec6df2 and the tile's of
+ac6402d. The corners are those of the kit's libraries, SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+.. list-table:: Tile ``fma_slot``
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - view
+     - corners or modes
+     - contents
+   * - GDS
+     -
+     - final layout
+   * - abstract LEF
+     -
+     - 66.42 x 33.21 um, supply pins on M6
+   * - Liberty
+     - SS, TT, FF
+     - timing model of the final layout with its extracted wires and its clock tree's insertion delay
+   * - netlist
+     -
+     - final netlist
+   * - SPEF
+     - SS, TT, FF
+     - extracted wires of the tile
+   * - SDC
+     - func, shift
+     - the tile's constraints
+
+.. list-table:: Top ``koper_fma``
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - view
+     - corners or modes
+     - contents
+   * - GDS
+     -
+     - final layout, with the tile's GDS merged and the banks as cells with their LEF only
+   * - netlist
+     -
+     - hierarchical netlist, with the tiles and banks as instances
+   * - netlist for LVS
+     -
+     - the same netlist with supply pins
+   * - SPEF
+     - SS, TT, FF
+     - extracted wires of the top's nets, with the tile's SPEF standing for each of the eight copies
+   * - SDC
+     - func, shift
+     - the top's constraints
+
+No abstract and no Liberty view of the top is issued. The bank's views are the kit's. Its Liberty is typical only, so
+the constraints derate its arcs by 10% either way and its setup checks by 10% more, and figures at SS or FF on paths
+into or out of a bank are estimates. Sign-off reads a copy of that view without its placeholder power tables
+(``make views``). The kit has one set of extraction rules, so the wires carry the same parasitics at all three corners
+(207.4 pF of wire capacitance at the top in each, sign-off run at ae87b7d).
+
+.. list-table:: Slack at sign-off (ps)
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - level
+     - SS
+     - TT
+     - FF
+     - run
+   * - top, setup
+     - +43.1
+     - +165.4
+     - +217.5
+     - ae87b7d on the layout of 9ec6df2
+   * - top, hold
+     - +27.7
+     - +14.1
+     - +7.3
+     - ae87b7d on the layout of 9ec6df2
+   * - tile, setup
+     - +10.7
+     - +27.4
+     - +36.4
+     - ac6402d
+   * - tile, hold
+     - +32.6
+     - +20.5
+     - +12.1
+     - ac6402d
+
+The worst setup path of the top runs from the gang network into slot 3 and its worst hold path is an AXI input, so
+neither passes through a bank.
+
+DRC coverage
+============
+
+The sign-off deck is the flow's rule deck for the kit, run in windows of 10 um. A die of 36 windows or fewer is checked
+whole. A larger die is checked on 36 of its windows or a fifth of them, whichever is more, drawn by the run's seed.
+Markers of the rules that the kit's stock blocks also break are counted and not judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 12 20 22
+
+   * - level
+     - windows
+     - checked in a run
+     - markers
+     - stock markers, not judged
+     - run
+   * - tile
+     - 28 (7 x 4)
+     - all 28
+     - 0
+     - 9,870 in 11 rules
+     - tile sign-off at ac6402d
+   * - top
+     - 608 (38 x 16)
+     - 122
+     - 0
+     - 116,088 in 14 rules
+     - top sign-off at ae87b7d
+
+The tile's layout is checked everywhere, and since the top's GDS merges that same tile GDS, the inside of each tile copy
+is covered too. The shapes of the top itself (the spine, the bank ends, M7 over the tiles and the M8 and M9 mesh) are
+checked only in the sampled windows, and the banks, which have no layout, are taken as their LEF pins. Windows that no
+run has drawn are unchecked.
+
+.. note::
+
+   The top's windows checked so far are 122 of 608, from the last sign-off run at ae87b7d (see the README for the
+   figure after further seeded runs).
+
+Open items
+==========
+
+* The banks are judged at the specification's 1.5 mW each. At the 5.9 mW of the kit's placeholder tables the top's
+  drop would be about 3.9%, a scratch estimate (drop record), and current density is not checked.
+* The bank's timing view is typical only, so bank paths at SS and FF are estimates.
+* The deck has checked a sample of the top's windows, as given under DRC coverage.
+* The tile's ``cy_in`` to ``cy_out`` path reads about 27 ps worse in the flow than at sign-off, because the layout
+  tool derates the clock path to the port delays' reference pin without taking the common part back. The tile's
+  routed repair therefore runs on it each time without gain (tile sign-off record).
+* Mutants that survive stand as misses of the testbench, five in the tile and four at the top (sign-off records).
