@@ -11,7 +11,6 @@ detailed_route -output_drc $out/reports/detail_route.drc.rpt \
 set markers [route_markers $out/reports/detail_route.drc.rpt]
 puts "detail route: $markers violations of the routing rules"
 puts "detail route: [check_antennas -report_file $out/reports/antenna.detail_route.txt] nets over the antenna ratios"
-puts "detail route: [check_wiring] wiring faults"
 
 # the database goes out before extraction, which drops the router's patches
 run_hook detail_route

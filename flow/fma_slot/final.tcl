@@ -19,8 +19,7 @@ save_stage final
 write_sdc -map_hpins $out/final.sdc
 
 # extracted parasitics, read for each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
+extract_stage final
 foreach corner $final_corners { read_spef -corner $corner $out/final.spef }
 refresh_port_budgets func
 report_clock_tree final

@@ -7,7 +7,8 @@ load_stage detail_route
 apply_dont_use
 read_constraints func 1
 apply_routing_layers
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_stage detail_route
+foreach corner $repair_corners { read_spef -corner $corner $out/detail_route.spef }
 refresh_port_budgets func
 
 # what the routed layout still misses, on extracted wires at both corners
@@ -32,9 +33,7 @@ if {$setup >= 0 && $hold >= $hold_floor && $slews + $loads + $fanouts == 0} {
 }
 
 # repair on the routed layout, routing and extracting again after each round
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+run_hook routed_repair
 global_connect
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 refresh_port_budgets func

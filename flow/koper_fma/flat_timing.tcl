@@ -35,6 +35,8 @@ puts -nonewline $channel [constraints_text constraints/${design_top}_$mode.sdc $
 close $channel
 set ::clock_tree_built 1
 read_sdc $sdc
+set hook $::env(FLOW_HOOKS)/timing.tcl
+if {[file exists $hook]} { source $hook }
 set_propagated_clock [all_clocks]
 
 # extracted wires of the top and of each tile copy

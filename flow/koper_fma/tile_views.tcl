@@ -34,6 +34,7 @@ set stage $::env(TILE_STAGE)
 set tree_built [expr {$stage ni {floorplan grid global_place detail_place}}]
 set ::clock_tree_built $tree_built
 read_sdc $sdc
+run_hook timing
 source $platform_dir/setRC.tcl
 if {$tree_built} {
     set_propagated_clock [all_clocks]

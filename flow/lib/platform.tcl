@@ -34,6 +34,9 @@ proc kit_seq_lib {corner vt} {
     return $lib_dir/asap7sc7p5t_SEQ_${vt}_$corner_tag($corner)_nldm_220123.lib
 }
 
+# cut resistances in ohms, as the platform's RC file gives them (V9 as V8); the technology LEF has none
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # macros of the kit have one typical view
 proc macro_lib {name} {
     global lib_dir
