@@ -100,6 +100,7 @@ proc output_delay_as_signoff {args} {
 # reference pin, which sign-off, with one arrival at the pin, never counts. Each port's delay is moved back
 # by what its worst path got.
 proc credit_common_clock_paths {} {
+    set moves {}
     foreach call $::flow_output_delays {
         lassign $call words side moved ports
         foreach port [get_ports $ports] {
@@ -107,8 +108,14 @@ proc credit_common_clock_paths {} {
             if {![llength $ends]} continue
             set credit [sta::time_sta_ui [[lindex $ends 0] crpr]]
             if {$credit == 0.0} continue
-            ::set_output_delay {*}$words -$side [expr {$side eq "max" ? $moved + $credit : $moved - $credit}] $port
+            lappend moves [list $words $side [expr {$side eq "max" ? $moved + $credit : $moved - $credit}] $port]
         }
+    }
+
+    # all credits are read before the first delay moves, so that timing is updated once
+    foreach move $moves {
+        lassign $move words side delay port
+        ::set_output_delay {*}$words -$side $delay $port
     }
 }
 
