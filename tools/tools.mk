@@ -30,6 +30,13 @@ export FLOW_EXTRACT := $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THRE
 # pictures from a DEF
 PICTURE = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash -no_init -threads $(THREADS)
 
+# the open timer, which reads the hand-off views as chip integration reads them
+TIMER_TOOL := sta
+TIMER = $(TIMER_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+
+# messages of the open timer for a constraint whose names match nothing
+TIMER_UNMATCHED := ^Warning [0-9]+: .*( not found\.| no valid objects)
+
 # messages of a layout log that fail the stage: a constraint whose names match nothing
 LAYOUT_FATAL := STA-0366|STA-0349|STA-0350|STA-0351|STA-0352|STA-0363|STA-0471
 
@@ -79,6 +86,6 @@ equiv: $(OUT)/$(EQUIV_STAGE).odb
 
 # every command that the flow runs is installed
 tools:
-	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(PICTURE_TOOL) signoff tclsh python3 sha256sum; do \
+	@for command in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(PICTURE_TOOL) $(TIMER_TOOL) signoff tclsh python3 sha256sum; do \
 	    command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; done
 	@echo "$(TOOL_VERSIONS)"
