@@ -558,3 +558,4 @@ signoff:
 	@$(foreach check,$(TOP_CHECKS),$(call signoff_step,koper_fma_$(check),$(MAKE) LEVEL=koper_fma CHECK_STAGE=final $(check));)
 	@awk '{ printf "%-36s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL" } $$2 != 0 { failed++ } \
 	    END { printf "signoff: %d steps, %d failed\n", NR, failed; exit failed > 0 }' $(SIGNOFF_DIR)/status
+include flow/handoff.mk
