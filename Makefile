@@ -525,6 +525,26 @@ slvt-share-bad:
 	@if [ "$$(cat $(OWN_DIR)/tile_all_slvt_whole.status)" != 1 ] || ! grep -q "^FAIL slvt" $(OWN_DIR)/tile_all_slvt_whole.log; then \
 	    echo "block with all-SLVT tiles: not refused"; exit 1; fi; echo "block with all-SLVT tiles refused as expected"
 
+# hold buffers of the final layout by class, with the hold slack of each chain's capturing endpoint
+# Each mode and corner is timed in a session of its own, and the first one also classifies the chains.
+HOLD_TOP_CHAINS ?= $(call chains_at,final)
+HOLD_TILE_CHAINS ?= $(TILE_SCAN_CHAINS)
+hold_session = HOLD_STEP=$(1) HOLD_MODE=$(2) HOLD_CORNER=$(3) HOLD_DIR=$(OWN_DIR) HOLD_ODB=$(OUT)/final.odb \
+    HOLD_SPEF=$(OUT)/final.spef HOLD_TOP_CHAINS=$(HOLD_TOP_CHAINS) HOLD_TILE_CHAINS=$(HOLD_TILE_CHAINS) \
+    $(LAYOUT) scripts/hold_buffer_classes.tcl > $(OWN_DIR)/hold_$(1)$(if $(2),_$(2)_$(3)).log 2>&1 \
+    || { grep -h "^hold classes\|rror" $(OWN_DIR)/hold_$(1)$(if $(2),_$(2)_$(3)).log | tail -40; exit 1; }
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/hold_classes.txt $(OWN_DIR)/hold_chains.txt $(OWN_DIR)/hold_slacks_*.txt
+	@$(call hold_session,classify,func,fast)
+	@$(call hold_session,time,func,slow)
+	@$(call hold_session,time,shift,fast)
+	@$(call hold_session,time,shift,slow)
+	@$(call hold_session,table)
+	@cat $(OWN_DIR)/hold_classes.txt
+
 
 endif
 

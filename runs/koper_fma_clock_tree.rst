@@ -56,3 +56,149 @@ hold buffers for 7,264 endpoints. In an earlier run 6,100 of 8,600 such buffers 
 links between flip-flops on different branches; shift mode needs them, but chains ordered by clock branch
 would save most of them.
 After repair at both corners setup is +25.1 ps at SS and hold +8.3 ps at FF.
+
+Hold buffers by class
+=====================
+
+The final layout of 9ec6df2 holds 4,680 hold buffers (393.2 um2) in 2,681 chains on 2,662 nets.
+``make LEVEL=koper_fma hold-classes`` (``scripts/hold_buffer_classes.tcl``) follows each chain from the driver
+ahead of its first buffer to its loads, and classes it by the launching and capturing group of the worst hold path
+through that buffer at FF in the func mode. A path into a scan input is a shift path and must be a link of the
+top's and the tile's scan chain files. Each mode is then timed at FF and SS in a session of its own, with the flow's
+extracted parasitics, and the hold slack of each chain's capturing endpoint is read. Skew is the difference of the
+two registers' mean clock arrivals. The derated window is the latest capturing edge less the earliest launching
+one and the common path's pessimism, which is what the hold check sees. Both are medians at FF over the chains
+between registers of the top and the banks.
+
+.. list-table:: Hold buffers of the final layout of 9ec6df2 by class, from hold-classes (ps, um2)
+   :header-rows: 1
+
+   * - class
+     - mode
+     - nets
+     - buffers
+     - area
+     - hold FF
+     - hold SS
+     - skew FF
+     - derated FF
+   * - scan links in the top
+     - shift
+     - 730
+     - 878
+     - 70.3
+     - 12.9
+     - 36.1
+     - 0.9
+     - 13.3
+   * - scan links, top and tiles
+     - shift
+     - 5
+     - 13
+     - 1.1
+     - 36.2
+     - 86.4
+     -
+     -
+   * - bank outputs
+     - func
+     - 0
+     - 0
+     - 0.0
+     -
+     -
+     -
+     -
+   * - bank inputs
+     - func
+     - 268
+     - 637
+     - 54.0
+     - 17.6
+     - 66.2
+     - 15.4
+     - 29.0
+   * - tiles and spine
+     - func
+     - 4
+     - 9
+     - 0.7
+     - 42.8
+     - 96.4
+     -
+     -
+   * - other paths in the top
+     - func
+     - 1,176
+     - 1,846
+     - 151.6
+     - 15.2
+     - 35.6
+     - 1.4
+     - 16.0
+   * - ports
+     - func
+     - 485
+     - 1,295
+     - 115.3
+     - 8.0
+     - 29.0
+     -
+     -
+   * - ports
+     - untimed
+     - 1
+     - 2
+     - 0.1
+     -
+     -
+     -
+     -
+
+Hold binds at FF on every one of the 2,680 timed chains. The two buffers on scan_en (mode untimed) have no hold
+check in either mode, since both hold the pin constant, and were added while the flow left it free. No path into a tile took a
+buffer, and the tiles' own outputs took 22.
+
+Other paths in the top take 39% of the buffers, and half of those (916 on 577 chains) lie between each feeder's
+operand word registers (``stored``) and its odd-word registers (``odd_word``), which take the high half of each
+word at edge 3 through nothing but an inverter. Their mean clock arrivals differ by only 1.7 ps (median), so the
+tree is balanced there. The two register groups hang on different clock gates, though, whose branches part high in
+the tree. The 5% derates widen each clock path below that point, and the pessimism credit covers only the common
+part, so the check sees a window of 15.6 ps (median). In the worst path of the class, shown below with the delay
+and time columns of ``hold_paths.txt``, the paths part at the second level, 120 ps from the port at FF, and the
+80 and 98 ps below it give a window of 17.3 ps. With 7 ps of hold time and 8 ps of uncertainty, the 37.2 ps of
+clock-to-output and inverter would leave about 5 ps without the buffer, under the 10 ps margin that the repair
+keeps, and each such bit takes one or two buffers.
+
+::
+
+     50.4  120.5 ^ clkbuf_2_0__f_clk/Y (BUFx12_ASAP7_75t_L)
+      0.9  200.8 ^ u_proc0_feeder.g_slot[3].g_operand[0].stored[63]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     32.2  232.9 ^ u_proc0_feeder.g_slot[3].g_operand[0].stored[63]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      5.0  237.9 v _072870_/Y (INVx1_ASAP7_75t_L)
+     10.4  248.3 v hold48241/Y (BUFx2_ASAP7_75t_L)
+     57.0  135.6 ^ clkbuf_2_0__f_clk/Y (BUFx12_ASAP7_75t_L)
+      2.8  233.3 ^ u_proc0_feeder.odd_word[319]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      8.0  241.3   clock uncertainty
+    -15.2  226.1   clock reconvergence pessimism
+      7.0  233.1   library hold time
+           15.2    slack (MET)
+
+The window shrinks as the launching and capturing clock paths share more of the tree, so this class follows from
+where the tree builder places the feeder's gates, not from skew. A tree that put each feeder's word gates and its
+odd gate on one branch would give back much of it. That was not tried, and nothing in the flow was changed. The
+next group of the class, 162 buffers on 27 chains, crosses from ctl_clk to clk in the debug slave (``request_data``
+to ``bank_data``). The two trees share no path, so the window is 37.1 ps for a skew of 9.0 ps.
+
+Of the ports, ``load_data`` takes 549 buffers and ``bundle0_data`` 546 (about five a bit), because their minimum
+input delay of 0 counts from a register at the mean clock arrival, taken at its earliest, while the capturing
+register is taken at its latest and nothing is given back. ``bundle1_data``, whose wires run to the east end, takes
+none. The bank inputs meet the bank's 50 ps hold time with banks clocked 15.4 ps after the registers that
+feed them. The 878 buffers of scan links in the top compare with the 6,100 at scan inputs of the earlier run above.
+
+The script stops with exit 1 on a missing input file, on a chain that it cannot class, which it names, and when the
+classes do not add up to the buffers found. Given a chain file without one flip-flop, it named the one chain that
+ends at that flip-flop and stopped, and given the chain file of a later build it named 734 chains. The timing reads
+the flow's SPEF, not the sign-off command's own extraction, which reads the worst hold at FF as +7.3 ps against
++8.0 ps here. A chain is classed by the worst path through its first buffer alone, and the slack without the
+buffers was not timed.
