@@ -126,3 +126,48 @@ which moved with the testbench's added cases. Five mutants still survive, each n
 unread ``res_thread`` tag, bit 21 of the operation counter, an age comparison and a push enable of the
 forwarding entries, and the bypass reset in the normalizer's valid logic. They stand as listed misses of the
 testbench; the run's bar of 85% is met with them.
+
+Layout with the flow's timing brought to sign-off's
+---------------------------------------------------
+
+The flow read the carry path 27 ps worse than sign-off, so the routed repair added cells for it on every run (the
+timing correlation record). With the three causes removed at 629db17 and 944576b, the rebuilt tile's repair on
+the routed layout found nothing to do (``eco: before, setup 9.5, hold 9.0`` and ``eco: nothing to repair``), and
+the layout lost 378 cells against ac6402d. The whole run with ``--record`` at 944576b, on five cores, took
+13 minutes, and every check passed::
+
+    PASS  slack        30 of 30 items passed, 338 s
+    PASS  gatesim      24 of 24 items passed, 712 s
+    PASS  drc          3 of 3 items passed, 726 s
+    PASS  mutants      2 of 2 items passed, 796 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS fma_slot: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ac6402d
+     - 944576b
+   * - setup slack at SS, hold slack at FF (ps)
+     - 10.7, 12.1
+     - 9.5, 9.0
+   * - placed cells, cell area (um2)
+     - 10,744, 1,455.8
+     - 10,366, 1,430.0
+   * - die (outline goal at most 2,210 um2)
+     - 66.42 x 33.21 um, 2,205.8 um2
+     - the same
+   * - power (mW), IR drop (%)
+     - 2.39, 0.24
+     - 2.44, 0.25
+   * - clock-pin slew at TT (ps)
+     - 29.6
+     - 27.8
+   * - mutants, lines, branches (%)
+     - 90, 100, 93.7
+     - 90, 100, 93.7
+
+The flow's final report read setup +9.5 ps at the slow corner and hold +9.0 ps at the fast one, the same as
+sign-off. The five surviving mutants are those listed above. The deck ran on all 28 windows of the die, and two
+further runs of the drc check alone with seeds 2 and 3 are in the DRC coverage record.

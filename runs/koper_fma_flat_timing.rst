@@ -10,7 +10,7 @@ crossings, and fails on a negative slack. Port budgets are left to the top's own
 mean clock arrival that they count from takes in the tiles' registers too: a first version that timed all
 paths read -0.6 ps of hold at ``load_data`` at FF for that reason alone.
 
-.. list-table:: Final layout, worst slack (ps)
+.. list-table:: Final layout built from 944576b, worst slack (ps)
    :header-rows: 1
 
    * - group
@@ -19,39 +19,41 @@ paths read -0.6 ps of hold at ``load_data`` at FF for that reason alone.
      - setup FF
      - hold FF
    * - register paths
-     - +20.2
-     - +21.8
-     - +340.2
-     - +9.2
+     - +41.4
+     - +25.4
+     - +359.4
+     - +7.1
    * - tile to spine
-     - +94.4
-     - +50.7
-     - +458.1
-     - +20.8
+     - +98.5
+     - +68.1
+     - +445.7
+     - +15.3
    * - spine to tile
-     - +38.3
-     - +114.8
-     - +425.4
-     - +51.4
+     - +59.4
+     - +98.3
+     - +434.3
+     - +34.0
    * - carry chain
-     - +38.3
-     - +229.9
-     - +425.4
-     - +107.3
+     - +77.3
+     - +209.2
+     - +443.2
+     - +95.5
    * - clk to ctl_clk
-     - +343.9
-     - +46.7
-     - +594.8
-     - +16.1
+     - +380.5
+     - +67.0
+     - +615.3
+     - +39.3
    * - ctl_clk to clk
-     - +201.6
-     - +110.8
-     - +524.8
-     - +50.7
+     - +136.5
+     - +100.4
+     - +510.7
+     - +32.4
 
-Shift mode met as well (worst hold +9.2 ps at FF). The worst flat register path, +20.2 ps at SS, lies inside
-a tile, against +13 ps for the tile alone at its own sign-off. ``make flat-timing-bad`` times the same layout
-at a clk period of 800 ps and is refused as expected (register paths -117.3 ps, tile to spine -43.1 ps).
+Shift mode met as well (worst hold +7.1 ps at FF). ``make flat-timing-bad`` times the same layout at a clk
+period of 800 ps and is refused as expected (register paths -96.1 ps, spine to tile -78.1 ps, carry chain -60.2 ps).
 
-The tile views behind these figures were written from the tile's final layout with forwarding depth 4. A
-later tile layout needs new views, a new top layout and this run again.
+The layout of 9ec6df2 had read +20.2 ps of setup at SS and +9.2 ps of hold at FF for the register paths, and
++343.9, +46.7, +201.6 and +110.8 ps for the crossings at SS. The flow then timed each tile's and the top's
+output paths with the reference pin's arrival on the wrong side and the layout tool's own extraction, and padded
+them with repair that the rebuilt layouts no longer carry (timing correlation record). Flat timing is run with
+gate inputs timed one by one, as sign-off times them.
