@@ -556,9 +556,9 @@ endif
 SIGNOFF_DIR := $(BUILD)/signoff_run
 # The sign-off command may take more cores than the layout steps, whose thread count is kept for repeatable results.
 SIGNOFF_JOBS ?= $(THREADS)
-TILE_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad check-layout check-layout-bad
+TILE_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad check-layout check-layout-bad correlation correlation-bad
 TOP_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad x-check x-check-bad x-check-netlist x-check-netlist-bad \
-    flat-timing flat-timing-bad check-layout check-layout-bad
+    flat-timing flat-timing-bad check-layout check-layout-bad correlation correlation-bad
 signoff_step = mkdir -p $(SIGNOFF_DIR); { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_DIR)/status; \
     tail -1 $(SIGNOFF_DIR)/$(1).log
 signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(SIGNOFF_JOBS) --record signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \
