@@ -202,3 +202,23 @@ ends at that flip-flop and stopped, and given the chain file of a later build it
 the flow's SPEF, not the sign-off command's own extraction, which reads the worst hold at FF as +7.3 ps against
 +8.0 ps here. A chain is classed by the worst path through its first buffer alone, and the slack without the
 buffers was not timed.
+
+The same target on the layout rebuilt at 944576b, whose final stage reads the open extraction as sign-off does,
+found 4,954 hold buffers:
+
+::
+
+    class                       mode     nets buffers area um2 hold FF hold SS binds at FF skew FF derated FF
+    scan links in the top       shift     807    1017     82.9     7.1    33.7  807 of 807     1.1       13.8
+    scan links, top and tiles   shift       2       5      0.4    49.3   112.9      2 of 2       -          -
+    bank outputs                func        0       0      0.0       -       -           -       -          -
+    bank inputs                 func      347     809     68.9     7.8    61.9  352 of 352    23.0       34.6
+    tiles and spine             func        0       0      0.0       -       -           -       -          -
+    other paths in the top      func     1067    1632    130.6    12.4    38.1 1070 of 1070     0.3       14.2
+    ports                       func      496    1491    127.5     6.7    28.0  496 of 496       -          -
+    total                                2717    4954    410.3
+
+The largest class is again the register paths inside the top, with the same cause. The ports and the bank inputs
+took more buffers than on 9ec6df2, and the bank inputs' registers now lead the banks by 23.0 ps. No class is a
+plain fault: each follows from the derated clock windows, the port budgets or the bank's hold time. Nothing was
+changed for them.
