@@ -8,10 +8,11 @@ on ``clk`` at 937.5 ps and on ``ctl_clk`` at 1,875 ps, which the chip divides fr
 resets and the debug registers are specified in the interface specification, and the floorplan and its sizes are
 derived in the plan.
 
-The top's current layout was built from commit 9ec6df2 and the tile's from ac6402d. Both levels read SIGNOFF PASS in
-whole runs of the sign-off command, the top at ae87b7d on the layout of 9ec6df2 and the tile at ac6402d (the top's
-and the tile's sign-off records). Each figure below names the run that produced it, and figures that rest on the
-bank's typical-only view or on its assumed power are marked as estimates.
+The current layouts of both levels were built from commit 944576b, whose flow times the layout as sign-off does
+(flow and sign-off correlation record). Both levels read SIGNOFF PASS in whole runs of the sign-off command on these
+layouts, the tile at 944576b (tile sign-off record) and the top on the layout of 944576b. Each figure below names the
+run that produced it, and figures that rest on the bank's typical-only view or on its assumed power are marked as
+estimates.
 
 Outline
 =======
@@ -19,7 +20,7 @@ Outline
 The layout is drawn in orientation N, with its origin at the lower-left corner of the die. The edges are named for
 that orientation, with west at x = 0 and south at y = 0.
 
-.. list-table:: Outline, final layout of 9ec6df2
+.. list-table:: Outline, final layout of 944576b
    :header-rows: 1
    :widths: 30 70
 
@@ -34,13 +35,13 @@ that orientation, with west at x = 0 and south at y = 0.
    * - supply layers
      - M8 and M9 mesh, with no signals
    * - tile ``fma_slot``
-     - 66.42 x 33.21 um, routed on M1 to M6, supply pins on M6 (layout of ac6402d)
+     - 66.42 x 33.21 um, routed on M1 to M6, supply pins on M6 (layout of 944576b)
    * - bank ``fakeregfile_128x64``
      - 8.36 x 33.6 um, pins on one long edge on M4, no layout in the kit
 
 The blocks inside the outline stand as follows. Positions are the lower-left corners of the placed blocks.
 
-.. list-table:: Blocks, final layout of 9ec6df2
+.. list-table:: Blocks, final layout of 944576b
    :header-rows: 1
    :widths: 32 12 56
 
@@ -71,7 +72,7 @@ Pins
 Each signal pin is a rectangle 32 nm wide along the edge and 70 nm deep, touching the die edge. The west and east
 pins are on M6 and the north and south pins on M7. Buses run in ascending bit order from south to north on the west
 and east edges and from west to east on the north and south edges. Positions are the pin centres along the edge, read
-from the DEF of the final layout of 9ec6df2. There are 933 signal pins besides VDD and VSS.
+from the DEF of the final layout of 944576b. There are 933 signal pins besides VDD and VSS.
 
 .. list-table:: West edge, x = 0, pitch 0.448 to 0.512 um
    :header-rows: 1
@@ -180,7 +181,7 @@ die, and the ends of the M8 straps at the west and east edges. Below the mesh, M
 carry both rails down to the tiles' M6 straps, and M5 straps over each bank join its M4 rails to the spine's M6
 straps.
 
-.. list-table:: M8 and M9 straps, grid script and final DEF of 9ec6df2
+.. list-table:: M8 and M9 straps, grid script and final DEF of 944576b
    :header-rows: 1
    :widths: 10 14 10 16 25 25
 
@@ -213,8 +214,8 @@ Bumps
 The sign-off configuration of the top feeds each rail at the bumps of a checkerboard centred on the die, with 16 um
 pads, the rails alternating at 25 um along a row, and rows 50 um apart. Each bump feeds the two M9 straps of its
 rail under its pad, at four points on each strap 4 um apart (2 and 6 um either side of the bump centre). The points
-are generated from the final layout of 9ec6df2 (``make bumps``) and are those of the configuration's supply sources,
-184 for VDD and 176 for VSS.
+were generated from the final layout of 9ec6df2 (``make bumps``), whose die and M9 straps the layout of 944576b keeps
+unchanged, and are those of the configuration's supply sources, 184 for VDD and 176 for VSS.
 
 .. list-table:: Bump centres (um)
    :header-rows: 1
@@ -254,26 +255,27 @@ the tile takes 0.5% and the top 1.5%. The analysis runs on the activity of the t
    * - tile
      - 0.5%
      - 0.23%
-     - 0.24%
-     - tile sign-off at ac6402d
+     - 0.25%
+     - tile sign-off at 944576b
    * - top
      - 1.5%
-     - 0.98% (6.83 mV), estimate
-     - 0.90% (6.28 mV), estimate
-     - top sign-off on the layout of 9ec6df2
+     - 0.98% (6.89 mV), estimate
+     - 0.94% (6.61 mV), estimate
+     - top sign-off on the layout of 944576b
    * - block
      - 2%
      - 1.21%, estimate
-     - 1.14%, estimate
+     - 1.19%, estimate
      - sum of the two levels
 
 The kit's bank view carries placeholder power tables, so the power and drop analyses read a copy of it without them
-and take each bank at the specification's 1.5 mW, 24 mW for the sixteen. On that basis the block draws 80.5 mW on the
-workload, 43.4 mW of it in the banks and tiles (top sign-off record), and the top's figures in the table above are
-estimates. With the placeholder tables a bank draws 5.9 mW on the workload. A scratch copy of the sign-off drop
-analysis, which read 1.2% for this mesh with the banks at 1.5 mW against 0.98% at sign-off, put the top's drop
-at about 3.9% with the banks at 5.9 mW (drop record). That estimate is above both the top's share and the block's
-2%, so the drop must be judged again once the banks have a power model. Current density has not been checked.
+and take each bank at the specification's 1.5 mW, 24 mW for the sixteen. On that basis the block draws 81.1 mW on the
+workload, 43.8 mW of it in the banks and tiles (top sign-off on the layout of 944576b), and the top's figures in the
+table above are estimates. With the placeholder tables a bank draws 5.9 mW on the workload. A scratch copy of the
+sign-off drop analysis, which read 1.2% for this mesh with the banks at 1.5 mW against 0.98% at sign-off of the layout
+of 9ec6df2, put the top's drop at about 3.9% with the banks at 5.9 mW (drop record). That estimate is above both the
+top's share and the block's 2%, so the drop must be judged again once the banks have a power model. Current density
+has not been checked.
 
 Clocks
 ======
@@ -286,11 +288,12 @@ uncertainty. No synchronizer stands between the two domains, so the coinciding r
 together.
 
 Inside the block, the ``ctl_clk`` tree is built to the latency of the ``clk`` register tree by a chain of buffers at
-its root, 12 of them in the layout of 9ec6df2 (clock-tree stage of the flow, with the reason in the clock tree
-record). Any offset between the two pins beyond the uncertainty comes out of the margins of the debug crossings,
-which flat timing of both levels on that layout measured as follows (flat timing, own check).
+its root, 11 of them in the layout of 944576b (clock-tree stage of the flow, with the reason in the clock tree
+record). In the final layout the ``ctl_clk`` registers are clocked 15 to 17 ps ahead of the ``clk`` registers at
+every corner (Latency and skew). Any offset between the two pins beyond the uncertainty comes out of the margins of
+the debug crossings, which flat timing of both levels on that layout measured as follows (flat timing record).
 
-.. list-table:: Clock crossings, flat timing of 9ec6df2 (ps)
+.. list-table:: Clock crossings, flat timing of 944576b (ps)
    :header-rows: 1
    :widths: 22 16 16 46
 
@@ -299,25 +302,25 @@ which flat timing of both levels on that layout measured as follows (flat timing
      - hold at FF
      - reduced by
    * - ``clk`` to ``ctl_clk``
-     - +404.7
-     - +21.0
+     - +380.5
+     - +39.3
      - a late ``ctl_clk`` (hold), an early one (setup)
    * - ``ctl_clk`` to ``clk``
-     - +166.0
-     - +51.5
+     - +136.5
+     - +32.4
      - an early ``ctl_clk`` (hold), a late one (setup)
 
-A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 21 ps, or leads it by more
-than about 51 ps, therefore breaks hold in the crossings at the fast corner.
+A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 39 ps, or leads it by more
+than about 32 ps, therefore breaks hold in the crossings at the fast corner.
 
 Latency and skew
 ----------------
 
 The ``clk`` tree drives the top's registers, the eight tile clock pins and the banks' ``rclk`` and ``wclk`` pins. The
-tile pins are clocked earlier than the top's registers by the tile's insertion delay (144 ps at SS, tile sign-off
-at ac6402d), so that the tiles' registers fall in with the top's. Each bank's clock pins hang on a separate buffer,
+tile pins are clocked earlier than the top's registers by the tile's insertion delay (153 ps at SS, tile sign-off
+at 944576b), so that the tiles' registers fall in with the top's. Each bank's clock pins hang on a separate buffer,
 fed from the ungated input of the clock gate in the bank's wrapper (clock tree record). The arrivals below are
-the means of the early and late arrival, from the flow's final stage of the layout of 9ec6df2.
+the means of the early and late arrival, from the flow's final stage of the layout of 944576b.
 
 .. list-table:: Clock arrival from the pins (ps)
    :header-rows: 1
@@ -329,27 +332,27 @@ the means of the early and late arrival, from the flow's final stage of the layo
      - ``clk``, tile pins
      - ``clk``, bank pins (estimate)
    * - SS
-     - 359.9
-     - 373.7
-     - 189.5 to 211.2
-     - 373.7 to 392.5
+     - 373.0
+     - 356.3
+     - 198.9 to 224.1
+     - 397.9 to 415.3
    * - TT
-     - 266.1
-     - 275.7
-     - 139.4 to 161.0
-     - 273.3 to 293.1
+     - 277.6
+     - 262.1
+     - 147.3 to 173.6
+     - 297.6 to 311.1
    * - FF
-     - 212.9
-     - 217.3
-     - 111.3 to 132.3
-     - 217.1 to 236.6
+     - 223.6
+     - 206.4
+     - 118.2 to 144.4
+     - 238.6 to 252.0
 
-The flow's tree report for that stage gives 238.6 ps of ``clk`` skew at SS, which is the planned spread between the
-tile pins and the banks, and 47.9 ps of ``ctl_clk`` skew, both with the OCV derates and without common-path credit.
-Sign-off of the top (run at ae87b7d on the layout of 9ec6df2) extracts the wires afresh and reads the mean arrival at
-SS as 366.2 ps for ``clk`` and 371.2 ps for ``ctl_clk``, a clock latency of 371 ps, 55 ps of skew among the top's
-registers, and 28 ps of port skew. The port skew is the largest distance of a register on a port path from the mean
-arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 33.0 ps at TT.
+The flow's tree report for that stage gives 254.6 ps of ``clk`` skew at SS, which is the planned spread between the
+tile pins and the banks, and 61.3 ps of ``ctl_clk`` skew, both with the OCV derates and without common-path credit.
+Sign-off of the top (whole run on the layout of 944576b) extracts the wires afresh and reads the mean arrival at SS
+as 372.9 ps for ``clk`` and 356.3 ps for ``ctl_clk``, a clock latency of 373 ps, 56 ps of skew among the top's
+registers, and 29 ps of port skew. The port skew is the largest distance of a register on a port path from the mean
+arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 33.8 ps at TT.
 
 Resets
 ======
@@ -476,10 +479,9 @@ constraints to them.
      - constant in each mode, see Scan
      -
 
-Each port has a buffer between its pin and the logic (top sign-off record). At sign-off of the layout of 9ec6df2
-(run at ae87b7d), the tightest port path is the hold of the AXI inputs at FF, +7.3 ps at ``s_axi_wdata[26]``, which is
-also the worst hold of the block. An AXI input that changes more than 7 ps before the ``ctl_clk`` edge at the block's
-registers therefore breaks hold.
+Each port has a buffer between its pin and the logic (top sign-off record). At sign-off of the layout of 944576b,
+the tightest port path is the hold of the AXI inputs at FF, +8.0 ps at ``s_axi_araddr[5]``. An AXI input that changes
+more than 8 ps before the ``ctl_clk`` edge at the block's registers therefore breaks hold.
 
 Scan
 ====
@@ -487,8 +489,7 @@ Scan
 The block has 33 scan chains. Chains 0 to 31 are in the ``clk`` domain, and each runs first through one chain of one
 tile and then through the top's flip-flops of a strip beside that tile, taken clock leaf by clock leaf. Chain 32
 holds the 166 ``ctl_clk`` flip-flops. The numbering of chains against tiles is in the interface specification under
-Top ports. The lengths below come from the stitched chain lists of the top's layout of 9ec6df2 and of the tile's
-layout of ac6402d.
+Top ports. The lengths below come from the stitched chain lists of both levels' layouts of 944576b.
 
 .. list-table:: Chain lengths (flip-flops)
    :header-rows: 1
@@ -520,8 +521,9 @@ layout of ac6402d.
      - 166
      - 166
 
-The chains hold 23,466 flip-flops, 13,250 at the top and 1,277 in each tile. All 33 chains shift through in the scan
-shift check on the layout of 9ec6df2 (make signoff record).
+The chains hold 23,466 flip-flops, 13,250 at the top and 1,277 in each tile. All 33 chains shifted through in the scan
+shift check on the layout of 9ec6df2 (make signoff record), which had the same chain lengths. The check has not been
+run on the layout of 944576b.
 
 Shift runs at 100 MHz, with both clocks at 10 ns and rising together, and the chains shift in parallel, so a load or
 an unload takes 729 shift cycles (7.29 us). The scan ports have the budgets listed under Port budgets, against the
@@ -538,8 +540,10 @@ covered by the timing of the functional mode, but the switching of ``scan_en`` i
 Hand-off views
 ==============
 
-``make handoff`` collects the views below into ``build/handoff``, from the top's layout of 9ec6df2 and the tile's of
-ac6402d. The corners are those of the kit's libraries, SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+``make handoff`` builds the views below into ``build/handoff``, one folder for each level, from the final layouts of
+both levels, which it first brings up to date with the flow. The views there were made at 44afa51 from the layouts of
+944576b, as the flow has not changed between the two commits. The corners are those of the kit's libraries, SS
+(0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 
 .. list-table:: Tile ``fma_slot``
    :header-rows: 1
@@ -553,19 +557,22 @@ ac6402d. The corners are those of the kit's libraries, SS (0.63 V, 100 C), TT (0
      - final layout
    * - abstract LEF
      -
-     - 66.42 x 33.21 um, supply pins on M6
+     - 66.42 x 33.21 um, signal pins on M4 and M5, supply pins on M6
    * - Liberty
      - SS, TT, FF
      - timing model of the final layout with its extracted wires and its clock tree's insertion delay
    * - netlist
      -
-     - final netlist
+     - final netlist, without the physical-only cells (fillers and taps)
+   * - netlist for LVS
+     -
+     - every cell of the final layout with its supply pins
    * - SPEF
      - SS, TT, FF
-     - extracted wires of the tile
+     - extracted wires of the tile, the same extraction at each corner
    * - SDC
-     - func, shift
-     - the tile's constraints
+     - func and shift, each at SS, TT, FF
+     - the tile's constraints, with the port delays as plain numbers
 
 .. list-table:: Top ``koper_fma``
    :header-rows: 1
@@ -576,25 +583,45 @@ ac6402d. The corners are those of the kit's libraries, SS (0.63 V, 100 C), TT (0
      - contents
    * - GDS
      -
-     - final layout, with the tile's GDS merged and the banks as cells with their LEF only
+     - final layout, with the tile's GDS merged and the banks as empty cells that stand for their LEF
    * - netlist
      -
-     - hierarchical netlist, with the tiles and banks as instances
+     - hierarchical netlist, with the tiles and banks as cells, without the physical-only cells
    * - netlist for LVS
      -
-     - the same netlist with supply pins
+     - every cell of the final layout with its supply pins
    * - SPEF
      - SS, TT, FF
-     - extracted wires of the top's nets, with the tile's SPEF standing for each of the eight copies
+     - extracted wires of the top's own nets, the same extraction at each corner
    * - SDC
-     - func, shift
-     - the top's constraints
+     - func and shift, each at SS, TT, FF
+     - the top's constraints, with the port delays as plain numbers
 
-No abstract and no Liberty view of the top is issued. The bank's views are the kit's. Its Liberty is typical only, so
-the constraints derate its arcs by 10% either way and its setup checks by 10% more, and figures at SS or FF on paths
-into or out of a bank are estimates. Sign-off reads a copy of that view without its placeholder power tables
-(``make views``). The kit has one set of extraction rules, so the wires carry the same parasitics at all three corners
-(207.4 pF of wire capacitance at the top in each, sign-off run at ae87b7d).
+No abstract and no Liberty view of the top is issued. The top's SPEF holds no wire inside the tiles, which are timed
+through their Liberty view, or flat with the tile's SPEF read for each of the eight copies (flat timing record).
+
+Each level has one extraction, which its final stage reads at every corner, and each corner's SPEF is a copy of it.
+The kit has one set of extraction rules, so the wires carry the same parasitics at all three corners (208.3 pF of
+wire capacitance at the top in each, top sign-off on the layout of 944576b).
+
+The project's constraints give each port delay against the clock pin of a reference register (Port budgets). In the
+hand-off SDC of a mode and corner, the clock arrival at that register at that corner, late for a max delay and early
+for a min delay, is added to every input delay and taken off every output delay, so the numbers count from the clock
+edge at the pin. The head of each file names the register and its two arrivals. The clock paths of the top's
+reference registers load no bank, so these arrivals do not rest on the bank's typical-only view.
+
+Both folders are listed in one manifest (``manifest.tsv``), which gives every file with its level, view, corner or mode,
+size, SHA-256 checksum and the commit it was made at. Every SDC is read once in the open timer, after the kit's cell
+libraries of its corner, the tile's hand-off Liberty view and the bank's view where the level holds them, the level's
+hand-off netlist and its SPEF at that corner (``sdc_check.txt``). A reading passes when the file is read to its end with
+no error, no warning and no name that matches nothing, and the manifest is written only when all twelve readings pass
+and no input of the views changed while they were made. At 44afa51 all twelve passed, with 1,426 commands in each of the
+tile's files and 2,806 in each of the top's. A copy of the tile's SDC with an unknown port and an unknown option is
+refused (``make handoff-check-bad``).
+
+The bank's views are the kit's. Its Liberty is typical only, so the constraints derate its arcs by 10% either way and
+its setup checks by 10% more, and figures at SS or FF on paths into or out of a bank are estimates. Sign-off reads a
+copy of that view without its placeholder power tables (``make views``).
 
 .. list-table:: Slack at sign-off (ps)
    :header-rows: 1
@@ -606,28 +633,30 @@ into or out of a bank are estimates. Sign-off reads a copy of that view without 
      - FF
      - run
    * - top, setup
-     - +43.1
-     - +165.4
-     - +217.5
-     - ae87b7d on the layout of 9ec6df2
+     - +59.5
+     - +184.3
+     - +226.4
+     - whole run on the layout of 944576b
    * - top, hold
-     - +27.7
-     - +14.1
-     - +7.3
-     - ae87b7d on the layout of 9ec6df2
+     - +25.5
+     - +15.0
+     - +7.1
+     - whole run on the layout of 944576b
    * - tile, setup
-     - +10.7
-     - +27.4
-     - +36.4
-     - ac6402d
+     - +9.5
+     - +26.7
+     - +36.0
+     - 944576b
    * - tile, hold
-     - +32.6
-     - +20.5
-     - +12.1
-     - ac6402d
+     - +25.6
+     - +15.5
+     - +9.0
+     - 944576b
 
-The worst setup path of the top runs from the gang network into slot 3 and its worst hold path is an AXI input, so
-neither passes through a bank.
+The worst setup path of the top runs from the gang network into slot 1, and its worst hold path is a scan link
+between two registers of a feeder, so neither passes through a bank. The flow's final stage read the same worst
+setup at SS and hold at FF within 0.2 ps on both levels (+59.4 ps and +7.1 ps on the top, +9.5 ps and +9.0 ps on the
+tile).
 
 DRC coverage
 ============
@@ -650,24 +679,25 @@ Markers of the rules that the kit's stock blocks also break are counted and not 
      - 28 (7 x 4)
      - all 28
      - 0
-     - 9,870 in 11 rules
-     - tile sign-off at ac6402d
+     - 9,630 in 11 rules
+     - tile sign-off at 944576b
    * - top
      - 608 (38 x 16)
      - 122
      - 0
-     - 116,088 in 14 rules
-     - top sign-off at ae87b7d
+     - 115,672 in 14 rules
+     - top sign-off on the layout of 944576b
 
-The tile's layout is checked everywhere, and since the top's GDS merges that same tile GDS, the inside of each tile copy
-is covered too. The shapes of the top itself (the spine, the bank ends, M7 over the tiles and the M8 and M9 mesh) are
-checked only in the sampled windows, and the banks, which have no layout, are taken as their LEF pins. Windows that no
-run has drawn are unchecked.
+The tile's layout is checked everywhere, on all 28 windows in its whole run and again in two runs of the drc check
+alone with seeds 2 and 3. Since the top's GDS merges that same tile GDS, the inside of each tile copy is covered too.
+The shapes of the top itself (the spine, the bank ends, M7 over the tiles and the M8 and M9 mesh) are checked only in
+the sampled windows, and the banks, which have no layout, are taken as their LEF pins. Windows that no run has drawn
+are unchecked.
 
 .. note::
 
-   The top's windows checked so far are 122 of 608, from the last sign-off run at ae87b7d (see the README for the
-   figure after further seeded runs).
+   The top's windows checked so far are 122 of 608, from the whole sign-off run on the layout of 944576b. Further
+   seeded runs of the drc check on that layout are running, and the README carries the figure after them.
 
 Open items
 ==========
@@ -676,7 +706,5 @@ Open items
   drop would be about 3.9%, a scratch estimate (drop record), and current density is not checked.
 * The bank's timing view is typical only, so bank paths at SS and FF are estimates.
 * The deck has checked a sample of the top's windows, as given under DRC coverage.
-* The tile's ``cy_in`` to ``cy_out`` path reads about 27 ps worse in the flow than at sign-off, because the layout
-  tool derates the clock path to the port delays' reference pin without taking the common part back. The tile's
-  routed repair therefore runs on it each time without gain (tile sign-off record).
-* Mutants that survive stand as misses of the testbench, five in the tile and four at the top (sign-off records).
+* Mutants that survive stand as misses of the testbench, five in the tile and three at the top (whole sign-off runs
+  on the layouts of 944576b).
