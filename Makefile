@@ -551,7 +551,7 @@ endif
 
 # sign-off of both levels
 # Every level is built to its GDS, each sign-off configuration runs whole and alone, and then every own check of
-# both levels runs with the bad case that it must refuse. A failed step does not stop the next ones, and the
+# both levels runs with the bad case that it must refuse, and last the hand-off views are built and read. A failed step does not stop the next ones, and the
 # summary fails unless each step passed and each configuration gave SIGNOFF PASS.
 SIGNOFF_DIR := $(BUILD)/signoff_run
 # The sign-off command may take more cores than the layout steps, whose thread count is kept for repeatable results.
@@ -576,6 +576,8 @@ signoff:
 	@$(call signoff_level,koper_fma)
 	@$(foreach check,$(TILE_CHECKS),$(call signoff_step,fma_slot_$(check),$(MAKE) LEVEL=fma_slot $(check));)
 	@$(foreach check,$(TOP_CHECKS),$(call signoff_step,koper_fma_$(check),$(MAKE) LEVEL=koper_fma CHECK_STAGE=final $(check));)
+	@$(call signoff_step,handoff,$(MAKE) handoff)
+	@$(call signoff_step,handoff_check_bad,$(MAKE) handoff-check-bad)
 	@awk '{ printf "%-36s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL" } $$2 != 0 { failed++ } \
 	    END { printf "signoff: %d steps, %d failed\n", NR, failed; exit failed > 0 }' $(SIGNOFF_DIR)/status
 include flow/handoff.mk
