@@ -156,36 +156,6 @@ scan-sim-bad: $(OUT)/$(SCAN_STAGE).odb $(SCAN_MODELS) $(SCAN_BENCH)
 	    || ! grep -q "chain 1 of .* bits wrong" $(SCAN_DIR)/broken.log; then echo "broken chain: not refused"; exit 1; fi
 	@echo "broken chain refused as expected"
 
-# flow against sign-off: the twenty worst setup and hold endpoints of the final layout at SS and FF, each timed
-# in a session of its own, against the endpoints of the last sign-off run
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
-CORRELATION_DIR := $(OUT)/correlation
-CORRELATION_COUNT := 20
-CORRELATION_PS := 3.0
-correlation_corners := slow:SS fast:FF
-
-define correlation_run
-	TIMING_MODE=func TIMING_CORNER=$(1) TIMING_ENDPOINTS=$(CORRELATION_DIR)/func_$(1).tsv \
-	    $(LAYOUT) flow/lib/endpoints.tcl > $(CORRELATION_DIR)/func_$(1).log 2>&1 || { tail $(CORRELATION_DIR)/func_$(1).log; exit 1; }
-endef
-
-.PHONY: correlation correlation-bad
-correlation: $(OUT)/final.odb
-	$(call require,$(OUT)/final.spef $(foreach pair,$(correlation_corners),$(SIGNOFF_OUT)/timing/func/$(lastword $(subst :, ,$(pair)))/sta.tsv))
-	@mkdir -p $(CORRELATION_DIR)
-	$(foreach pair,$(correlation_corners),$(call correlation_run,$(firstword $(subst :, ,$(pair))));)
-	@status=0; $(foreach pair,$(correlation_corners),python3 scripts/timing_correlation.py $(LEVEL) \
-	    $(lastword $(subst :, ,$(pair))) $(CORRELATION_DIR)/func_$(firstword $(subst :, ,$(pair))).tsv \
-	    $(SIGNOFF_OUT)/timing/func/$(lastword $(subst :, ,$(pair)))/sta.tsv $(CORRELATION_COUNT) $(CORRELATION_PS) || status=1;) \
-	exit $$status
-
-# the flow's SS endpoints against sign-off's FF ones, which it must refuse
-correlation-bad:
-	$(call require,$(CORRELATION_DIR)/func_slow.tsv $(SIGNOFF_OUT)/timing/func/FF/sta.tsv)
-	@if python3 scripts/timing_correlation.py $(LEVEL) SS-against-FF $(CORRELATION_DIR)/func_slow.tsv \
-	    $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(CORRELATION_COUNT) $(CORRELATION_PS) > $(CORRELATION_DIR)/bad.txt; then \
-	    echo "SS against FF: not refused"; exit 1; fi; tail -1 $(CORRELATION_DIR)/bad.txt; echo "SS against FF refused as expected"
-
 # SLVT share of the final layout
 CHECK_DIR := $(OUT)/checks
 slvt-share: $(OUT)/final.odb
@@ -372,6 +342,36 @@ flat-timing-bad: $(OUT)/final.odb
 	echo "flat timing at 800 ps refused as expected"
 endif
 
+
+# flow against sign-off: the twenty worst setup and hold endpoints of the final layout at SS and FF, each timed
+# in a session of its own, against the endpoints of the last sign-off run
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
+CORRELATION_DIR := $(OUT)/correlation
+CORRELATION_COUNT := 20
+CORRELATION_PS := 3.0
+correlation_corners := slow:SS fast:FF
+
+define correlation_run
+	TIMING_MODE=func TIMING_CORNER=$(1) TIMING_ENDPOINTS=$(CORRELATION_DIR)/func_$(1).tsv \
+	    $(LAYOUT) flow/lib/endpoints.tcl > $(CORRELATION_DIR)/func_$(1).log 2>&1 || { tail $(CORRELATION_DIR)/func_$(1).log; exit 1; }
+endef
+
+.PHONY: correlation correlation-bad
+correlation: $(OUT)/final.odb
+	$(call require,$(OUT)/final.spef $(foreach pair,$(correlation_corners),$(SIGNOFF_OUT)/timing/func/$(lastword $(subst :, ,$(pair)))/sta.tsv))
+	@mkdir -p $(CORRELATION_DIR)
+	$(foreach pair,$(correlation_corners),$(call correlation_run,$(firstword $(subst :, ,$(pair))));)
+	@status=0; $(foreach pair,$(correlation_corners),python3 scripts/timing_correlation.py $(LEVEL) \
+	    $(lastword $(subst :, ,$(pair))) $(CORRELATION_DIR)/func_$(firstword $(subst :, ,$(pair))).tsv \
+	    $(SIGNOFF_OUT)/timing/func/$(lastword $(subst :, ,$(pair)))/sta.tsv $(CORRELATION_COUNT) $(CORRELATION_PS) || status=1;) \
+	exit $$status
+
+# the flow's SS endpoints against sign-off's FF ones, which it must refuse
+correlation-bad:
+	$(call require,$(CORRELATION_DIR)/func_slow.tsv $(SIGNOFF_OUT)/timing/func/FF/sta.tsv)
+	@if python3 scripts/timing_correlation.py $(LEVEL) SS-against-FF $(CORRELATION_DIR)/func_slow.tsv \
+	    $(SIGNOFF_OUT)/timing/func/FF/sta.tsv $(CORRELATION_COUNT) $(CORRELATION_PS) > $(CORRELATION_DIR)/bad.txt; then \
+	    echo "SS against FF: not refused"; exit 1; fi; tail -1 $(CORRELATION_DIR)/bad.txt; echo "SS against FF refused as expected"
 
 # own checks beside the sign-off command
 # These read what the flow has built and fail when an input is missing. They never start a layout stage, so
