@@ -106,3 +106,59 @@ With the stale row removed, the same layout was run whole again in the working t
    SIGNOFF PASS koper_fma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The clean-checkout run of ``make signoff`` read SIGNOFF PASS on the same layout as well (make signoff record).
+
+Layout with the flow's timing brought to sign-off's
+===================================================
+
+The top was rebuilt with the flow's timing correlated to sign-off's (timing correlation record), on the tile's
+layout of 944576b, whose own whole run read SIGNOFF PASS on the same GDS. The routed repair found nothing to do
+(``eco: before, setup 59.4, hold 7.1``). The whole run in the working tree at 944576b, with the lock compared and
+the limits of the RTL freeze (outline goal at most 59,910 um2), took 53 minutes on eight cores:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1002 s
+   PASS  ir           2 of 2 items passed, 2112 s
+   PASS  mutants      2 of 2 items passed, 2984 s
+   PASS  drc          3 of 3 items passed, 3121 s
+           note: the deck ran on 122 of the die's 608 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS koper_fma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 9ec6df2
+     - 944576b
+   * - setup at SS, hold at FF (ps)
+     - +43.1, +7.3
+     - +59.5, +7.1
+   * - placed cells, cell area (um2), utilization
+     - 61,459, 9,835, 55.3%
+     - 61,548, 9,848, 55.3%
+   * - hold buffers
+     - 4,680
+     - 4,954
+   * - power (mW), of it the banks and tiles
+     - 80.5, 43.4
+     - 81.1, 43.8
+   * - IR drop, VDD / VSS
+     - 0.98% / 0.90%
+     - 0.98% / 0.94%
+   * - cells of all levels
+     - 122,704
+     - 122,685
+   * - clock latency, skew, port skew, clock-pin slew at TT
+     - not kept
+     - 373 ps, 56 ps, 29 ps, 33.8 ps
+   * - mutants caught, all / control
+     - 86.7% / 100%
+     - 90% / 100%
+
+Three mutants survive and stand as misses of the testbench: bit 46 of a trailing-zero count level in slot 1 of
+processor 1, the take condition of a load queue, and bit 5 of a feeder's R0 operand tag. The flow's final stage
+had read setup +59.4 ps and hold +7.1 ps. Two further runs of the drc check alone drew other windows (DRC coverage
+record).

@@ -45,3 +45,10 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,9ec6df2,signoff,0.043111,,0.007272,,0,9835,whole run: 28 checks pass (ir VDD 0.98% VSS 0.90%; drc; levels); electrical failed only on its stale pending row
 2026-12-24,both,905efef,make_signoff,0.043111,,0.007272,,0,9835,clean checkout: 24 steps pass; SIGNOFF PASS fma_slot and koper_fma (lock N/A outside the workspace); DEFs identical to the working build
 2026-12-24,koper_fma,ae87b7d,signoff,0.043111,,0.007272,,0,9835,whole run SIGNOFF PASS in the working tree, lock compared; figures as recorded before
+2026-12-24,fma_slot,944576b,eco,0.0095,,0.0090,,,,flow timing correlated to sign-off: routed repair finds nothing to repair
+2026-12-24,fma_slot,944576b,signoff,0.009488,,0.009043,,0,1430,whole run SIGNOFF PASS under the limits of the RTL freeze; 80 worst endpoints within 0.6 ps of the flow
+2026-12-24,fma_slot,944576b,drc_seeds,,,,,0,,drc alone with seeds 2 and 3: 28 of 28 windows each, 0 markers
+2026-12-24,koper_fma,944576b,final,0.0594,,0.0071,0,0,9848,rebuilt on the correlated flow: eco nothing to repair; 4954 hold buffers
+2026-12-24,koper_fma,944576b,flat_timing,0.0414,,0.0071,,,,own check: register paths at SS and FF; crossings +380.5/+67.0 and +136.5/+100.4 at SS
+2026-12-24,koper_fma,944576b,signoff,0.05954,,0.007139,,0,9848,whole run SIGNOFF PASS in the working tree, lock compared; 80 worst endpoints within 0.2 ps of the flow
+2026-12-24,koper_fma,944576b,drc_seeds,,,,,0,,drc alone with seeds 2 and 3: 122 of 608 windows each, 239 of 608 over three runs

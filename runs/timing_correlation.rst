@@ -78,3 +78,16 @@ worst of each list::
     fma_slot  FF     setup u_bypass.select_bank[1]$_DFFE_PP_/D    203.2   202.7   +0.5
     fma_slot  FF     setup gang_pp_sum[7]                         222.6   223.2   -0.6
     fma_slot  FF     hold  add_magnitude[73]$_DFF_P_/SI             9.0     9.0   +0.0
+
+On the rebuilt top, against its whole run on the layout of 944576b, every one of the 80 endpoints was within
+0.2 ps (``correlation koper_fma SS: 0 of 40 endpoints missing or over 3.0 ps`` and the same at FF). The worst of
+each list::
+
+    level      corner check endpoint                                                      flow  sign-off  gap
+    koper_fma  SS     setup u_proc0_slot1/gang_sec_b[2]                                    59.4    59.5   -0.2
+    koper_fma  SS     hold  u_load_path.g_queue[1].u_queue.g_entry[0].stored[152]$_DFF_P_/SI 25.4  25.5   -0.1
+    koper_fma  FF     setup u_load_path.ready_registered$_SDFF_PP0_/D                     226.5   226.4   +0.1
+    koper_fma  FF     hold  u_proc0_feeder.odd_word[294]$_DFF_P_/SI                         7.1     7.1   -0.0
+
+The correlation covers the functional mode, in which every binding path lies; shift mode was not compared.
+``make signoff`` runs both levels' correlation and its refused case after the sign-off runs.
