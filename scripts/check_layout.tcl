@@ -196,7 +196,7 @@ proc source_of {net} {
         set inst [$driver getInst]
         set cell [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $cell]} {
-        } elseif {[regexp {^INV} $cell]} {
+        } elseif {[regexp {^(INV|CKINV)} $cell]} {
             set inverted [expr {!$inverted}]
         } else {
             return [list inst [$inst getName] $inverted [[$driver getMTerm] getName]]

@@ -293,7 +293,8 @@ proc driver_of {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
     return ""
 }
-# back from a net through buffers and inverters to the port, flop or block pin that drives it
+# back from a net through buffers and inverters (clock inverters too, which repair also uses on data) to the
+# port, flop or block pin that drives it
 proc source_of {net} {
     set inverted 0
     while 1 {
@@ -302,7 +303,7 @@ proc source_of {net} {
         if {$driver eq ""} { return [list none "" $inverted] }
         set inst [$driver getInst]
         set cell [[$inst getMaster] getName]
-        if {[regexp {^INV} $cell]} {
+        if {[regexp {^(INV|CKINV)} $cell]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {^(BUF|HB)} $cell]} {
             return [list inst [$inst getName] $inverted [[$driver getMTerm] getName]]
