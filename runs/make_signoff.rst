@@ -72,3 +72,63 @@ Own checks on the rebuilt layouts, with their bad cases:
    * - flat timing of both levels, SS and FF, both modes
      - worst setup +20.2 ps, hold +10.3 ps
      - a clk period of 800 ps (-117.3 ps)
+
+Release 1.0
+===========
+
+``make signoff SIGNOFF_JOBS=10`` ran in a fresh clone of 90fecbb, the release commit, placed beside the working
+checkout so that the sign-off command compared the lock. The build started empty. The layout steps used four threads
+each. Both levels' final DEFs came out byte-identical to those of the working build at 944576b. The whole run took 80 minutes;
+the tile's sign-off run took 8 minutes and the top's 49.
+
+.. code-block:: text
+
+   build_fma_slot                       pass
+   build_tile_views                     pass
+   build_koper_fma                      pass
+   build_views                          pass
+   signoff_fma_slot                     pass
+   signoff_koper_fma                    pass
+   fma_slot_scan-sim                    pass
+   fma_slot_scan-sim-bad                pass
+   fma_slot_slvt-share                  pass
+   fma_slot_slvt-share-bad              pass
+   fma_slot_check-layout                pass
+   fma_slot_check-layout-bad            pass
+   fma_slot_correlation                 pass
+   fma_slot_correlation-bad             pass
+   koper_fma_scan-sim                   pass
+   koper_fma_scan-sim-bad               pass
+   koper_fma_slvt-share                 pass
+   koper_fma_slvt-share-bad             pass
+   koper_fma_x-check                    pass
+   koper_fma_x-check-bad                pass
+   koper_fma_x-check-netlist            pass
+   koper_fma_x-check-netlist-bad        pass
+   koper_fma_flat-timing                pass
+   koper_fma_flat-timing-bad            pass
+   koper_fma_check-layout               pass
+   koper_fma_check-layout-bad           pass
+   koper_fma_correlation                pass
+   koper_fma_correlation-bad            pass
+   handoff                              pass
+   handoff_check_bad                    pass
+   signoff: 30 steps, 0 failed
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS fma_slot: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1319 s
+   PASS  drc          3 of 3 items passed, 2899 s
+   SIGNOFF PASS koper_fma: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks read the following:
+
+- SLVT share: 8,435 of 144,476 cells in the whole block (5.8%) and 994 of 10,366 in the tile (9.6%).
+- Scan shift: 4 tile chains and 33 top chains flush.
+- Four-state check: 13 control outputs are known in each of 212 cycles, on RTL and on netlists.
+- Correlation: every one of the 80 endpoints of each level is within 3 ps of its sign-off run.
+- Hand-off: the views were built into ``build/handoff`` with their manifest, every hand-off SDC was read in the open
+  timer with no error and no unmatched object, and the damaged SDC was refused.

@@ -52,3 +52,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,944576b,flat_timing,0.0414,,0.0071,,,,own check: register paths at SS and FF; crossings +380.5/+67.0 and +136.5/+100.4 at SS
 2026-12-24,koper_fma,944576b,signoff,0.05954,,0.007139,,0,9848,whole run SIGNOFF PASS in the working tree, lock compared; 80 worst endpoints within 0.2 ps of the flow
 2026-12-24,koper_fma,944576b,drc_seeds,,,,,0,,drc alone with seeds 2 and 3: 122 of 608 windows each, 239 of 608 over three runs
+2026-12-24,both,90fecbb,make_signoff,0.05954,,0.007139,,0,9848,release 1.0 from a clean clone beside the working checkout: 30 steps pass in 80 minutes; SIGNOFF PASS fma_slot and koper_fma with the lock compared; DEFs identical to the working build; hand-off views built and read
