@@ -99,21 +99,99 @@ Every pipeline register group is gated by its stage valid through the wrapper ``
 kit's ``ICGx1_ASAP7_75t_R`` with its test enable (``SE``) tied to ``scan_en``. Datapath registers have no reset. Every
 flip-flop is a scan flip-flop.
 
-Each tile builds its own clock tree from its ``clk`` pin. The top's ``clk`` tree drives the eight tile clock pins, the
-top's registers and the banks' ``rclk`` and ``wclk`` pins. It allows for each tile's insertion delay as the tile's
-Liberty view gives it, so that the registers on both sides of a tile pin are balanced. ``ctl_clk`` has its own small
-tree at the west end, built to the latency of the ``clk`` register tree (a delay at its root or one balancing group),
-because every debug request and response bit is timed between the two clocks and an early ``ctl_clk`` would need
-hundreds of hold buffers. Flat timing of both levels, with the crossings in both directions at the slow and fast
-corners, is the measure of this balance.
+Clock structure
+---------------
+
+Hold, not setup, shapes the clock structure. At FF a scan flip-flop gives 32 ps of clock-to-output, and its hold
+time (7 ps), the hold uncertainty (8 ps) and the 10 ps that hold repair keeps in hand take 25 ps of it. Every hold
+check also sees the 5% early and late derates on the two clock paths below the point where they part, a window of
+about a tenth of that unshared delay. Two registers joined by no more than an inverter (37 ps) therefore meet hold
+without a buffer only while the window and the skew between them stay under 12 ps, so their clock paths must part
+less than about 110 ps above them at FF. The structure below is built from that rule and from the data flow. The
+figures are at SS unless FF is named.
+
+The tile builds its own tree from its ``clk`` pin: a root buffer, one level to the eight stage gates, and two levels
+behind each gate. Its registers are clocked 140 to 176 ps after the pin (153 ps mean), and its timing view states
+that insertion delay to the top.
+
+The top's ``clk`` enters at the west edge. The tree builder builds the trunk and branches from the port with BUFx8 and
+BUFx12 cells only, estimated on M5, and takes each tile's clock pin as a sink with the insertion delay of its view,
+so that the tile pins are clocked about 153 ps before the top's registers and the registers on both sides of every
+tile pin are level. BUFx4 is left out because its slower edge on the long trunk nets added a level and delay without
+saving area. The top's registers are built to a mean arrival of about 370 ps (220 ps at FF) within a 30 ps skew
+bound. The tile pins set that figure, because the trunk reaches the last tile pin about 215 ps after the port and the
+tile adds its own 153 ps. The groups below hang on this tree.
+
+.. list-table:: Clock groups of the top
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - where it hangs
+     - built to, against the mean register arrival
+   * - tile pins
+     - the eight ``clk`` pins
+     - trunk
+     - 153 ps early, the tile's insertion delay
+   * - operand feeder words
+     - each feeder's twelve ``u_word_gate`` gates and its ``u_odd_gate``
+     - one BUFx12 of their own at the gates' centre
+     - level
+   * - port capture
+     - the gates of the ``bundle0_*`` and ``load_*`` capture registers
+     - the tree net whose arrival is nearest the target
+     - 20 ps early
+   * - banks
+     - each bank's ``rclk`` and ``wclk``, through a BUFx12 of its own beside the pins
+     - the tree net whose arrival is nearest the target
+     - 65 ps early
+   * - other gates and registers
+     - every other clock gate and ungated register
+     - tree builder's clusters
+     - level, within the skew bound
+   * - ``ctl_clk`` registers
+     - the debug slave and the control reset synchronizer
+     - own tree at the west end, with a delay chain at its root
+     - level
+
+The operand feeder's odd-word registers (``odd_word``) take the high half of every operand word from the word
+registers (``stored``) at edge 3 through a single inverter. Built freely, the word gates and the odd gate hang on
+branches that part at the tree's second level, with 80 to 100 ps below at FF and windows of 14 to 17 ps, so that
+each of these bits needed a hold buffer or two. With the thirteen gates on one buffer of their own the paths part
+just above the gates, about 60 ps above the registers at FF, and the window falls to about 6 ps.
+
+The bundle and load inputs have a minimum input delay of 0 from a register at the mean arrival, which the hold check
+takes early while it takes the capturing register late. At FF that costs about 22 ps of window, so with uncertainty,
+hold time and repair margin an input that reaches its register in 15 ps is some 30 ps short, which cost about five
+buffers a bit in the first layout. The capture gates of ``bundle0_*`` (at the west end) and of ``load_*`` (in the
+middle of the spine) are therefore hung 20 ps early (about 12 ps at FF). Port registers must stay within 30 ps of the
+mean arrival at every corner, which the 20 ps keeps with room for the registers' own spread, and each port's setup
+budget loses only those 20 ps. ``bundle1_*`` crosses the die to the east end, and its wire delay covers its hold.
+
+A bank's inputs have a 50 ps hold time, 55 ps with the derate of its typical-only view, against about 42 ps of
+clock-to-output and logic from the registers that drive them. With the bank 65 ps (about 40 ps at FF) ahead of those
+registers, the check meets the 15 ps window and the margin. The bank's read data leaves 218 ps after its clock, so
+its readers lose nothing, and the write paths from registers beside the bank have the cycle less 65 ps. The bank's
+clock pins load 25 fF each, so each bank has its own BUFx12 beside its pin edge. Its source is chosen from the tree
+nets within 80 um by their arrival, and chosen again twice with the arrival measured after each move.
+
+Scan links join flip-flops in the order of their chain. Once the tree stands, each chain keeps its flip-flops and
+takes them leaf net by leaf net, with the leaves in the depth-first order of the tree, so that consecutive leaves
+are mostly siblings and a link between them parts one buffer above the flip-flops.
+
+``ctl_clk`` has its own small tree at the west end, built to the latency of the ``clk`` registers by a delay chain at
+its root, because every debug request and response bit is timed between the two clocks and an early ``ctl_clk``
+would need hundreds of hold buffers. The two trees share no path, so the debug slave's crossings see the derates on
+both whole trees, a window of about 37 ps at FF, and keep their hold buffers. Flat timing of both levels, with the
+crossings in both directions at the slow and fast corners, is the measure of this balance.
 
 Scan
 ----
 
 The tile has 4 chains. The top has 33. Chains 0 to 31 are in the ``clk`` domain and each runs through one chain of one
 tile (four per tile), with the top's own ``clk`` flip-flops stitched into them by placement. Once the top's clock tree
-stands, each chain takes its flip-flops leaf by leaf, so that few links cross between clock leaves and need hold
-buffers. Chain 32 holds the ``ctl_clk`` flip-flops. Chains stay within one clock domain. Scan ports are on the south edge, and shift runs at
+stands, each chain takes its flip-flops leaf by leaf in the tree's depth-first order, as the clock structure
+above describes. Chain 32 holds the ``ctl_clk`` flip-flops. Chains stay within one clock domain. Scan ports are on the south edge, and shift runs at
 100 MHz with every clock at 10 ns.
 
 Floorplan
