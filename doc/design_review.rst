@@ -4,7 +4,8 @@ koper-fma design review
 
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it.
 Every finding below was shown with a failing case. Findings 1 to 9 came from the review of the first plan and findings
-10 to 13 from the review of the fixed plan. The fix is what the design does now.
+10 to 13 from the review of the fixed plan. Findings 15 to 19 came from the review of the clock structure of release
+1.1, which read only the requirements and the plan. The fix is what the design does now.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +125,41 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
      - The odd halves move to a holding register at c+3, while the even halves are loaded into the ``op_`` output
        registers at the same edge.
      - The workload and the alternating FP32 and FP64 run, both at the full bundle rate.
+   * - 15
+     - The tile boundary budgets were stated from the clock edge at the tile pin, but the tile's registers are clocked
+       140 to 176 ps after it. Read so, ``gang_pp_`` out by 150 ps fails by 43 to 86 ps and ``gang_sec_`` in by
+       300 ps leaves the top only 84 ps.
+     - high
+     - The plan now states what the constraints do: every port budget counts from a register at the clock's mean
+       arrival, for the tile its pin edge plus its insertion delay.
+     - The tile's and the top's port budgets and setup at SS in their whole sign-off runs, and flat timing of both
+       levels.
+   * - 16
+     - With the bank 65 ps ahead at SS (40 ps at FF), a bank input had 40 + 40 = 80 ps against 55 ps of derated hold
+       time, 8 ps of uncertainty, a 15 ps window and the 10 ps repair margin, 88 ps: 8 ps short on 2,304 pins.
+     - medium
+     - The bank lead is 75 ps at SS (about 46 ps at FF).
+     - ``make hold-classes`` (bank inputs) and hold at FF in the top's whole sign-off run.
+   * - 17
+     - Hung 20 ps early, the ``bundle0_*`` and ``load_*`` capture registers are still about 21 ps short of hold at FF,
+       the registers behind them lose 12 ps of hold, and each capture gate's enable and each port's data lose 20 ps of
+       setup. A full cure needs about 55 ps at SS, beyond the 30 ps port skew bar.
+     - medium
+     - The plan states these costs. The capture gates stay 20 ps early, the inputs keep about two hold buffers a bit,
+       and the enable and data paths are timed with the lead.
+     - ``make hold-classes`` (ports and other paths), setup at SS and port skew in the top's whole sign-off run.
+   * - 18
+     - The hold rule left out the early derate on the data path (37 ps is 35 ps), the feeder example's 14 to 17 ps did
+       not follow from the tenth-of-the-unshared-delay rule, and the ctl_clk crossing's 37 ps was not a derate window
+       at FF.
+     - medium
+     - The rule is restated at 10 ps and 100 ps, the feeder's window is split into 8 to 10 ps of derate and up to
+       30 ps of skew between branches, and the crossing into 22 ps of derate and the skew between the trees.
+     - ``make hold-classes`` (skew and derated window of each class) on the final layout.
+   * - 19
+     - The clock reference of the output ports was not stated. Against an ideal edge at the port, ``load_ready`` out
+       would have to leave by 394.5 ps but leaves at about 451 ps.
+     - medium
+     - The plan states that every port budget of both clocks counts from a register at the mean clock arrival, as the
+       constraints set it, and the integration notes give the block's insertion delay.
+     - Port budgets in the top's whole sign-off run, and the hand-off constraints read in the open timer.

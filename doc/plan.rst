@@ -105,9 +105,9 @@ Clock structure
 Hold, not setup, shapes the clock structure. At FF a scan flip-flop gives 32 ps of clock-to-output, and its hold
 time (7 ps), the hold uncertainty (8 ps) and the 10 ps that hold repair keeps in hand take 25 ps of it. Every hold
 check also sees the 5% early and late derates on the two clock paths below the point where they part, a window of
-about a tenth of that unshared delay. Two registers joined by no more than an inverter (37 ps) therefore meet hold
-without a buffer only while the window and the skew between them stay under 12 ps, so their clock paths must part
-less than about 110 ps above them at FF. The structure below is built from that rule and from the data flow. The
+about a tenth of that unshared delay. Two registers joined by no more than an inverter (37 ps, 35 ps with the early
+derate) therefore meet hold without a buffer only while the window and the skew between them stay under 10 ps, so
+their clock paths must part less than about 100 ps above them at FF, and the branches below must be level. The structure below is built from that rule and from the data flow. The
 figures are at SS unless FF is named.
 
 The tile builds its own tree from its ``clk`` pin: a root buffer, one level to the eight stage gates, and two levels
@@ -144,7 +144,7 @@ tile adds its own 153 ps. The groups below hang on this tree.
    * - banks
      - each bank's ``rclk`` and ``wclk``, through a BUFx12 of its own beside the pins
      - the tree net whose arrival is nearest the target
-     - 65 ps early
+     - 75 ps early
    * - other gates and registers
      - every other clock gate and ungated register
      - tree builder's clusters
@@ -156,22 +156,26 @@ tile adds its own 153 ps. The groups below hang on this tree.
 
 The operand feeder's odd-word registers (``odd_word``) take the high half of every operand word from the word
 registers (``stored``) at edge 3 through a single inverter. Built freely, the word gates and the odd gate hang on
-branches that part at the tree's second level, with 80 to 100 ps below at FF and windows of 14 to 17 ps, so that
-each of these bits needed a hold buffer or two. With the thirteen gates on one buffer of their own the paths part
+branches that part at the tree's second level, with 80 to 100 ps below at FF. That gives 8 to 10 ps of derate
+window, and the two branches also differed by up to 30 ps, so that each of these bits needed a hold buffer or two. With the thirteen gates on one buffer of their own the paths part
 just above the gates, about 60 ps above the registers at FF, and the window falls to about 6 ps.
 
 The bundle and load inputs have a minimum input delay of 0 from a register at the mean arrival, which the hold check
 takes early while it takes the capturing register late. At FF that costs about 22 ps of window, so with uncertainty,
-hold time and repair margin an input that reaches its register in 15 ps is some 30 ps short, which cost about five
-buffers a bit in the first layout. The capture gates of ``bundle0_*`` (at the west end) and of ``load_*`` (in the
-middle of the spine) are therefore hung 20 ps early (about 12 ps at FF). Port registers must stay within 30 ps of the
-mean arrival at every corner, which the 20 ps keeps with room for the registers' own spread, and each port's setup
-budget loses only those 20 ps. ``bundle1_*`` crosses the die to the east end, and its wire delay covers its hold.
+hold time and repair margin an input that reaches its register in 15 ps is some 30 ps short. In the first layout the
+capture registers were also clocked about 20 ps after the mean, which cost about five buffers a bit. The capture
+gates of ``bundle0_*`` (at the west end) and of ``load_*`` (in the middle of the spine) are therefore hung 20 ps early
+(about 12 ps at FF), which halves the shortfall but does not remove it: these inputs keep about two hold buffers a
+bit. A full cure would need about 55 ps at SS, and port registers must stay within 30 ps of the mean arrival at every
+corner. The registers behind the capture registers lose the same 12 ps of hold at FF, and each capture gate's enable
+(``bundle0_valid``, ``load_valid``) loses 20 ps of setup, as does each port's data. ``bundle1_*`` crosses the die to
+the east end, and its wire delay covers its hold.
 
-A bank's inputs have a 50 ps hold time, 55 ps with the derate of its typical-only view, against about 42 ps of
-clock-to-output and logic from the registers that drive them. With the bank 65 ps (about 40 ps at FF) ahead of those
-registers, the check meets the 15 ps window and the margin. The bank's read data leaves 218 ps after its clock, so
-its readers lose nothing, and the write paths from registers beside the bank have the cycle less 65 ps. The bank's
+A bank's inputs have a 50 ps hold time, 55 ps with the derate of its typical-only view, against about 40 ps of
+clock-to-output and logic from the registers that drive them at FF. With the 8 ps uncertainty, a 15 ps window and the
+10 ps repair margin, the bank must be about 48 ps ahead of those registers at FF, and it is built 75 ps ahead at SS
+(about 46 ps at FF). The bank's read data leaves 218 ps after its clock, so its readers lose nothing, and the write
+paths from registers beside the bank have the cycle less 75 ps. The bank's
 clock pins load 25 fF each, so each bank has its own BUFx12 beside its pin edge. Its source is chosen from the tree
 nets within 80 um by their arrival, and chosen again twice with the arrival measured after each move.
 
@@ -182,7 +186,8 @@ are mostly siblings and a link between them parts one buffer above the flip-flop
 ``ctl_clk`` has its own small tree at the west end, built to the latency of the ``clk`` registers by a delay chain at
 its root, because every debug request and response bit is timed between the two clocks and an early ``ctl_clk``
 would need hundreds of hold buffers. The two trees share no path, so the debug slave's crossings see the derates on
-both whole trees, a window of about 37 ps at FF, and keep their hold buffers. Flat timing of both levels, with the
+both whole trees, about 22 ps at FF, and the skew between them (37 ps of window in all in the first layout), and keep
+their hold buffers. Flat timing of both levels, with the
 crossings in both directions at the slow and fast corners, is the measure of this balance.
 
 Scan
@@ -322,8 +327,10 @@ figure that includes the macros is an estimate.
 Tile boundary budgets
 =====================
 
-The tile's constraints use the following budgets, measured from the clock edge at the tile pin within the 937.5 ps
-period, of which 28 ps is setup uncertainty. The side that carries the long wire gets most of the cycle. These are
+The tile's constraints use the following budgets within the 937.5 ps period, of which 28 ps is setup uncertainty.
+Every port budget of both levels and both clocks counts from a register at the mean clock arrival of the port's
+clock, which for the tile is its pin edge plus its own insertion delay, so a budget is the time that the outside
+logic may take from its launching register or up to its capturing register. The side that carries the long wire gets most of the cycle. These are
 proposals for the first tile run and are checked by flat timing of both levels.
 
 .. list-table::
