@@ -548,6 +548,40 @@ hold-classes:
 
 endif
 
+# clock figures of the final layout: clock cells by clock, arrival at each group of sinks at SS and FF, each
+# corner timed in a session of its own, and the power of the clock network in the last sign-off run
+CLOCK_FIGURES_DIR = $(OWN_DIR)/clock
+CLOCK_FIGURES_CORNERS := slow fast
+CLOCK_FIGURES_TILE_REPORT = $(if $(filter koper_fma,$(LEVEL)),$(BUILD)/signoff/fma_slot/report.json)
+CLOCK_FIGURES_INPUTS = $(OUT)/final.odb $(OUT)/final.def $(OUT)/final.spef $(SIGNOFF_OUT)/report.json \
+    $(SIGNOFF_OUT)/power/instances.tsv $(CLOCK_FIGURES_TILE_REPORT) $(if $(filter koper_fma,$(LEVEL)),\
+    $(BUILD)/fma_slot/views/fma_slot.lef $(foreach corner,$(CLOCK_FIGURES_CORNERS),$(BUILD)/fma_slot/views/fma_slot_$(corner).lib))
+
+define clock_sessions
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(foreach corner,$(CLOCK_FIGURES_CORNERS),CLOCK_CORNER=$(corner) CLOCK_DIR=$(1) $(LAYOUT) scripts/clock_figures.tcl \
+	    > $(1)/$(corner).log 2>&1 || { grep -h "^clock figures\|rror" $(1)/$(corner).log | tail -20; exit 1; };)
+endef
+clock_table = python3 scripts/clock_figures.py $(LEVEL) $(OUT)/final.def $(1) $(SIGNOFF_OUT) $(2) $(3) $(CLOCK_FIGURES_TILE_REPORT)
+
+.PHONY: clock-figures clock-figures-bad
+clock-figures:
+	$(call require,$(CLOCK_FIGURES_INPUTS))
+	$(call clock_sessions,$(CLOCK_FIGURES_DIR))
+	@$(call clock_table,$(CLOCK_FIGURES_DIR),$(SIGNOFF_OUT)/power/instances.tsv,$(OWN_DIR)/clock_figures.txt)
+	@cat $(OWN_DIR)/clock_figures.txt
+
+# the same with the clock root buffer's row taken out of the power table, which it must refuse
+clock-figures-bad:
+	$(call require,$(CLOCK_FIGURES_INPUTS))
+	$(call clock_sessions,$(CLOCK_FIGURES_DIR)_bad)
+	@awk -F'\t' '$$1 != "clkbuf_0_clk"' $(SIGNOFF_OUT)/power/instances.tsv > $(CLOCK_FIGURES_DIR)_bad/instances.tsv
+	@$(call clock_table,$(CLOCK_FIGURES_DIR)_bad,$(CLOCK_FIGURES_DIR)_bad/instances.tsv,$(CLOCK_FIGURES_DIR)_bad/clock_figures.txt) \
+	    > $(CLOCK_FIGURES_DIR)_bad/refusal.txt; status=$$?; cat $(CLOCK_FIGURES_DIR)_bad/refusal.txt; \
+	if [ $$status -ne 1 ] || ! grep -q "^clock figures: .* has no row for the clk clock cell clkbuf_0_clk$$" $(CLOCK_FIGURES_DIR)_bad/refusal.txt; then \
+	    echo "power table without the clock root buffer: not refused"; exit 1; fi; \
+	echo "power table without the clock root buffer refused as expected"
+
 
 # sign-off of both levels
 # Every level is built to its GDS, each sign-off configuration runs whole and alone, and then every own check of
