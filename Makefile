@@ -584,7 +584,7 @@ clock-figures-bad:
 
 
 # sign-off of both levels
-# Every level is built to its GDS, each sign-off configuration runs whole and alone, and then every own check of
+# Every level is built to its GDS, each sign-off configuration runs whole and alone under the release bars, and then every own check of
 # both levels runs with the bad case that it must refuse, and last the hand-off views are built and read. A failed step does not stop the next ones, and the
 # summary fails unless each step passed and each configuration gave SIGNOFF PASS.
 SIGNOFF_DIR := $(BUILD)/signoff_run
@@ -592,10 +592,10 @@ SIGNOFF_DIR := $(BUILD)/signoff_run
 SIGNOFF_JOBS ?= $(THREADS)
 TILE_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad check-layout check-layout-bad correlation correlation-bad
 TOP_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad x-check x-check-bad x-check-netlist x-check-netlist-bad \
-    flat-timing flat-timing-bad check-layout check-layout-bad correlation correlation-bad
+    flat-timing flat-timing-bad check-layout check-layout-bad correlation correlation-bad hold-classes clock-figures clock-figures-bad
 signoff_step = mkdir -p $(SIGNOFF_DIR); { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_DIR)/status; \
     tail -1 $(SIGNOFF_DIR)/$(1).log
-signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(SIGNOFF_JOBS) --record signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \
+signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(SIGNOFF_JOBS) --release signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \
     verdict=$$(grep "^SIGNOFF" $(SIGNOFF_DIR)/signoff_$(1).log | tail -1); echo "$${verdict:-signoff $(1): no verdict}"; \
     echo "signoff_$(1) $$(case "$$verdict" in "SIGNOFF PASS"*) echo 0;; *) echo 1;; esac)" >> $(SIGNOFF_DIR)/status
 

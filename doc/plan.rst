@@ -117,10 +117,11 @@ that insertion delay to the top.
 The top's ``clk`` enters at the west edge. The tree builder builds the trunk and branches from the port with BUFx8 and
 BUFx12 cells only, estimated on M5, and takes each tile's clock pin as a sink with the insertion delay of its view,
 so that the tile pins are clocked about 153 ps before the top's registers and the registers on both sides of every
-tile pin are level. BUFx4 is left out because its slower edge on the long trunk nets added a level and delay without
-saving area. The top's registers are built to a mean arrival of about 370 ps (220 ps at FF) within a 30 ps skew
-bound. The tile pins set that figure, because the trunk reaches the last tile pin about 215 ps after the port and the
-tile adds its own 153 ps. The groups below hang on this tree.
+tile pin are level. BUFx4 is left out, which at the tree stage left about a tenth fewer hold buffers. The top's
+registers come out at a mean arrival of about 390 ps (225 ps at FF) within a 30 ps skew bound. The tile pins set that
+figure, because the trunk reaches the last tile pin about 215 ps after the port and the tile adds its own 153 ps.
+It is about 18 ps later than the first tree's, so the aim of a lower insertion delay is not met. The groups below
+hang on this tree.
 
 .. list-table:: Clock groups of the top
    :header-rows: 1
@@ -133,10 +134,6 @@ tile adds its own 153 ps. The groups below hang on this tree.
      - the eight ``clk`` pins
      - trunk
      - 153 ps early, the tile's insertion delay
-   * - operand feeder words
-     - each feeder's twelve ``u_word_gate`` gates and its ``u_odd_gate``
-     - one BUFx12 of their own at the gates' centre
-     - level
    * - port capture
      - the gates of the ``bundle0_*`` and ``load_*`` capture registers
      - the tree net whose arrival is nearest the target
@@ -157,8 +154,11 @@ tile adds its own 153 ps. The groups below hang on this tree.
 The operand feeder's odd-word registers (``odd_word``) take the high half of every operand word from the word
 registers (``stored``) at edge 3 through a single inverter. Built freely, the word gates and the odd gate hang on
 branches that part at the tree's second level, with 80 to 100 ps below at FF. That gives 8 to 10 ps of derate
-window, and the two branches also differed by up to 30 ps, so that each of these bits needed a hold buffer or two. With the thirteen gates on one buffer of their own the paths part
-just above the gates, about 60 ps above the registers at FF, and the window falls to about 6 ps.
+window, and the two branches also differed by up to 30 ps, so that each of these bits needed a hold buffer or two.
+The thirteen gates of each feeder were put on one BUFx12 of their own, so that the paths part just above the gates.
+Its single net then spans the whole feeder, and the gates' branches below it came out further apart than before:
+the register paths inside the top took 2,861 hold buffers against 1,901 without the shared buffer, so the feeder's
+gates stay in the tree builder's clusters (clock structure record).
 
 The bundle and load inputs have a minimum input delay of 0 from a register at the mean arrival, which the hold check
 takes early while it takes the capturing register late. At FF that costs about 22 ps of window, so with uncertainty,
@@ -180,8 +180,10 @@ clock pins load 25 fF each, so each bank has its own BUFx12 beside its pin edge.
 nets within 80 um by their arrival, and chosen again twice with the arrival measured after each move.
 
 Scan links join flip-flops in the order of their chain. Once the tree stands, each chain keeps its flip-flops and
-takes them leaf net by leaf net, with the leaves in the depth-first order of the tree, so that consecutive leaves
-are mostly siblings and a link between them parts one buffer above the flip-flops.
+takes them leaf net by leaf net, with the leaves of one branch together, so that a link between two leaves mostly
+joins siblings and parts one buffer above the flip-flops. Branches and leaves follow the order in which the placed
+chain first reached them, which keeps the links short. Leaves in the tree's depth-first order joined more siblings,
+but lengthened the links by a fifth and overflowed the global routes beside the first feeder.
 
 ``ctl_clk`` has its own small tree at the west end, built to the latency of the ``clk`` registers by a delay chain at
 its root, because every debug request and response bit is timed between the two clocks and an early ``ctl_clk``
@@ -195,8 +197,8 @@ Scan
 
 The tile has 4 chains. The top has 33. Chains 0 to 31 are in the ``clk`` domain and each runs through one chain of one
 tile (four per tile), with the top's own ``clk`` flip-flops stitched into them by placement. Once the top's clock tree
-stands, each chain takes its flip-flops leaf by leaf in the tree's depth-first order, as the clock structure
-above describes. Chain 32 holds the ``ctl_clk`` flip-flops. Chains stay within one clock domain. Scan ports are on the south edge, and shift runs at
+stands, each chain takes its flip-flops leaf by leaf and branch by branch, as the clock structure above
+describes. Chain 32 holds the ``ctl_clk`` flip-flops. Chains stay within one clock domain. Scan ports are on the south edge, and shift runs at
 100 MHz with every clock at 10 ns.
 
 Floorplan

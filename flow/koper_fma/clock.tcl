@@ -15,10 +15,8 @@ proc detach_bank_clocks {} {
     return $detached
 }
 
-# each bank's clock pins hang on the branch of its wrapper's own clock gate, through a buffer of their own
-# beside the macro's pin edge
-# The gate's input net is ungated and reaches the bank end some 80 ps before the registers behind the gates,
-# and the buffer brings the bank close to them.
+# each bank's clock pins take a buffer of their own beside the macro's pin edge, first fed from the input of
+# the wrapper's clock gate and then moved to a tree net by arrival (hang_at_arrival)
 proc attach_bank_clocks {detached buffer} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer]
@@ -53,6 +51,174 @@ proc attach_bank_clocks {detached buffer} {
         $driver setPlacementStatus PLACED
     }
     return $joined
+}
+
+# the bank clock buffers of attach_bank_clocks: {buffer {bank clock pins}}
+proc bank_clock_drivers {} {
+    global bank_master
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} continue
+        set net [[$inst findITerm rclk] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [list [$iterm getInst] [list [$inst getName]/rclk [$inst getName]/wclk]] }
+        }
+    }
+    return [lsort -unique -index 0 $drivers]
+}
+
+# nets of a clock's tree that no gate follows, where a clock input can join, with the arrival and place of their
+# driver: {net arrival x y}
+# The port's own net and the banks' own nets are left out, so that no sink hangs on the chip's long wire or behind
+# a bank's buffer. Joining at a net's other loads was tried: the longer wires slowed the registers on
+# those nets, and the export and feeder registers took some 200 more hold buffers.
+proc tree_taps {port corner} {
+    set block [ord::get_db_block]
+    set taps {}
+    set stack [list [[$block findBTerm $port] getNet]]
+    while {[llength $stack]} {
+        set net [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        if {![string match *_clock [$net getName]] && ![llength [$net getBTerms]]} {
+            lassign [net_driver $net] pin x y
+            lappend taps [list $net [pin_clock_arrival $pin $corner] $x $y]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set child [[$inst findITerm Y] getNet]
+            if {$child ne "NULL" && $child ne ""} { lappend stack $child }
+        }
+    }
+    return $taps
+}
+
+# driving pin of a clock net and its place: {pin x y}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[iterm_centre $iterm]]
+        }
+    }
+    foreach bterm [$net getBTerms] { return [list [$bterm getName] {*}[iterm_centre_bterm $bterm]] }
+    error "clock net [$net getName] has no driver"
+}
+
+proc mean_pin_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [pin_clock_arrival $pin $corner]}] }
+    expr {$sum / [llength $pins]}
+}
+
+# moves a clock input (an iterm) to the tree tap that brings its sinks nearest a target arrival
+# The delay from the input to the sinks stays as measured, and the new wire from the tap's point is taken at
+# 0.1 ps a micron. Returns the sinks' arrival before the move.
+proc hang_at_arrival {iterm sinks target taps reach corner} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set before [mean_pin_arrival $sinks $corner]
+    set input [pin_clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $corner]
+    set wanted [expr {$input + $target - $before}]
+    lassign [iterm_centre $iterm] x y
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tx ty
+        set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+        if {$distance > $reach} continue
+        set cost [expr {abs($arrival + 0.1 * $distance - $wanted)}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    if {$best ne "" && $best ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $best
+    }
+    return $before
+}
+
+# clock gates of the registers that capture the given input ports: gate -> register clock pins
+# A register that no gate clocks is named, since it can only move with its leaf.
+proc port_capture_gates {patterns} {
+    set block [ord::get_db_block]
+    set gates [dict create]
+    foreach pin [get_fanout -from [get_ports $patterns] -endpoints_only] {
+        set name [get_full_name $pin]
+        set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || $clock eq ""} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        set gate [clock_gate_of $clock]
+        if {$gate eq ""} {
+            puts "clock tree: port register [$inst getName] has no clock gate"
+            continue
+        }
+        dict lappend gates [$gate getName] [$inst getName]/CLK
+    }
+    dict for {gate pins} $gates { dict set gates $gate [lsort -unique $pins] }
+    return $gates
+}
+
+# clock gate behind a clock pin, through the tree's buffers
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver ""
+        foreach item [$net getITerms] { if {[$item isOutputSignal]} { set driver [$item getInst] } }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} { return $driver }
+        if {![string match BUF* $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# sinks hung ahead of the registers' mean arrival at the slow corner, each by its lead and never by more than a
+# bound: {iterm {sink pins} lead bound}
+# Each round starts from the arrivals that the last one left, and a group whose move took it further from its
+# lead goes back to the net it had. A group beyond its bound counts as far off.
+proc hang_groups {groups reach corner rounds} {
+    set best [dict create]
+    for {set round 0} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival clk $corner]
+        foreach group $groups {
+            lassign $group iterm sinks lead bound
+            set ahead [expr {$mean - [mean_pin_arrival $sinks $corner]}]
+            set miss [expr {abs($ahead - $lead) + ($ahead > $bound ? 1000.0 : 0.0)}]
+            if {![dict exists $best $iterm] || $miss < [lindex [dict get $best $iterm] 1]} {
+                dict set best $iterm [list [$iterm getNet] $miss]
+            }
+        }
+        if {$round == $rounds} break
+        set taps [tree_taps clk $corner]
+        foreach group $groups {
+            lassign $group iterm sinks lead bound
+            hang_at_arrival $iterm $sinks [expr {$mean - $lead}] $taps $reach $corner
+        }
+    }
+    set worst 0.0
+    foreach group $groups {
+        lassign $group iterm sinks lead
+        lassign [dict get $best $iterm] net miss
+        if {$net ne [$iterm getNet]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        set worst [expr {max($worst, $miss)}]
+    }
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk $corner]
+    foreach group $groups {
+        lassign $group iterm sinks lead
+        puts [format "clock tree: %s %.1f ps ahead of the registers, for %.0f" [[$iterm getInst] getName] \
+            [expr {$mean - [mean_pin_arrival $sinks $corner]}] $lead]
+    }
+    return $worst
 }
 
 proc iterm_centre {iterm} {

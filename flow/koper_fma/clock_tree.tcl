@@ -12,7 +12,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # banks off the tree
 # The tree builder would put the banks' clock pins on the tiles' branch, which it times by the tiles' insertion
-# delay, and clock them well before the registers beside them. They join the register tree once it stands.
+# delay. They join the tree once it stands.
 set detached [detach_bank_clocks]
 puts "clock tree: [llength $detached] bank clock pins taken off the tree"
 
@@ -21,7 +21,23 @@ puts "clock tree: [llength $detached] bank clock pins taken off the tree"
 # tiles come out level with the top's own.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
-puts "clock tree: [attach_bank_clocks $detached $bank_clock_buffer] bank clock pins joined to their gates' branches"
+puts "clock tree: [attach_bank_clocks $detached $bank_clock_buffer] bank clock pins joined to their own buffers"
+estimate_parasitics -placement
+refresh_port_budgets func
+
+# banks and port capture gates ahead of the registers
+set groups {}
+foreach driver [bank_clock_drivers] {
+    lassign $driver inst pins
+    lappend groups [list [$inst findITerm A] $pins $bank_clock_lead $bank_clock_bound]
+}
+dict for {gate pins} [port_capture_gates $port_capture_inputs] {
+    lappend groups [list [[[ord::get_db_block] findInst $gate] findITerm CLK] $pins $port_clock_lead $port_clock_bound]
+}
+puts [format "clock tree: %d groups hung by arrival, worst %.1f ps off their lead" [llength $groups] \
+    [hang_groups $groups $clock_tap_reach slow $clock_tap_rounds]]
+
+# scan chains in the tree's leaf order
 puts "clock tree: [restitch_top_chains $out/scan_chains.txt $out/scan_chains.tree.txt] scan links between clock leaves"
 estimate_parasitics -placement
 refresh_port_budgets func

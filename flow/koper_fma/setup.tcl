@@ -110,13 +110,25 @@ set tap_distance 25
 
 # clock tree
 # Tree wires are estimated on M5, whose resistance is about a third of the platform's clock wire value.
+# BUFx4 is left out of the tree, whose long trunk nets it drove a level deeper.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 45
 set control_delay_buffer BUFx4_ASAP7_75t_L
-set bank_clock_buffer BUFx4_ASAP7_75t_L
+
+# clock groups, with their leads on the registers' mean arrival at SS and the most they may lead by
+# A bank's two clock pins load 25 fF each, and its read data leaves 218 ps after its clock. Port registers must
+# stay within 30 ps of the mean arrival.
+set bank_clock_buffer BUFx12_ASAP7_75t_L
+set bank_clock_lead 75
+set bank_clock_bound 150
+set port_capture_inputs {bundle0_* load_*}
+set port_clock_lead 20
+set port_clock_bound 26
+set clock_tap_reach 80
+set clock_tap_rounds 3
 
 # repair after the tree
 set hold_margin 10

@@ -192,8 +192,9 @@ proc drive_scan_output {chain net last} {
 # Stitched by placement alone, 8,110 of 13,250 links joined flip-flops on different leaves of the tree, and
 # hold repair buffered some 7,000 of them. Once the tree stands, each chain keeps its flip-flops, its head and
 # its last flip-flop, whose output the repairs may have merged with functional logic, and takes the others leaf
-# by leaf, in the order in which the placed chain first reached each leaf. Buffers left driving nothing are
-# removed. Returns the links that still join two leaves.
+# by leaf, with the leaves of one branch together, so that a link between two leaves mostly joins siblings.
+# Branches and leaves come in the order in which the placed chain first reached them, which keeps the links
+# short. Buffers left driving nothing are removed. Returns the links that still join two leaves.
 proc restitch_top_chains {placed file} {
     set block [ord::get_db_block]
     set chains {}
@@ -219,11 +220,18 @@ proc restitch_top_chains {placed file} {
     dict for {chain entry} $chains {
         set flops [dict get $entry flops]
         set head [[[lindex $flops 0] findITerm SI] getNet]
-        set leaves {}
+        set branches {}
+        set leaves_of {}
         foreach inst [lrange $flops 0 end-1] {
-            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+            set leaf [[$inst findITerm CLK] getNet]
+            dict set branches [clock_parent $leaf] [$leaf getName] {}
+            dict lappend leaves_of [$leaf getName] $inst
         }
-        set order [concat {*}[dict values $leaves] [list [lindex $flops end]]]
+        set order {}
+        dict for {parent leaves} $branches {
+            foreach leaf [dict keys $leaves] { lappend order {*}[dict get $leaves_of $leaf] }
+        }
+        lappend order [lindex $flops end]
         link_chain $channel $chain $head $order
         if {[dict get $entry tile] ne ""} { puts $channel "tile $chain [dict get $entry tile] first" }
         foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
@@ -249,6 +257,18 @@ proc restitch_top_chains {placed file} {
         }
     }
     return $crossings
+}
+
+# the net that feeds a clock leaf's driver: its parent in the tree, or the leaf itself at a port
+proc clock_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+        set parent [[$inst findITerm $input] getNet]
+        if {$parent ne "NULL" && $parent ne ""} { return [$parent getName] }
+    }
+    return [$net getName]
 }
 
 # functional paths between the spine and the tiles, and between the clocks' registers
