@@ -53,3 +53,8 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,944576b,signoff,0.05954,,0.007139,,0,9848,whole run SIGNOFF PASS in the working tree, lock compared; 80 worst endpoints within 0.2 ps of the flow
 2026-12-24,koper_fma,944576b,drc_seeds,,,,,0,,drc alone with seeds 2 and 3: 122 of 608 windows each, 239 of 608 over three runs
 2026-12-24,both,90fecbb,make_signoff,0.05954,,0.007139,,0,9848,release 1.0 from a clean clone beside the working checkout: 30 steps pass in 80 minutes; SIGNOFF PASS fma_slot and koper_fma with the lock compared; DEFs identical to the working build; hand-off views built and read
+2026-12-24,koper_fma,939af34,final,0.0595,0,0.0054,0,0,9901,clock structure A (939af34 with each feeder's word and odd gates on one buffer of their own): 4829 hold buffers; register arrival 388.6 ps at SS
+2026-12-24,koper_fma,939af34,final,0.0502,0,0.0080,0,0,9782,clock structure B (939af34 as committed), kept for release 1.1: 4380 hold buffers; register arrival 390.7 ps at SS
+2026-12-24,koper_fma,939af34,global_route,,,,2,,,clock structure C (939af34 with the banks built as skew by the tree builder): 5591 hold buffers at global route; register arrival 412.4 ps; overflow refused
+2026-12-24,koper_fma,939af34,global_route,,,,2,,,clock structure D (939af34 with the 1.0 tree of BUFx4 to BUFx12): 3636 hold buffers at global route; register arrival 368.3 ps; overflow in the first feeder refused
+2026-12-24,koper_fma,939af34,global_route,,,,1,,,clock structure D0 (939af34 with the 1.0 tree and the 1.0 scan order): 4450 hold buffers at global route; overflow beside the load registers refused

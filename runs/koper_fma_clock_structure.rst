@@ -1,0 +1,176 @@
+==============================================
+koper_fma: clock structure of release 1.1
+==============================================
+
+Release 1.1 redesigns the top's clock structure from the data flow to recover hold buffers and clock power (plan,
+Clocking). This record gives the figures of release 1.0 first, then the structures that were built and judged,
+and the structure that was kept.
+
+Before: release 1.0
+===================
+
+The figures below are from the release 1.0 layouts (built from 944576b, the same as the release commit 90fecbb), read
+by ``make hold-classes`` and ``make clock-figures`` on a copy of that build and from its whole sign-off runs.
+
+.. list-table:: Hold buffers of the 1.0 top by class (hold-classes, ps at FF, um2)
+   :header-rows: 1
+
+   * - class
+     - mode
+     - nets
+     - buffers
+     - area
+     - skew FF
+     - derated FF
+   * - scan links in the top
+     - shift
+     - 807
+     - 1,017
+     - 82.9
+     - 1.1
+     - 13.8
+   * - scan links, top and tiles
+     - shift
+     - 2
+     - 5
+     - 0.4
+     -
+     -
+   * - bank inputs
+     - func
+     - 347
+     - 809
+     - 68.9
+     - 23.0
+     - 34.6
+   * - other paths in the top
+     - func
+     - 1,067
+     - 1,632
+     - 130.6
+     - 0.3
+     - 14.2
+   * - ports
+     - func
+     - 496
+     - 1,491
+     - 127.5
+     -
+     -
+   * - total
+     -
+     - 2,717
+     - 4,954
+     - 410.3
+     -
+     -
+
+.. list-table:: Clock network and arrival in the 1.0 layouts (clock-figures, ps, um2)
+   :header-rows: 1
+
+   * - level, clock
+     - buffers, area
+     - gates, area
+     - sinks
+     - SS min, mean, max (skew)
+     - FF min, mean, max (skew)
+   * - tile ``clk`` registers
+     - 99, 16.4
+     - 19, 5.0
+     - 1,277
+     - 148.6, 153.2, 157.4 (8.8)
+     - 86.3, 89.4, 92.7 (6.4)
+   * - top ``clk`` registers
+     - 841, 140.4
+     - 101, 26.5
+     - 13,084
+     - 352.3, 373.0, 408.4 (56.1)
+     - 204.5, 223.6, 254.2 (49.8)
+   * - top ``clk`` tile pins
+     -
+     -
+     - 8
+     - 198.9, 209.8, 224.1 (25.2)
+     - 118.2, 129.8, 144.4 (26.2)
+   * - top ``clk`` bank pins
+     -
+     -
+     - 32
+     - 397.9, 407.5, 415.3 (17.4)
+     - 238.6, 246.0, 252.0 (13.4)
+   * - top ``ctl_clk`` registers
+     - 23, 3.5
+     - 0
+     - 166
+     - 355.0, 356.3, 372.2 (17.2)
+     - 205.0, 206.4, 222.3 (17.4)
+
+The top's buffer count includes the 16 bank clock buffers and the 11 buffers of the ``ctl_clk`` delay chain.
+
+.. list-table:: Sign-off power of the 1.0 layouts at the workload (mW)
+   :header-rows: 1
+
+   * - level
+     - power
+     - clock network
+     - hold buffers
+     - the rest
+   * - tile
+     - 2.445
+     - 0.341 (14%)
+     - 0.072
+     - 2.032
+   * - top
+     - 81.056
+     - 4.641 (5.7%)
+     - 1.320
+     - 31.537, with 24.0 for the banks and 19.558 for the eight tiles
+
+Slack of release 1.0: setup at SS tile +9.5 ps, top +59.5 ps, flat +41.4 ps; hold at FF tile +9.0 ps, top +7.1 ps,
+flat +7.1 ps (sign-off and flat timing records).
+
+Structures judged
+=================
+
+First ideas were judged at the tree stage in scratch sessions on the placement of 944576b, by the hold buffers that
+the tree repair inserted (the layout of 1.0 had 2,911 there and 4,954 at the end). Leaves of each scan chain in the
+tree's depth-first order took it to 2,412, the feeder's thirteen word and odd gates on one buffer to 2,285, and a
+tree of BUFx8 and BUFx12 alone to 2,122. The tree builder's own option to build pin latencies as skew put the banks
+40 to 60 ps ahead (1,981 buffers), but it delayed every register by about 60 ps to do so (435 ps at SS), and it left
+the port capture registers timed as ideal. Banks on BUFx12 buffers hung by arrival gave 1,390.
+
+Four structures were then built through the whole flow from the committed scripts, each on the same placement.
+The flow refuses a layout whose global routes overflow, and two of them did, by 2 tracks, in one column of gcells
+at x = 80 um, y = 79 to 87 um, inside the first operand feeder, where the layout of 1.0 had left no track to spare.
+
+.. list-table:: Structures built to the end of the flow (hold buffers from the layout's own count; ps)
+   :header-rows: 1
+
+   * - structure
+     - hold buffers
+     - register arrival at SS
+     - result
+   * - A: BUFx8 and BUFx12 tree, feeder gates on one buffer, banks and port gates hung by arrival, scan by branch
+     - 4,829
+     - 388.6
+     - routed; setup +59.5, hold +5.4 in the flow; register paths inside the top took 2,861 (1,632 in 1.0)
+   * - B: as A without the feeder buffer (kept)
+     - 4,380
+     - 390.7
+     - routed; setup +50.2, hold +8.0 in the flow
+   * - C: as A with the banks built as skew by the tree builder
+     - 5,591 at global route
+     - 412.4
+     - global routes overflow by 2 tracks
+   * - D: as B with the tree of 1.0 (BUFx4 too)
+     - 3,636 at global route
+     - 368.3
+     - global routes overflow by 2 tracks
+   * - D0: as D with the scan chains ordered as in 1.0
+     - 4,450 at global route
+     - 368.3
+     - global routes overflow by 1 track, at x = 177 um beside the load registers
+
+Structure D reached the lowest count and an insertion delay below 1.0's, but neither it nor D0 routed globally, and
+no change to the floorplan or the routing margins was made for it within this release. Structure B is kept: it is
+the best of those that route, and it is the one that the release run signs off.
