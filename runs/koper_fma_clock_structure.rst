@@ -174,3 +174,70 @@ at x = 80 um, y = 79 to 87 um, inside the first operand feeder, where the layout
 Structure D reached the lowest count and an insertion delay below 1.0's, but neither it nor D0 routed globally, and
 no change to the floorplan or the routing margins was made for it within this release. Structure B is kept: it is
 the best of those that route, and it is the one that the release run signs off.
+
+Structure B, as kept
+====================
+
+In the clock tree stage the banks' buffers and the two port capture gates were hung on tree nets by arrival. The
+banks came out from 4.5 ps behind to 71.9 ps ahead of the registers' mean at SS (six of sixteen within 5 ps of the
+75 ps lead), because near the bank columns' outer ends no tree net arrives early enough within the 80 um reach. The
+load capture gate came out 24.3 ps ahead. The bundle0 capture gate at the west end found no net within its 26 ps
+bound and reach that brought it ahead, and stayed 12.1 ps behind. The scan chains have 1,243 links between clock
+leaves against 1,250 with the leaves in placed order, but most now join siblings.
+
+.. list-table:: Hold buffers of the 1.1 top by class (hold-classes on the layout of 939af34; ps at FF, um2)
+   :header-rows: 1
+
+   * - class
+     - nets
+     - buffers (1.0)
+     - area
+     - skew FF
+     - derated FF
+   * - scan links in the top
+     - 321
+     - 437 (1,017)
+     - 36.2
+     - 2.0
+     - 15.5
+   * - scan links, top and tiles
+     - 13
+     - 39 (5)
+     - 3.3
+     -
+     -
+   * - bank inputs
+     - 30
+     - 49 (809)
+     - 4.2
+     - -4.2
+     - 8.5
+   * - tiles and spine
+     - 183
+     - 373 (0)
+     - 31.7
+     -
+     -
+   * - other paths in the top
+     - 1,331
+     - 1,901 (1,632)
+     - 160.1
+     - 2.4
+     - 15.7
+   * - ports
+     - 509
+     - 1,581 (1,491)
+     - 137.2
+     -
+     -
+   * - total
+     - 2,387
+     - 4,380 (4,954)
+     - 372.5
+     -
+     -
+
+The bank inputs and the scan links fell as the plan derived. Three classes grew, against the release's aim that none
+should: the tile boundary (373 buffers on 183 nets between the spine and the tiles, whose cause was not traced), the
+register paths inside the top (median derated window 15.7 ps against 14.2), and the ports, where the bundle0
+capture gate stayed behind the mean.
