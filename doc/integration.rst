@@ -8,11 +8,12 @@ on ``clk`` at 937.5 ps and on ``ctl_clk`` at 1,875 ps, which the chip divides fr
 resets and the debug registers are specified in the interface specification, and the floorplan and its sizes are
 derived in the plan.
 
-The current layouts of both levels were built from commit 944576b, whose flow times the layout as sign-off does
-(flow and sign-off correlation record). Both levels read SIGNOFF PASS in whole runs of the sign-off command on these
-layouts, the tile at 944576b (tile sign-off record) and the top on the layout of 944576b. Each figure below names the
-run that produced it, and figures that rest on the bank's typical-only view or on its assumed power are marked as
-estimates.
+The layouts of release 1.1 were built from commit 939af34, whose flow times the layout as sign-off does (flow and
+sign-off correlation record). The tile's layout is the one built from 944576b, unchanged, and the top's differs from
+944576b's in its clock tree, hold buffers and scan links only, so its outline, pins, blocks and straps below are as
+read on 944576b. Both levels read SIGNOFF PASS in whole runs of the sign-off command under the release bars on the
+layouts of 939af34 (make signoff record). Each figure below names the run that produced it, and figures that rest on
+the bank's typical-only view or on its assumed power are marked as estimates.
 
 Outline
 =======
@@ -259,13 +260,13 @@ the tile takes 0.5% and the top 1.5%. The analysis runs on the activity of the t
      - tile sign-off at 944576b
    * - top
      - 1.5%
-     - 0.98% (6.89 mV), estimate
-     - 0.94% (6.61 mV), estimate
-     - top sign-off on the layout of 944576b
+     - 1.01% (7.08 mV) on the worse rail, estimate
+     - as VDD
+     - top sign-off on the layout of 939af34
    * - block
      - 2%
-     - 1.21%, estimate
-     - 1.19%, estimate
+     - 1.26%, estimate
+     - 1.26%, estimate
      - sum of the two levels
 
 The kit's bank view carries placeholder power tables, so the power and drop analyses read a copy of it without them
@@ -288,12 +289,12 @@ uncertainty. No synchronizer stands between the two domains, so the coinciding r
 together.
 
 Inside the block, the ``ctl_clk`` tree is built to the latency of the ``clk`` register tree by a chain of buffers at
-its root, 11 of them in the layout of 944576b (clock-tree stage of the flow, with the reason in the clock tree
-record). In the final layout the ``ctl_clk`` registers are clocked 15 to 17 ps ahead of the ``clk`` registers at
-every corner (Latency and skew). Any offset between the two pins beyond the uncertainty comes out of the margins of
+its root, 12 of them in the layout of release 1.1, 939af34 (clock-tree stage of the flow, with the reason in the clock
+tree record). In the final layout the ``ctl_clk`` registers are clocked 5 ps after the ``clk`` registers at SS and
+4 ps ahead at FF (Latency and skew). Any offset between the two pins beyond the uncertainty comes out of the margins of
 the debug crossings, which flat timing of both levels on that layout measured as follows (flat timing record).
 
-.. list-table:: Clock crossings, flat timing of 944576b (ps)
+.. list-table:: Clock crossings, flat timing of 939af34 in its release run (ps)
    :header-rows: 1
    :widths: 22 16 16 46
 
@@ -302,25 +303,26 @@ the debug crossings, which flat timing of both levels on that layout measured as
      - hold at FF
      - reduced by
    * - ``clk`` to ``ctl_clk``
-     - +380.5
-     - +39.3
+     - +356.4
+     - +21.3
      - a late ``ctl_clk`` (hold), an early one (setup)
    * - ``ctl_clk`` to ``clk``
-     - +136.5
-     - +32.4
+     - +155.6
+     - +42.4
      - an early ``ctl_clk`` (hold), a late one (setup)
 
-A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 39 ps, or leads it by more
-than about 32 ps, therefore breaks hold in the crossings at the fast corner.
+A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 21 ps, or leads it by more
+than about 42 ps, therefore breaks hold in the crossings at the fast corner.
 
 Latency and skew
 ----------------
 
 The ``clk`` tree drives the top's registers, the eight tile clock pins and the banks' ``rclk`` and ``wclk`` pins. The
 tile pins are clocked earlier than the top's registers by the tile's insertion delay (153 ps at SS, tile sign-off
-at 944576b), so that the tiles' registers fall in with the top's. Each bank's clock pins hang on a separate buffer,
-fed from the ungated input of the clock gate in the bank's wrapper (clock tree record). The arrivals below are
-the means of the early and late arrival, from the flow's final stage of the layout of 944576b.
+at 939af34, the same tile layout as in 1.0), so that the tiles' registers fall in with the top's. Each bank's clock
+pins hang on a BUFx12 of their own, fed from the tree net whose arrival puts the bank closest to 75 ps ahead of the
+registers at SS (plan, Clock structure). The arrivals below are the means of the early and late arrival, read by
+``make clock-figures`` on the final layout of 939af34 with its extracted wires.
 
 .. list-table:: Clock arrival from the pins (ps)
    :header-rows: 1
@@ -332,27 +334,20 @@ the means of the early and late arrival, from the flow's final stage of the layo
      - ``clk``, tile pins
      - ``clk``, bank pins (estimate)
    * - SS
-     - 373.0
-     - 356.3
-     - 198.9 to 224.1
-     - 397.9 to 415.3
-   * - TT
-     - 277.6
-     - 262.1
-     - 147.3 to 173.6
-     - 297.6 to 311.1
+     - 390.2
+     - 395.5
+     - 202.0 to 220.8
+     - 316.9 to 391.3
    * - FF
-     - 223.6
-     - 206.4
-     - 118.2 to 144.4
-     - 238.6 to 252.0
+     - 233.9
+     - 229.6
+     - 120.8 to 140.9
+     - 196.6 to 240.8
 
-The flow's tree report for that stage gives 254.6 ps of ``clk`` skew at SS, which is the planned spread between the
-tile pins and the banks, and 61.3 ps of ``ctl_clk`` skew, both with the OCV derates and without common-path credit.
-Sign-off of the top (whole run on the layout of 944576b) extracts the wires afresh and reads the mean arrival at SS
-as 372.9 ps for ``clk`` and 356.3 ps for ``ctl_clk``, a clock latency of 373 ps, 56 ps of skew among the top's
-registers, and 29 ps of port skew. The port skew is the largest distance of a register on a port path from the mean
-arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 33.8 ps at TT.
+Sign-off of the top (whole run under the release bars on the layout of 939af34) extracts the wires afresh and reads
+the mean arrival at SS as 390.2 ps for ``clk`` and 395.4 ps for ``ctl_clk``, a clock latency of 395 ps, 50 ps of skew
+among the top's registers, and 22 ps of port skew. The port skew is the largest distance of a register on a port path
+from the mean arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 33.2 ps at TT.
 
 Resets
 ======

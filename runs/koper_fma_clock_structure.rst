@@ -241,3 +241,75 @@ The bank inputs and the scan links fell as the plan derived. Three classes grew,
 should: the tile boundary (373 buffers on 183 nets between the spine and the tiles, whose cause was not traced), the
 register paths inside the top (median derated window 15.7 ps against 14.2), and the ports, where the bundle0
 capture gate stayed behind the mean.
+
+After: release 1.1 against 1.0
+==============================
+
+The release run of 939af34 (make signoff record) rebuilt both levels from a clean clone; the top's final DEF equals the
+working build's. Its whole sign-off runs, under the release bars, read:
+
+::
+
+   SIGNOFF PASS fma_slot: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Release 1.1 against 1.0 (ps, mW, um2)
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (944576b)
+     - 1.1 (939af34)
+     - aim of 1.1
+   * - hold buffers at the top (hold-classes)
+     - 4,954 (410.3 um2)
+     - 4,380 (372.5 um2)
+     - at most 2,400, no class grown: not met
+   * - top power at the workload (sign-off)
+     - 81.06
+     - 80.88
+     - lower: met
+   * - of which clock network, hold buffers, the rest of the top's own cells
+     - 4.64, 1.32, 31.54
+     - 4.91, 1.22, 31.19
+     -
+   * - clk register arrival at SS (mean) and skew
+     - 373.0, 56.1
+     - 390.2, 50.1
+     - lower: not met
+   * - clk register arrival at FF (mean) and skew
+     - 223.6, 49.8
+     - 233.9, 40.9
+     -
+   * - clock cells at the top: clk buffers, area
+     - 841, 140.4
+     - 816, 161.1
+     -
+   * - setup at SS: tile, top, flat
+     - +9.5, +59.5, +41.4
+     - +9.5, +50.1, +41.4
+     - at least +30 and +20: met
+   * - hold at FF: tile, top, flat
+     - +9.0, +7.1, +7.1
+     - +9.0, +7.8, +8.9
+     - positive: met
+   * - flat crossings at SS, setup and hold: clk to ctl_clk, ctl_clk to clk
+     - +380.5, +67.0; +136.5, +100.4
+     - +356.4, +40.0; +155.6, +107.2
+     - positive: met
+   * - flat crossings at FF, hold: clk to ctl_clk, ctl_clk to clk
+     - +39.3, +32.4
+     - +21.3, +42.4
+     - positive: met
+   * - port skew at the top
+     - 28.9
+     - 22.0
+     -
+   * - IR drop at the top
+     - 0.98%
+     - 1.01%
+     -
+
+The power fell by 0.17 mW: the hold buffers by 0.10 and the rest of the top's cells by 0.35, while the clock network,
+now of BUFx8 and BUFx12 with the banks' larger buffers, took 0.27 more. What was not done: the structure with the
+first tree's cells was not made to route, and the seven further DRC draws that 1.1 asked for were cut to two
+(DRC coverage record).

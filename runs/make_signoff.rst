@@ -132,3 +132,63 @@ The own checks read the following:
 - Correlation: every one of the 80 endpoints of each level is within 3 ps of its sign-off run.
 - Hand-off: the views were built into ``build/handoff`` with their manifest, every hand-off SDC was read in the open
   timer with no error and no unmatched object, and the damaged SDC was refused.
+
+
+Release 1.1
+===========
+
+``make signoff SIGNOFF_JOBS=8`` ran in a fresh clone of 939af34, the release commit, placed beside the working
+checkout so that the sign-off command compared the lock, with ``build/`` a link to an empty folder. From this release
+on, make signoff runs each level's sign-off under the release bars (``signoff run --release``), and the tool refuses
+``--record`` in such a run, so the record check compared the figures with those of ``runs/signoff.csv`` from 1.0
+and passed within its 2% bar. The tile's final DEF came out byte-identical to 1.0's and the top's to the working
+build's. The run started at 21:03 and ended at 22:55, 112 minutes, while two drc draws ran on six other cores
+(DRC coverage record); the tile's sign-off run took 9 minutes and the top's 73.
+
+.. code-block:: text
+
+   build_fma_slot                       pass
+   build_tile_views                     pass
+   build_koper_fma                      pass
+   build_views                          pass
+   signoff_fma_slot                     pass
+   signoff_koper_fma                    pass
+   fma_slot_scan-sim                    pass
+   fma_slot_scan-sim-bad                pass
+   fma_slot_slvt-share                  pass
+   fma_slot_slvt-share-bad              pass
+   fma_slot_check-layout                pass
+   fma_slot_check-layout-bad            pass
+   fma_slot_correlation                 pass
+   fma_slot_correlation-bad             pass
+   koper_fma_scan-sim                   pass
+   koper_fma_scan-sim-bad               pass
+   koper_fma_slvt-share                 pass
+   koper_fma_slvt-share-bad             pass
+   koper_fma_x-check                    pass
+   koper_fma_x-check-bad                pass
+   koper_fma_x-check-netlist            pass
+   koper_fma_x-check-netlist-bad        pass
+   koper_fma_flat-timing                pass
+   koper_fma_flat-timing-bad            pass
+   koper_fma_check-layout               pass
+   koper_fma_check-layout-bad           pass
+   koper_fma_correlation                pass
+   koper_fma_correlation-bad            pass
+   koper_fma_hold-classes               pass
+   koper_fma_clock-figures              pass
+   koper_fma_clock-figures-bad          pass
+   handoff                              pass
+   handoff_check_bad                    pass
+   signoff: 33 steps, 0 failed
+
+Both sign-off runs read SIGNOFF PASS with the release bars applied:
+
+::
+
+   SIGNOFF PASS fma_slot: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks of both levels and the bad cases that each must refuse passed, among them the top's hold buffers by
+class and its clock figures (clock structure record), and each of the twelve hand-off SDC files was read in the open
+timer with no error and no unmatched object.

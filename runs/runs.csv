@@ -58,3 +58,5 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,939af34,global_route,,,,2,,,clock structure C (939af34 with the banks built as skew by the tree builder): 5591 hold buffers at global route; register arrival 412.4 ps; overflow refused
 2026-12-24,koper_fma,939af34,global_route,,,,2,,,clock structure D (939af34 with the 1.0 tree of BUFx4 to BUFx12): 3636 hold buffers at global route; register arrival 368.3 ps; overflow in the first feeder refused
 2026-12-24,koper_fma,939af34,global_route,,,,1,,,clock structure D0 (939af34 with the 1.0 tree and the 1.0 scan order): 4450 hold buffers at global route; overflow beside the load registers refused
+2026-12-24,both,939af34,make_signoff,0.050133,,0.007795,,0,9783,release 1.1 from a clean clone beside the working checkout: 33 steps pass in 112 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars with the lock compared; 4380 hold buffers at the top; top power 80.88 mW
+2026-12-24,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 4 and 5 on the 1.1 top: 122 of 608 windows each, 232 of 608 with the release run
