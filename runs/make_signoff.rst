@@ -192,3 +192,18 @@ Both sign-off runs read SIGNOFF PASS with the release bars applied:
 The own checks of both levels and the bad cases that each must refuse passed, among them the top's hold buffers by
 class and its clock figures (clock structure record), and each of the twelve hand-off SDC files was read in the open
 timer with no error and no unmatched object.
+
+The record of 1.1's figures was written afterwards by a run of the top's layout checks and timing with ``--record``
+(``signoff run signoff/koper_fma.toml --record --only placement,routing,power,slack``) in the working checkout, whose
+top layout is the release run's (same final DEF). All four checks passed and the eight figures written to
+``runs/signoff.csv`` equal the release run's (cell area 9,782.6 um2, wire length 1,110,620 um, power 80.882 mW,
+setup slack +50.1 ps and hold slack +7.8 ps). The tile's figures are unchanged from 1.0, since its layout is the
+same. The run took 31 minutes on three cores beside four drc draws.
+
+::
+
+   PASS  placement    4 of 4 items passed, 146 s
+   PASS  slack        36 of 36 items passed, 1550 s
+   PASS  routing      6 of 6 items passed, 1701 s
+   PASS  power        4 of 4 items passed, 1868 s
+   N/A   record       8 figures were written to runs/signoff.csv, not compared
