@@ -175,6 +175,43 @@ Structure D reached the lowest count and an insertion delay below 1.0's, but nei
 no change to the floorplan or the routing margins was made for it within this release. Structure B is kept: it is
 the best of those that route, and it is the one that the release run signs off.
 
+Structure D and the first feeder's routes
+-----------------------------------------
+
+Structure D was built again from the committed scripts with BUFx4 added to the tree's cells, and its global routes
+came out as before: 3,636 hold buffers, register arrival 368.3 ps at SS, and 2 tracks over capacity after the last
+full pass. Every crowded gcell edge of D, D0 and of B's first pass lies between x = 66 and 91 um and y = 67 and
+97 um, where the first feeder's crossbar carries the bank words east to slots 1 to 3. The router rates the tightest
+gcells there at 116 to 117% of what detailed routing can fill in every structure. The worst edges sit on the column
+of a VDD strap on M5 (x = 80.2 um), whose via stacks reach down to every VDD rail, in the rows where the VDD and VSS
+straps on M6 run side by side: there an edge keeps 15 to 18 horizontal tracks, against 22 to 26 one gcell away.
+B cleared its crowded edges in the full pass by a margin of one track, so the routability of a tree in this
+floorplan turns on a track or two.
+
+Two fixes were tried on D in scratch copies of the flow, judged at global route, and neither was kept.
+
+.. list-table:: Tries on structure D (global route)
+   :header-rows: 1
+
+   * - try
+     - tracks over capacity at the end
+     - result
+   * - cells within 2 um of each crowded edge padded by one site on each side and legalized before each full pass,
+       in up to three rounds (172, then 184 cells)
+     - 1
+     - the last crowded edge moved along the strap's column from y = 81.5 to 84.4 um and stayed
+   * - the same within 5 um (603 to 1,143 cells)
+     - 1
+     - no better, and the worst path from tile to spine lost 13 ps
+   * - the VSS straps on M6 moved half a pitch (2.7 um) from the VDD straps, as the M5 straps already are
+     - 1
+     - a new placement, whose crowded edges lay at x = 66 to 91 um again; B on the same grid also overflowed by
+       1 track, and its worst path from spine to tile fell to -4.1 ps at global route
+
+Padding spreads the cells but leaves the wires that cross the strap's column where they are, and the split straps
+change the placement of every structure. A floorplan that gives the first feeder's crossbar more horizontal tracks is
+the change that remains; it was not made within this release.
+
 Structure B, as kept
 ====================
 
@@ -238,9 +275,35 @@ leaves against 1,250 with the leaves in placed order, but most now join siblings
      -
 
 The bank inputs and the scan links fell as the plan derived. Three classes grew, against the release's aim that none
-should: the tile boundary (373 buffers on 183 nets between the spine and the tiles, whose cause was not traced), the
-register paths inside the top (median derated window 15.7 ps against 14.2), and the ports, where the bundle0
-capture gate stayed behind the mean.
+should: the tile boundary (373 buffers on 183 nets), the register paths inside the top (median derated window 15.7 ps
+against 14.2) and the ports, where the bundle0 capture gate stayed behind the mean.
+
+Every buffer of the tile boundary class lies on a ``gang_sec_sum`` output of a tile, into the ``normal_coarse``
+registers of its processor's gang network: 160 behind slot 1 of the two processors, 22 behind slot 2 and one behind
+slot 0. The path below was timed at FF on the final layouts of 1.0 and 1.1 in a scratch session of the layout tool,
+with the extracted parasitics. The tile's clock pin is three buffers from the port in both trees, but the gang's
+normalizer gate is one buffer deeper in the tree of BUFx8 and BUFx12, so the capture clock moved 17 ps later against
+the launch. In 1.0 that path held without a buffer. The higher register arrival at SS and the growth of the register paths
+inside the top were not traced sink by sink.
+
+.. list-table:: Hold path from ``u_proc0_slot1/gang_sec_sum[16]`` to ``u_proc0_gang.normal_coarse[69]`` at FF (ps)
+   :header-rows: 1
+
+   * - layout
+     - tile clock pin
+     - gang register clock
+     - buffers from the port to the gang's gate
+     - hold buffers on the path
+   * - 1.0 (944576b)
+     - 111.5
+     - 230.6
+     - 4
+     - 0
+   * - 1.1 (939af34)
+     - 113.9
+     - 250.1
+     - 5
+     - 1
 
 After: release 1.1 against 1.0
 ==============================

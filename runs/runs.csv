@@ -60,3 +60,6 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,939af34,global_route,,,,1,,,clock structure D0 (939af34 with the 1.0 tree and the 1.0 scan order): 4450 hold buffers at global route; overflow beside the load registers refused
 2026-12-24,both,939af34,make_signoff,0.050133,,0.007795,,0,9783,release 1.1 from a clean clone beside the working checkout: 33 steps pass in 112 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars with the lock compared; 4380 hold buffers at the top; top power 80.88 mW
 2026-12-24,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 4 and 5 on the 1.1 top: 122 of 608 windows each, 232 of 608 with the release run
+2026-12-24,koper_fma,7157f3b,global_route,,,,1,,,clock structure D (BUFx4 added to the tree) with the cells beside each crowded edge padded by a site and legalized before each full pass (reach 2 um then 5 um; scratch copy): the last crowded edge moved along the VDD strap column at x = 80 um and stayed; not kept
+2026-12-24,koper_fma,7157f3b,global_route,,,,1,,,clock structures B and D with the VSS straps on M6 half a pitch from the VDD straps (scratch copies): both overflow by 1 track in the first feeder; B's worst spine to tile path -4.1 ps; not kept
+2026-12-25,koper_fma,7157f3b,record,0.050133,,0.007795,,,9783,sign-off placement routing power and slack with --record on the 1.1 top layout (same final DEF as the release run): 4 checks pass; runs/signoff.csv now holds 1.1's figures
