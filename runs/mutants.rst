@@ -125,3 +125,19 @@ the new tests reach none of them:
 
 Coverage passed on both levels before and after, with no exclusion. The five branches left in the tile all select
 the high lead in the rounder, which no case reached.
+
+Release 1.1
+-----------
+
+The top's whole run in the release run of 1.1 (make signoff record) passed with 26 of 30 (86.7 %). It drew the
+rounder's middle-lead term again, and this time the equivalence proof of that mutant stopped at its time limit with no
+verdict (its log in the run's ``mutants/proofs`` is empty), so the mutant counts as a survivor::
+
+    PASS  mutants      2 of 2 items passed, 3691 s
+            note: survivor 24 (all): rtl/slot_round.sv:33: '~window[26]' stuck at 1, in the logic of u_proc0_slot1.u_round.lead_middle
+
+This is the eighth survivor of the first table. With ``~window[26]`` held at 1, ``lead_middle`` follows
+``window[25]`` alone, and it differs only where ``window[26]`` is set. There ``lead_high`` is set too, and every
+select of the fraction, guard bit, exponent field and the tiny and huge flags takes ``lead_high`` first, while the
+sticky term reads ``lead_high | lead_middle``, which is 1 either way. No port can see it, so no test can catch it, and
+it stands as a listed survivor. The testbench is locked for 1.1 and was not changed.
