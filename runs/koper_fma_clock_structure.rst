@@ -185,8 +185,8 @@ full pass. Every crowded gcell edge of D, D0 and of B's first pass lies between 
 gcells there at 116 to 117% of what detailed routing can fill in every structure. The worst edges sit on the column
 of a VDD strap on M5 (x = 80.2 um), whose via stacks reach down to every VDD rail, in the rows where the VDD and VSS
 straps on M6 run side by side: there an edge keeps 15 to 18 horizontal tracks, against 22 to 26 one gcell away.
-B cleared its crowded edges in the full pass by a margin of one track, so the routability of a tree in this
-floorplan turns on a track or two.
+B's first pass left 2 tracks over capacity there too, and 3 after repair, which its last full pass cleared, so
+whether a tree routes in this floorplan turns on a track or two.
 
 Two fixes were tried on D in scratch copies of the flow, judged at global route, and neither was kept.
 
