@@ -56,9 +56,10 @@ Release 1.1
 ===========
 
 The top's layout of 1.1 (939af34) differs from 1.0's in its clock tree, hold buffers and scan links, so its windows
-were judged afresh: by the release run's whole sign-off and by the drc check alone with seeds 4 and 5 on the same
-layout in the working build (``signoff run signoff/koper_fma.toml --only drc --seed N -j 3``). The tile's layout is
-that of 1.0 and stays judged whole.
+were judged afresh: by the release run's whole sign-off and by the drc check alone with eleven further seeds
+(``signoff run signoff/koper_fma.toml --only drc --seed N -j 3``, each with its own output folder). Seeds 4 and 5
+ran on the working build and seeds 6 to 14 in the release run's clean clone of 939af34, on its build; both hold the
+same final top layout (the same DEF). The tile's layout is that of 1.0 and stays judged whole.
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +80,49 @@ that of 1.0 and stays judged whole.
      - 122 of 608
      - 0
      - 112,636
+   * - seed 6
+     - 122 of 608
+     - 0
+     - 113,525
+   * - seed 7
+     - 122 of 608
+     - 0
+     - 113,613
+   * - seed 8
+     - 122 of 608
+     - 0
+     - 113,403
+   * - seed 9
+     - 122 of 608
+     - 0
+     - 114,800
+   * - seed 10
+     - 122 of 608
+     - 0
+     - 112,756
+   * - seed 11
+     - 122 of 608
+     - 0
+     - 113,518
+   * - seed 12
+     - 122 of 608
+     - 0
+     - 113,998
+   * - seed 13
+     - 122 of 608
+     - 0
+     - 112,899
+   * - seed 14
+     - 122 of 608
+     - 0
+     - 111,595
 
 ::
 
-    drc coverage: 232 of 608 windows of 10 um judged, 38.2% of the die (376.7 x 159.0 um)
+    drc coverage: 373 of 608 windows of 10 um judged, 61.3% of the die (376.7 x 159.0 um)
 
-Every run passed. Release 1.1 asked for at least seven further draws so that the judged share rises well above 1.0's;
-two were run, each taking about 100 minutes on three cores beside the release run, so the share stays near 1.0's and
-376 windows of the 1.1 top are unchecked.
+Every run passed, with no marker judged, so no closure item came from the further draws. The release run with the
+first seven further draws (seeds 4 to 10) judged 337 windows (55.4%), and seeds 11 to 14 added 36, against 239 windows
+(39.3%) on 1.0's layout. The draws overlap far more than independent fifths of the die would, so each new seed adds
+fewer windows. The other 235 windows of the 1.1 top, 38.7% of its die, are unchecked. Each draw took 80 to 95 minutes
+on three cores, four or five of them side by side.

@@ -374,5 +374,5 @@ working build's. Its whole sign-off runs, under the release bars, read:
 
 The power fell by 0.17 mW: the hold buffers by 0.10 and the rest of the top's cells by 0.35, while the clock network,
 now of BUFx8 and BUFx12 with the banks' larger buffers, took 0.27 more. What was not done: the structure with the
-first tree's cells was not made to route, and the seven further DRC draws that 1.1 asked for were cut to two
-(DRC coverage record).
+first tree's cells was not made to route (see structure D above). Eleven further DRC draws on the 1.1 top found no
+marker and bring the judged share to 61.3% (DRC coverage record).

@@ -63,3 +63,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,7157f3b,global_route,,,,1,,,clock structure D (BUFx4 added to the tree) with the cells beside each crowded edge padded by a site and legalized before each full pass (reach 2 um then 5 um; scratch copy): the last crowded edge moved along the VDD strap column at x = 80 um and stayed; not kept
 2026-12-24,koper_fma,7157f3b,global_route,,,,1,,,clock structures B and D with the VSS straps on M6 half a pitch from the VDD straps (scratch copies): both overflow by 1 track in the first feeder; B's worst spine to tile path -4.1 ps; not kept
 2026-12-25,koper_fma,7157f3b,record,0.050133,,0.007795,,,9783,sign-off placement routing power and slack with --record on the 1.1 top layout (same final DEF as the release run): 4 checks pass; runs/signoff.csv now holds 1.1's figures
+2026-12-25,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 6 to 14 on the 1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run and seeds 4 and 5, 373 of 608 windows (61.3%)
