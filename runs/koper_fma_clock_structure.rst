@@ -305,6 +305,132 @@ inside the top were not traced sink by sink.
      - 5
      - 1
 
+Second build: structure B on narrower M6 straps
+===============================================
+
+The first build of 1.1 missed the lower insertion delay. Its tree was walked from the port on the final layout of
+939af34, cell by cell, with the extracted parasitics at SS. Nearly every register of the top is gated and sits eight
+cells below the port, where the tile pins sit three below it. The root buffer stands 83 um from the port, its net
+runs to the middle of the spine, and the second level parted three ways across 215 um (x = 72 to 287 um): that one
+net carries 310 um of wire and 53 fF, and its hop took 67 to 81 ps. The third level came at 200 to 210 ps, the gates
+at 270 to 300 ps, and the 384 registers of the first feeder's odd-word gate lie over 45 x 42 um, so that the gate's
+buffer and its leaves took 85 ps more. The top's registers, not the tile pins, set the figure: the tiles' registers
+came out about 20 ps ahead of the top's.
+
+Each idea below was judged in a scratch copy of the flow at 2afbb55 at the tree stage and at global route, and the
+last ones to the final layout. The rebuild of B gave the release's figures exactly.
+
+.. list-table:: Tries on the tree and the grid (register arrival at SS at the tree stage; hold buffers at global route)
+   :header-rows: 1
+
+   * - try
+     - arrival
+     - hold buffers
+     - overflow
+     - result
+   * - every clock gate upsized from ICGx1 to ICGx4 (ICGx2) ahead of the tree
+     - 375.2 (368.2)
+     - 3,702 (3,130)
+     - 1 (2)
+     - the tree builder still built eight and nine levels; the first feeder overflowed
+   * - each gate copied per placed cluster of 32 (24) registers, 325 (460) copies
+     - 377.4 (359.3)
+     - 4,056 (3,701)
+     - 3 (1)
+     - overflowed; on the new grid below the builder went to nine levels, up to 442.8 ps
+   * - core M6 straps 0.16 um wide instead of 0.288 um, structure B as released
+     - 369.0
+     - 4,117
+     - 0
+     - kept
+   * - the same grid with ICGx2 (ICGx4) gates
+     - 384.2 (420.2)
+     - 4,175 (4,234)
+     - 0
+     - later and more buffers
+   * - the same grid with structure D (BUFx4 in the tree), and D with ICGx2 gates
+     - 372.0, 386.9
+     - 4,110, 3,541
+     - 2, 0
+     - D still overflows by 2 tracks, and D with ICGx2 is later
+   * - the kept grid and tree, with the five trunk nets given twice the width and spacing on M6 and M7
+     - 352.4
+     - 4,084 at the end
+     - 0
+     - 377.5 ps at the final extraction and ``ctl_clk`` 33 ps behind, so not kept
+
+The grid change answers the crowded gcells of the first feeder. A pair of 0.288 um M6 straps with their 0.096 um
+gap spans 0.672 um, more than a gcell row (0.57 um), so that each such row lost every M6 track across the whole core,
+and the worst edges lay where that row crosses an M5 strap's via column. At 0.16 um (the next width that the rules
+allow) the pair spans 0.416 um. Three structures on the new grid routed without overflow after repair, where none of
+the changed trees had on the old one, so the grid was kept.
+
+On the new grid the placement changed, and the tree builder's second level parted in two near the middle of the
+spine (x = 133 and 211 um), a hop of 46 ps. The third level came at about 165 ps and the gates at 250 to 270 ps, and
+the registers at a mean of 368.8 ps at SS (218.2 at FF) in the flow's final report. The structure is B as released,
+so the gain comes from the tree that the builder made on the new placement and can move by about 20 ps with a new
+placement. The hang by arrival came out worse on this tree: four of the sixteen banks reached their 75 ps lead
+within 10 ps, twelve came out between 2.8 ps late and 43.5 ps early, and the ``bundle0`` capture gate stayed 25.3 ps
+late (the ``load`` gate 5.8 ps early).
+
+.. list-table:: Hold buffers of the second build by class (hold-classes on the working build of the new grid; ps at FF, um2)
+   :header-rows: 1
+
+   * - class
+     - nets
+     - buffers (first build, 1.0)
+     - area
+     - skew FF
+     - derated FF
+   * - scan links in the top
+     - 311
+     - 404 (437, 1,017)
+     - 32.5
+     - 2.2
+     - 14.4
+   * - scan links, top and tiles
+     - 0
+     - 0 (39, 5)
+     - 0.0
+     -
+     -
+   * - bank inputs
+     - 35
+     - 71 (49, 809)
+     - 6.1
+     - -2.4
+     - 11.5
+   * - tiles and spine
+     - 0
+     - 0 (373, 0)
+     - 0.0
+     -
+     -
+   * - other paths in the top
+     - 1,263
+     - 2,309 (1,901, 1,632)
+     - 196.6
+     - 5.6
+     - 22.7
+   * - ports
+     - 494
+     - 1,333 (1,581, 1,491)
+     - 119.5
+     -
+     -
+   * - total
+     - 2,103
+     - 4,117 (4,380, 4,954)
+     - 354.6
+     -
+     -
+
+Against 1.0, one class grew: the register paths inside the top, whose median derated window at FF rose from 14.2 to
+22.7 ps with 5.6 ps of skew. The tile boundary class is empty on this layout; the ``gang_sec_sum`` path that needed them in the
+first build was not traced again. The ports took fewer buffers than in either build before, although the
+``bundle0`` gate is later than planned. The aim of 2,400 buffers is missed by 1,717, after the structures that the
+release's stopping rule allows.
+
 After: release 1.1 against 1.0
 ==============================
 

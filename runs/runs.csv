@@ -64,3 +64,12 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,7157f3b,global_route,,,,1,,,clock structures B and D with the VSS straps on M6 half a pitch from the VDD straps (scratch copies): both overflow by 1 track in the first feeder; B's worst spine to tile path -4.1 ps; not kept
 2026-12-25,koper_fma,7157f3b,record,0.050133,,0.007795,,,9783,sign-off placement routing power and slack with --record on the 1.1 top layout (same final DEF as the release run): 4 checks pass; runs/signoff.csv now holds 1.1's figures
 2026-12-25,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 6 to 14 on the 1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run and seeds 4 and 5, 373 of 608 windows (61.3%)
+2026-12-25,koper_fma,2afbb55,global_route,,,,0,,,structure B rebuilt from the committed scripts in a scratch copy: register arrival 390.7 ps at the tree stage and 4380 hold buffers at global route as in the release; the build is repeatable
+2026-12-25,koper_fma,2afbb55,global_route,,,,1,,,B with every top clock gate upsized from ICGx1 to ICGx4 (ICGx2) before the tree (scratch copies): 375.2 (368.2) ps at the tree stage; 3702 (3130) hold buffers; overflow 1 (2) in the first feeder; not kept
+2026-12-25,koper_fma,2afbb55,global_route,,,,3,,,B with each top clock gate copied per placed cluster of 32 (24) registers (325 and 460 copies; scratch copies): 377.4 (359.3) ps at the tree stage; 4056 (3701) hold buffers; overflow 3 (1); not kept
+2026-12-25,koper_fma,2afbb55,global_route,,,,0,,,M6 straps of the core narrowed from 0.288 to 0.16 um (scratch copy) with structure B: no overflow; 369.0 ps at the tree stage; 4117 hold buffers; kept
+2026-12-25,koper_fma,2afbb55,global_route,,,,0,,,0.16 um M6 straps with gates upsized to ICGx2 (ICGx4) (scratch copies): 384.2 (420.2) ps at the tree stage; 4175 (4234) hold buffers; no overflow after repair; not kept
+2026-12-25,koper_fma,2afbb55,global_route,,,,2,,,0.16 um M6 straps with structure D (BUFx4 in the tree) and with D and ICGx2 (scratch copies): 372.0 and 386.9 ps at the tree stage; 4110 and 3541 hold buffers; overflow 2 and 0; not kept
+2026-12-25,koper_fma,2afbb55,clock_tree,,,,,,,0.16 um M6 straps with gate copies per 24 (32) registers (scratch copies): the tree builder went to nine levels with latencies up to 442.8 (385.9) ps; with the trunk nets on M6 and M7 as well, 413.9 ps; not kept
+2026-12-25,koper_fma,2afbb55,final,0.0694,0,0.0058,0,0,9841,0.16 um M6 straps with structure B and its five trunk nets given a double-width rule on M6 and M7 (scratch copy): 352.4 ps at the tree stage but 377.5 ps at the final extraction, with ctl_clk 33 ps behind; 4084 hold buffers; not kept
+2026-12-25,koper_fma,2afbb55,final,0.0480,0,0.0067,0,0,9830,0.16 um M6 straps with structure B to the final layout (scratch copy; the working build from the committed grid gives the same final DEF): clk registers at 368.8 ps at SS and 218.2 at FF; 4117 hold buffers; 0 routing violations
