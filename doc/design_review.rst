@@ -5,8 +5,7 @@ koper-fma design review
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it.
 Every finding below was shown with a failing case. Findings 1 to 9 came from the review of the first plan and findings
 10 to 13 from the review of the fixed plan. Findings 15 to 19 came from the review of the clock structure of release
-1.1, which read only the requirements and the plan, and findings 20 to 24 from the review of its clock figures and
-power grid as changed for the second build of 1.1. The fix is what the design does now.
+1.1, which read only the requirements and the plan. The fix is what the design does now.
 
 .. list-table::
    :header-rows: 1
@@ -164,36 +163,3 @@ power grid as changed for the second build of 1.1. The fix is what the design do
      - The plan states that every port budget of both clocks counts from a register at the mean clock arrival, as the
        constraints set it, and the integration notes give the block's insertion delay.
      - Port budgets in the top's whole sign-off run, and the hand-off constraints read in the open timer.
-   * - 20
-     - The plan's insertion delay (369 ps at SS, 218 ps at FF) and tile pin arrivals were cited to the clock structure
-       record, which then held only the first build's 390 ps and no run of the new grid.
-     - medium
-     - The clock structure record gives the build on the new grid with its tree levels and clock figures, and
-       ``signoff/pending`` and the run table were brought up to date.
-     - ``make clock-figures`` in the release run.
-   * - 21
-     - The 30 ps skew bound is about 18 ps at FF, and registers under different leaves part about 100 ps above them
-       at FF (10 ps of derate window), so the hold rule of 10 ps cannot hold between leaves.
-     - medium
-     - The plan states that the rule holds within one leaf only, and that paths between leaves and gates keep hold
-       buffers.
-     - ``make hold-classes`` (skew and derated window of each class) on the final layout.
-   * - 22
-     - The levels did not add up to the mean: gates at 250 to 265 ps and the last 100 ps gave 350 to 365 ps against
-       369 ps, leaving out the gate's own 20 ps; the gang compress gates hang a level higher than stated.
-     - low
-     - The derivation counts each gate's 20 ps and names the compress gates.
-     - ``make clock-figures`` in the release run.
-   * - 23
-     - On the new tree no bank reached its 75 ps lead within 5 ps (one of them 9.6 ps behind the registers at FF), and
-       the ``bundle0_*`` capture gate stayed 25.3 ps behind the mean against 20 ps ahead.
-     - medium
-     - The group table gives the leads reached, and the plan states that those banks' inputs and the ``bundle0_*``
-       inputs keep hold buffers. The tap reach was not changed.
-     - ``make hold-classes`` (bank inputs, ports), port skew and hold at FF in the top's whole sign-off run.
-   * - 24
-     - The power section named the core's M5 and M6 straps below the mesh but not the M7 straps that carry the mesh
-       down to them and to the tiles.
-     - low
-     - The M7 straps are named with their width and pitch.
-     - The drop check (ir) in the top's whole sign-off run.

@@ -117,60 +117,39 @@ that insertion delay to the top.
 The top's ``clk`` enters at the west edge. The tree builder builds the trunk and branches from the port with BUFx8 and
 BUFx12 cells only, estimated on M5, and takes each tile's clock pin as a sink with the insertion delay of its view,
 so that the tile pins are clocked about 153 ps before the top's registers and the registers on both sides of every
-tile pin are level. BUFx4 is left out, which at the tree stage left about a tenth fewer hold buffers.
+tile pin are level. BUFx4 is left out, which at the tree stage left about a tenth fewer hold buffers. The top's
+registers come out at a mean arrival of about 390 ps (225 ps at FF) within a 30 ps skew bound. The tile pins set that
+figure, because the trunk reaches the last tile pin about 215 ps after the port and the tile adds its own 153 ps.
+It is about 18 ps later than the first tree's, so the aim of a lower insertion delay is not met. The groups below
+hang on this tree.
 
-Nearly every register of the top is gated, and most sit eight cells below the port: the root buffer, three trunk
-levels, a leaf buffer, their clock gate, and the gate's own buffer and leaf. These set the insertion delay. The root
-stands about 65 um from the port, and its net crosses to the middle of the spine, where the tree parts in two. The
-third level is reached about 165 ps after the port, the leaves at 215 to 235 ps and the gates at 250 to 270 ps. Each
-gate adds about 20 ps, and because a gate's registers are spread over up to 45 um of the feeder or the gang network,
-the two levels behind it take about 85 ps more. The registers come out at a mean of about 369 ps (218 ps at FF). The
-gang networks' compress gates (362 registers each) hang one level higher, on a third-level net, and are level with
-the rest through their longer branches. The tile pins hang on the third level at 209 to 219 ps, so that the tiles'
-registers, 153 ps further on, are level with the top's. Where the tree builder parted the tree three ways across
-215 um at its second level, that one hop took 67 to 81 ps against 46 ps, and the registers came out about 21 ps
-later. The split follows the placement, so this figure can move by about 20 ps between placements (clock structure
-record).
-
-The tree is built to a 30 ps skew bound at SS, about 18 ps at FF, and registers under different leaves part at a
-third-level net some 100 ps above them at FF, a derate window of about 10 ps. The hold rule above therefore holds only
-between registers of one leaf. Paths joined by little logic between registers of different leaves, and between
-different gates, keep hold buffers, and the hold buffers by class in the clock structure record count them. The
-groups below hang on this tree.
-
-.. list-table:: Clock groups of the top (reached: at the tree stage of the release layout, SS)
+.. list-table:: Clock groups of the top
    :header-rows: 1
 
    * - group
      - sinks
      - where it hangs
      - built to, against the mean register arrival
-     - reached
    * - tile pins
      - the eight ``clk`` pins
      - trunk
      - 153 ps early, the tile's insertion delay
-     - 150 to 160 ps early
    * - port capture
      - the gates of the ``bundle0_*`` and ``load_*`` capture registers
      - the tree net whose arrival is nearest the target
      - 20 ps early
-     - ``load_*`` 5.8 ps early, ``bundle0_*`` 25.3 ps late
    * - banks
      - each bank's ``rclk`` and ``wclk``, through a BUFx12 of its own beside the pins
      - the tree net whose arrival is nearest the target
      - 75 ps early
-     - 2.8 ps late to 84.5 ps early, four within 10 ps of the lead
    * - other gates and registers
      - every other clock gate and ungated register
      - tree builder's clusters
      - level, within the skew bound
-     - within the bound
    * - ``ctl_clk`` registers
      - the debug slave and the control reset synchronizer
      - own tree at the west end, with a delay chain at its root
      - level
-     - 2.6 ps late
 
 The operand feeder's odd-word registers (``odd_word``) take the high half of every operand word from the word
 registers (``stored``) at edge 3 through a single inverter. Built freely, the word gates and the odd gate hang on
@@ -190,9 +169,7 @@ gates of ``bundle0_*`` (at the west end) and of ``load_*`` (in the middle of the
 bit. A full cure would need about 55 ps at SS, and port registers must stay within 30 ps of the mean arrival at every
 corner. The registers behind the capture registers lose the same 12 ps of hold at FF, and each capture gate's enable
 (``bundle0_valid``, ``load_valid``) loses 20 ps of setup, as does each port's data. ``bundle1_*`` crosses the die to
-the east end, and its wire delay covers its hold. On the tree of the release layout, no net within the 26 ps bound and the reach brought
-the ``bundle0_*`` gate ahead: it stayed 25.3 ps behind the mean, within the port skew bar, and those inputs keep about
-five hold buffers a bit.
+the east end, and its wire delay covers its hold.
 
 A bank's inputs have a 50 ps hold time, 55 ps with the derate of its typical-only view, against about 40 ps of
 clock-to-output and logic from the registers that drive them at FF. With the 8 ps uncertainty, a 15 ps window and the
@@ -200,9 +177,7 @@ clock-to-output and logic from the registers that drive them at FF. With the 8 p
 (about 46 ps at FF). The bank's read data leaves 218 ps after its clock, so its readers lose nothing, and the write
 paths from registers beside the bank have the cycle less 75 ps. The bank's
 clock pins load 25 fF each, so each bank has its own BUFx12 beside its pin edge. Its source is chosen from the tree
-nets within 80 um by their arrival, and chosen again twice with the arrival measured after each move. On the tree
-of the release layout, no net within that reach arrived early enough for most banks: twelve of the sixteen came out
-between 2.8 ps late and 43.5 ps early, and their inputs keep hold buffers.
+nets within 80 um by their arrival, and chosen again twice with the arrival measured after each move.
 
 Scan links join flip-flops in the order of their chain. Once the tree stands, each chain keeps its flip-flops and
 takes them leaf net by leaf net, with the leaves of one branch together, so that a link between two leaves mostly
@@ -344,10 +319,7 @@ The top's M8 and M9 mesh carries both rails and is fed at bump positions. It con
 and to the spine's lower straps and rails. Because M8 and M9 are no better conductors than the lower layers in this
 kit, their straps are 2 um wide, the largest width the rules allow, every 10 um for each rail. The bumps stand on a
 checkerboard centred on the die with 16 um pads, each rail's bumps 50 um apart along a row and the rows 50 um apart,
-the rails alternating along a row so that both reach every edge. Below the mesh, M7 straps 0.544 um wide every
-10.8 um for each rail run over the whole die and carry the mesh down to the tiles' M6 supply pins and to the core's
-M5 and M6 straps, every 5.4 um for each rail. Its M6 straps are 0.16 um wide, narrower than the tile's, because a pair of 0.288 um
-straps covered a whole gcell row and left the first feeder's crossbar short of horizontal tracks. Static IR drop is at most 2% per rail, and because the drops of the two
+the rails alternating along a row so that both reach every edge. Static IR drop is at most 2% per rail, and because the drops of the two
 levels add, it is shared out as 0.5% inside the tile and 1.5% at the top. Each SRAM macro is assumed to draw 1.5 mW
 (an estimate, because the macros have no power model), 24 mW for the sixteen. The kit's view of the bank carries
 placeholder power tables, so the power and drop analyses read a copy of it without them and add the 1.5 mW. The logic's power comes from the

@@ -305,8 +305,8 @@ inside the top were not traced sink by sink.
      - 5
      - 1
 
-Second build: structure B on narrower M6 straps
-===============================================
+Second build: tries on the grid, the placement and the repairs
+==============================================================
 
 The first build of 1.1 missed the lower insertion delay. Its tree was walked from the port on the final layout of
 939af34, cell by cell, with the extracted parasitics at SS. Nearly every register of the top is gated and sits eight
@@ -317,10 +317,10 @@ at 270 to 300 ps, and the 384 registers of the first feeder's odd-word gate lie 
 buffer and its leaves took 85 ps more. The top's registers, not the tile pins, set the figure: the tiles' registers
 came out about 20 ps ahead of the top's.
 
-Each idea below was judged in a scratch copy of the flow at 2afbb55 at the tree stage and at global route, and the
-last ones to the final layout. The rebuild of B gave the release's figures exactly.
+Each idea below was judged in a scratch copy of the flow at 2afbb55 or 448ad19 at the tree stage and at global route, and the
+promising ones to the final layout. The rebuild of B gave the release's figures exactly.
 
-.. list-table:: Tries on the tree and the grid (register arrival at SS at the tree stage; hold buffers at global route)
+.. list-table:: Tries on the tree, the grid and the placement (register arrival at SS at the tree stage; hold buffers at global route)
    :header-rows: 1
 
    * - try
@@ -338,11 +338,11 @@ last ones to the final layout. The rebuild of B gave the release's figures exact
      - 4,056 (3,701)
      - 3 (1)
      - overflowed; on the new grid below the builder went to nine levels, up to 442.8 ps
-   * - core M6 straps 0.16 um wide instead of 0.288 um, structure B as released
+   * - core M6 straps 0.16 um wide instead of 0.288 um, structure B as released (g0)
      - 369.0
      - 4,117
      - 0
-     - kept
+     - signed off, but over 1.0's power (below)
    * - the same grid with ICGx2 (ICGx4) gates
      - 384.2 (420.2)
      - 4,175 (4,234)
@@ -353,83 +353,77 @@ last ones to the final layout. The rebuild of B gave the release's figures exact
      - 4,110, 3,541
      - 2, 0
      - D still overflows by 2 tracks, and D with ICGx2 is later
-   * - the kept grid and tree, with the five trunk nets given twice the width and spacing on M6 and M7
+   * - g0 with its five trunk nets given twice the width and spacing on M6 and M7
      - 352.4
      - 4,084 at the end
      - 0
-     - 377.5 ps at the final extraction and ``ctl_clk`` 33 ps behind, so not kept
+     - 377.5 ps at the final extraction and ``ctl_clk`` 33 ps behind
+   * - g0 with setup repair at global route on the failing ends alone
+     - 369.0
+     - about 4,100
+     - 1
+     - the first feeder overflowed again
+   * - a density screen of 30% over each feeder's crossbar band (25 x 32 um) in global placement, on the 0.16 um
+       grid with that repair (s1)
+     - 374.8
+     - 4,047
+     - 0
+     - signed-off checks of power and slack read +29.2 ps and 81.29 mW (below)
+   * - the same screens on the 0.288 um grid (s2), and each with structure D
+     - 366.5; D 405.5 and 373.5
+     - 5,241; D 6,199 and 5,305
+     - 0
+     - routes, but with more hold buffers than 1.0
+   * - s1 with the global-route repair aiming at 20 ps and the routed layout repaired to +35 ps
+     - 374.8
+     - 4,682 at the end
+     - 0
+     - setup +43.4 ps and hold +13.3 ps in the flow; power not measured
 
-The grid change answers the crowded gcells of the first feeder. A pair of 0.288 um M6 straps with their 0.096 um
-gap spans 0.672 um, more than a gcell row (0.57 um), so that each such row lost every M6 track across the whole core,
-and the worst edges lay where that row crosses an M5 strap's via column. At 0.16 um (the next width that the rules
-allow) the pair spans 0.416 um. Three structures on the new grid routed without overflow after repair, where none of
-the changed trees had on the old one, so the grid was kept.
+The narrower straps answer the crowded gcells of the first feeder in part. A pair of 0.288 um M6 straps with their
+0.096 um gap spans 0.672 um, more than a gcell row (0.57 um), so each such row lost every M6 track across the whole
+core, and the worst edges lay where that row crosses an M5 strap's via column. At 0.16 um, the next width that the
+rules allow, the pair spans 0.416 um, and B routed on it. Its repairs then moved the crowded edges along the first
+feeder, and a change of the repair alone brought them back. Only the density screens spread the crossbar enough
+that every try on them routed globally without overflow at the first pass.
 
-On the new grid the placement changed, and the tree builder's second level parted in two near the middle of the
-spine (x = 133 and 211 um), a hop of 46 ps. The third level came at about 165 ps and the gates at 250 to 270 ps, and
-the registers at a mean of 368.8 ps at SS (218.2 at FF) in the flow's final report. The structure is B as released,
-so the gain comes from the tree that the builder made on the new placement and can move by about 20 ps with a new
-placement. The hang by arrival came out worse on this tree: four of the sixteen banks reached their 75 ps lead
-within 10 ps, twelve came out between 2.8 ps late and 43.5 ps early, and the ``bundle0`` capture gate stayed 25.3 ps
-late (the ``load`` gate 5.8 ps early).
+Layout g0 (B on the 0.16 um straps, committed as 2d47f32 and 448ad19) was built to the end, and a whole sign-off run
+of the top on it under the release bars read ``SIGNOFF PASS koper_fma: 30 passed``. Its registers are clocked at a
+mean of 368.8 ps at SS (218.2 at FF), with setup +48.0 ps, hold +6.4 ps, IR drop 1.14%, port skew 24.5 ps and
+4,117 hold buffers. Its power at the workload read 81.240 mW, over 1.0's 81.06 mW and 1.1's 80.88 mW.
 
-.. list-table:: Hold buffers of the second build by class (hold-classes on the working build of the new grid; ps at FF, um2)
+.. list-table:: Power of the top's own cells at the workload, first build against g0 (sign-off runs, mW)
    :header-rows: 1
 
-   * - class
-     - nets
-     - buffers (first build, 1.0)
-     - area
-     - skew FF
-     - derated FF
-   * - scan links in the top
-     - 311
-     - 404 (437, 1,017)
-     - 32.5
-     - 2.2
-     - 14.4
-   * - scan links, top and tiles
-     - 0
-     - 0 (39, 5)
-     - 0.0
-     -
-     -
-   * - bank inputs
-     - 35
-     - 71 (49, 809)
-     - 6.1
-     - -2.4
-     - 11.5
-   * - tiles and spine
-     - 0
-     - 0 (373, 0)
-     - 0.0
-     -
-     -
-   * - other paths in the top
-     - 1,263
-     - 2,309 (1,901, 1,632)
-     - 196.6
-     - 5.6
-     - 22.7
-   * - ports
-     - 494
-     - 1,333 (1,581, 1,491)
-     - 119.5
-     -
-     -
-   * - total
-     - 2,103
-     - 4,117 (4,380, 4,954)
-     - 354.6
-     -
-     -
+   * - part
+     - 1.1 (939af34)
+     - g0
+   * - clock network (``clk`` and ``ctl_clk``)
+     - 4.91
+     - 5.00
+   * - hold buffers
+     - 1.22
+     - 1.08
+   * - setup repair buffers
+     - 2.31
+     - 2.53
+   * - synthesized logic and the rest
+     - 28.88
+     - 29.07
+   * - all the top's cells
+     - 37.32
+     - 37.68
 
-Against 1.0, one class grew: the register paths inside the top, whose median derated window at FF rose from 14.2 to
-22.7 ps with 5.6 ps of skew. The tile boundary class is empty on this layout; the ``gang_sec_sum`` path that needed them in the
-first build was not traced again. The ports took fewer buffers than in either build before, although the
-``bundle0`` gate is later than planned. The aim of 2,400 buffers is missed by 1,717, after the structures that the
-release's stopping rule allows.
+The wire capacitance rose from 205.6 to 208.3 pF although the wire got shorter (1,110,623 to 1,107,155 um), as the
+routes moved to M6 (231,189 to 277,452 um), and the setup repair at global route sized 1,551 cells up on routes
+that read setup some 40 ps worse than the routed layout. Repairing only the failing ends there did not bring the
+power down (s1 read 81.292 mW in the sign-off power check), so that sizing was not the main cause. The cause was
+not traced further. A recovery of area on the routed layout at a 35 ps floor
+was undone by the repair itself, because it lost more slack than it gained. The power at the workload on the
+narrower straps was therefore over 1.0's in every layout measured, and the release's power aim outranks its
+insertion-delay aim, so neither g0 nor the screens were released. The grid and the plan returned to 939af34's, and
+release 1.1 stays 939af34. The plan's text for g0 was reviewed twice by a fresh reviewer (eleven findings, among them
+that the bank leads at FF fall short of the 48 ps the banks need), and was withdrawn with the build.
 
 After: release 1.1 against 1.0
 ==============================

@@ -33,7 +33,7 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,9863241,detail_route,0.0380,0.0,0.0077,,0,10419,extracted; routed repair found nothing under its 5 ps hold floor
 2026-12-24,koper_fma,9863241,final,0.0380,0.0,0.0077,,0,10419,three corners; hold at SS 0.0218; 68457 cells besides taps and fill
 2026-12-24,koper_fma,9863241,flat,0.0202,0.0,0.0092,,,,both levels flat at SS and FF in both modes; worst register path inside a tile
-2026-12-24,koper_fma,9863241,signoff,,,,,,10419,whole run unfinished at landing: slack 36 of 36, routing and power pass; electrical port_buffers fails (21 ports); drc gatesim ir mutants levels unjudged
+2026-12-24,koper_fma,9863241,signoff,,,,,,10419,"whole run unfinished at landing: slack 36 of 36, routing and power pass; electrical port_buffers fails (21 ports); drc gatesim ir mutants levels unjudged"
 2026-12-24,koper_fma,9863241,slvt_share,,,,,,,own check: 3681 SLVT cells of 154419 in the top and eight tiles (2.4%)
 2026-12-24,fma_slot,ac6402d,signoff,0.010657,,0.012089,,0,1456,whole run SIGNOFF PASS on six cores in 13 minutes; figures recorded
 2026-12-24,koper_fma,16849fa,global_route,0.0187,0.0,0.0041,0,,,port buffers; chains by clock leaf; M5 straps apart; rows 3.5 um from tile pins; 1 track after repair cleared by routing all nets again
@@ -44,32 +44,39 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-24,koper_fma,9ec6df2,slvt_share,,,,,,,own check: 3874 SLVT cells of 147411 in the top and eight tiles (2.6%)
 2026-12-24,koper_fma,9ec6df2,signoff,0.043111,,0.007272,,0,9835,whole run: 28 checks pass (ir VDD 0.98% VSS 0.90%; drc; levels); electrical failed only on its stale pending row
 2026-12-24,both,905efef,make_signoff,0.043111,,0.007272,,0,9835,clean checkout: 24 steps pass; SIGNOFF PASS fma_slot and koper_fma (lock N/A outside the workspace); DEFs identical to the working build
-2026-12-24,koper_fma,ae87b7d,signoff,0.043111,,0.007272,,0,9835,whole run SIGNOFF PASS in the working tree, lock compared; figures as recorded before
+2026-12-24,koper_fma,ae87b7d,signoff,0.043111,,0.007272,,0,9835,"whole run SIGNOFF PASS in the working tree, lock compared; figures as recorded before"
 2026-12-24,fma_slot,944576b,eco,0.0095,,0.0090,,,,flow timing correlated to sign-off: routed repair finds nothing to repair
 2026-12-24,fma_slot,944576b,signoff,0.009488,,0.009043,,0,1430,whole run SIGNOFF PASS under the limits of the RTL freeze; 80 worst endpoints within 0.6 ps of the flow
-2026-12-24,fma_slot,944576b,drc_seeds,,,,,0,,drc alone with seeds 2 and 3: 28 of 28 windows each, 0 markers
+2026-12-24,fma_slot,944576b,drc_seeds,,,,,0,,"drc alone with seeds 2 and 3: 28 of 28 windows each, 0 markers"
 2026-12-24,koper_fma,944576b,final,0.0594,,0.0071,0,0,9848,rebuilt on the correlated flow: eco nothing to repair; 4954 hold buffers
 2026-12-24,koper_fma,944576b,flat_timing,0.0414,,0.0071,,,,own check: register paths at SS and FF; crossings +380.5/+67.0 and +136.5/+100.4 at SS
-2026-12-24,koper_fma,944576b,signoff,0.05954,,0.007139,,0,9848,whole run SIGNOFF PASS in the working tree, lock compared; 80 worst endpoints within 0.2 ps of the flow
-2026-12-24,koper_fma,944576b,drc_seeds,,,,,0,,drc alone with seeds 2 and 3: 122 of 608 windows each, 239 of 608 over three runs
+2026-12-24,koper_fma,944576b,signoff,0.05954,,0.007139,,0,9848,"whole run SIGNOFF PASS in the working tree, lock compared; 80 worst endpoints within 0.2 ps of the flow"
+2026-12-24,koper_fma,944576b,drc_seeds,,,,,0,,"drc alone with seeds 2 and 3: 122 of 608 windows each, 239 of 608 over three runs"
 2026-12-24,both,90fecbb,make_signoff,0.05954,,0.007139,,0,9848,release 1.0 from a clean clone beside the working checkout: 30 steps pass in 80 minutes; SIGNOFF PASS fma_slot and koper_fma with the lock compared; DEFs identical to the working build; hand-off views built and read
 2026-12-24,koper_fma,939af34,final,0.0595,0,0.0054,0,0,9901,clock structure A (939af34 with each feeder's word and odd gates on one buffer of their own): 4829 hold buffers; register arrival 388.6 ps at SS
-2026-12-24,koper_fma,939af34,final,0.0502,0,0.0080,0,0,9782,clock structure B (939af34 as committed), kept for release 1.1: 4380 hold buffers; register arrival 390.7 ps at SS
+2026-12-24,koper_fma,939af34,final,0.0502,0,0.0080,0,0,9782,"clock structure B (939af34 as committed), kept for release 1.1: 4380 hold buffers; register arrival 390.7 ps at SS"
 2026-12-24,koper_fma,939af34,global_route,,,,2,,,clock structure C (939af34 with the banks built as skew by the tree builder): 5591 hold buffers at global route; register arrival 412.4 ps; overflow refused
 2026-12-24,koper_fma,939af34,global_route,,,,2,,,clock structure D (939af34 with the 1.0 tree of BUFx4 to BUFx12): 3636 hold buffers at global route; register arrival 368.3 ps; overflow in the first feeder refused
 2026-12-24,koper_fma,939af34,global_route,,,,1,,,clock structure D0 (939af34 with the 1.0 tree and the 1.0 scan order): 4450 hold buffers at global route; overflow beside the load registers refused
 2026-12-24,both,939af34,make_signoff,0.050133,,0.007795,,0,9783,release 1.1 from a clean clone beside the working checkout: 33 steps pass in 112 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars with the lock compared; 4380 hold buffers at the top; top power 80.88 mW
-2026-12-24,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 4 and 5 on the 1.1 top: 122 of 608 windows each, 232 of 608 with the release run
+2026-12-24,koper_fma,939af34,drc_seeds,,,,,0,,"drc alone with seeds 4 and 5 on the 1.1 top: 122 of 608 windows each, 232 of 608 with the release run"
 2026-12-24,koper_fma,7157f3b,global_route,,,,1,,,clock structure D (BUFx4 added to the tree) with the cells beside each crowded edge padded by a site and legalized before each full pass (reach 2 um then 5 um; scratch copy): the last crowded edge moved along the VDD strap column at x = 80 um and stayed; not kept
 2026-12-24,koper_fma,7157f3b,global_route,,,,1,,,clock structures B and D with the VSS straps on M6 half a pitch from the VDD straps (scratch copies): both overflow by 1 track in the first feeder; B's worst spine to tile path -4.1 ps; not kept
 2026-12-25,koper_fma,7157f3b,record,0.050133,,0.007795,,,9783,sign-off placement routing power and slack with --record on the 1.1 top layout (same final DEF as the release run): 4 checks pass; runs/signoff.csv now holds 1.1's figures
-2026-12-25,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 6 to 14 on the 1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run and seeds 4 and 5, 373 of 608 windows (61.3%)
+2026-12-25,koper_fma,939af34,drc_seeds,,,,,0,,"drc alone with seeds 6 to 14 on the 1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run and seeds 4 and 5, 373 of 608 windows (61.3%)"
 2026-12-25,koper_fma,2afbb55,global_route,,,,0,,,structure B rebuilt from the committed scripts in a scratch copy: register arrival 390.7 ps at the tree stage and 4380 hold buffers at global route as in the release; the build is repeatable
 2026-12-25,koper_fma,2afbb55,global_route,,,,1,,,B with every top clock gate upsized from ICGx1 to ICGx4 (ICGx2) before the tree (scratch copies): 375.2 (368.2) ps at the tree stage; 3702 (3130) hold buffers; overflow 1 (2) in the first feeder; not kept
 2026-12-25,koper_fma,2afbb55,global_route,,,,3,,,B with each top clock gate copied per placed cluster of 32 (24) registers (325 and 460 copies; scratch copies): 377.4 (359.3) ps at the tree stage; 4056 (3701) hold buffers; overflow 3 (1); not kept
-2026-12-25,koper_fma,2afbb55,global_route,,,,0,,,M6 straps of the core narrowed from 0.288 to 0.16 um (scratch copy) with structure B: no overflow; 369.0 ps at the tree stage; 4117 hold buffers; kept
+2026-12-25,koper_fma,2afbb55,global_route,,,,0,,,M6 straps of the core narrowed from 0.288 to 0.16 um (scratch copy) with structure B: no overflow; 369.0 ps at the tree stage; 4117 hold buffers; built to the end as layout g0
 2026-12-25,koper_fma,2afbb55,global_route,,,,0,,,0.16 um M6 straps with gates upsized to ICGx2 (ICGx4) (scratch copies): 384.2 (420.2) ps at the tree stage; 4175 (4234) hold buffers; no overflow after repair; not kept
 2026-12-25,koper_fma,2afbb55,global_route,,,,2,,,0.16 um M6 straps with structure D (BUFx4 in the tree) and with D and ICGx2 (scratch copies): 372.0 and 386.9 ps at the tree stage; 4110 and 3541 hold buffers; overflow 2 and 0; not kept
-2026-12-25,koper_fma,2afbb55,clock_tree,,,,,,,0.16 um M6 straps with gate copies per 24 (32) registers (scratch copies): the tree builder went to nine levels with latencies up to 442.8 (385.9) ps; with the trunk nets on M6 and M7 as well, 413.9 ps; not kept
-2026-12-25,koper_fma,2afbb55,final,0.0694,0,0.0058,0,0,9841,0.16 um M6 straps with structure B and its five trunk nets given a double-width rule on M6 and M7 (scratch copy): 352.4 ps at the tree stage but 377.5 ps at the final extraction, with ctl_clk 33 ps behind; 4084 hold buffers; not kept
-2026-12-25,koper_fma,2afbb55,final,0.0480,0,0.0067,0,0,9830,0.16 um M6 straps with structure B to the final layout (scratch copy; the working build from the committed grid gives the same final DEF): clk registers at 368.8 ps at SS and 218.2 at FF; 4117 hold buffers; 0 routing violations
+2026-12-25,koper_fma,2afbb55,clock_tree,,,,,,,"0.16 um M6 straps with gate copies per 24 (32) registers (scratch copies): the tree builder went to nine levels with latencies up to 442.8 (385.9) ps; with the trunk nets on M6 and M7 as well, 413.9 ps; not kept"
+2026-12-25,koper_fma,2afbb55,final,0.0694,0,0.0058,0,0,9841,"0.16 um M6 straps with structure B and its five trunk nets given a double-width rule on M6 and M7 (scratch copy): 352.4 ps at the tree stage but 377.5 ps at the final extraction, with ctl_clk 33 ps behind; 4084 hold buffers; not kept"
+2026-12-25,koper_fma,2afbb55,final,0.0480,0,0.0067,0,0,9830,0.16 um M6 straps with structure B to the final layout (g0; the working build from the committed grid gives the same final DEF): clk registers at 368.8 ps at SS and 218.2 at FF; 4117 hold buffers; 0 routing violations
+2026-12-25,koper_fma,448ad19,signoff,0.04801,,0.006446,,0,9831,whole sign-off of the top on layout g0 under the release bars: SIGNOFF PASS (30 passed); power 81.240 mW over 1.0's 81.06; clk registers 368.8 ps at SS; IR drop 1.14%; not released
+2026-12-25,koper_fma,448ad19,global_route,,,,1,,,g0 with setup repair at global route on the failing ends alone (scratch copy): 6 cells sized instead of 1722; overflow 1 in the first feeder; the same with M2 and M3 reserve at 20% also overflow 1; not kept
+2026-12-25,koper_fma,448ad19,eco,0.0451,,0.0068,0,0,9831,g0 with an area recovery on the routed layout at a 35 ps setup floor (scratch copy): the round resized 4200 cells and was undone by the repair as a loss; not kept
+2026-12-25,koper_fma,448ad19,final,0.0292,0,0.0055,0,0,,density screens of 30% over both feeders' crossbar bands in global placement on the 0.16 um grid with setup repair at global route on failing ends alone (s1; scratch copy): no overflow at any pass; clk registers 366.8 ps; 4047 hold buffers; sign-off power and slack checks: 81.292 mW and +29.2 ps; not released
+2026-12-25,koper_fma,448ad19,global_route,,,,0,,,the same screens on the 0.288 um grid (s2) and each screen layout with structure D (scratch copies): all route; 366.5 ps with 5241 hold buffers on the 0.288 um grid; D 405.5 and 373.5 ps with 6199 and 5305; not kept
+2026-12-25,koper_fma,448ad19,final,0.0434,0,0.0133,0,0,,s1 with the global-route setup repair aiming at 20 ps and the routed layout repaired to +35 ps (scratch copy): clk registers 367.1 ps; 4682 hold buffers; power not measured; not released
+2026-12-25,koper_fma,448ad19,revert,,,,,,,grid and plan back to 939af34's: on the 0.16 um straps the top's power at the workload read over 1.0's in every layout measured; release 1.1 stays 939af34

@@ -14,9 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 and straps on M5 and M6 serve the spine and the bank ends as in the tile, but the M5
 # straps of the two rails stand half a pitch apart. Each M5 strap takes an M4 pad at every rail of its net,
 # and with the pair side by side one gcell column lost nearly half of its M4 tracks, which left the only
-# overflow of the global routes on those columns beside the feeders' crossbars. The M6 straps are 0.16 um
-# wide, not the tile's 0.288: a pair of the wider straps covered a whole gcell row, and the first feeder's
-# crossbar ran one or two tracks short where such a row crosses an M5 strap. M7 straps run over the whole
+# overflow of the global routes on those columns beside the feeders' crossbars. M7 straps run over the whole
 # die, the tiles included, and carry the M8 and M9 mesh down to the tiles' M6 straps.
 # M8 and M9 carry no signals, and the kit gives them the sheet resistance of the lower layers, so their
 # straps are as wide as the rules allow (2 um) and every 10 um for each rail. Straps of 1.6 um every 25 um
@@ -26,7 +24,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch $mesh_pitch -offset 4.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $mesh_pitch -offset 4.0 -extend_to_boundary
