@@ -283,8 +283,37 @@ registers of its processor's gang network: 160 behind slot 1 of the two processo
 slot 0. The path below was timed at FF on the final layouts of 1.0 and 1.1 in a scratch session of the layout tool,
 with the extracted parasitics. The tile's clock pin is three buffers from the port in both trees, but the gang's
 normalizer gate is one buffer deeper in the tree of BUFx8 and BUFx12, so the capture clock moved 17 ps later against
-the launch. In 1.0 that path held without a buffer. The higher register arrival at SS and the growth of the register paths
-inside the top were not traced sink by sink.
+the launch. In 1.0 that path held without a buffer. The higher register arrival at SS is traced under the second build
+below.
+
+The register paths inside the top were traced by the groups of launching and capturing registers that
+``make hold-classes`` writes for each class (its six largest groups, 1,102 of 1,632 buffers in 1.0 and 1,338 of
+1,901 in 1.1). Most of the growth lies in the operand feeders, where each odd-word register takes the high half of
+its word register through one inverter:
+
+.. list-table:: Largest groups of register paths inside the top (hold-classes groups; ps at FF)
+   :header-rows: 1
+
+   * - launching to capturing registers
+     - 1.0: nets, buffers, derated window
+     - 1.1: nets, buffers, derated window
+   * - feeder ``stored`` to ``odd_word``
+     - 481, 489, 13.2
+     - 672, 847, 14.5
+   * - ``u_debug.request_data`` to ``u_debug.bank_data``
+     - 26, 212, 54.2
+     - 26, 131, 45.9
+   * - writeback ``hop_dst`` to ``hop_dst``
+     - 42, 82, 20.8
+     - 59, 113, 21.5
+   * - export ``stored`` to ``exp_data``
+     - not among the six
+     - 94, 108, 22.2
+
+The feeders' word and odd-word gates sit on branches of the tree builder's clusters in both trees. In 1.1 their median
+derated window at FF is 1.3 ps wider, which puts 191 more of these bits over the hold margin: the 358 buffers added
+there are more than the class grew in all (269). The debug slave's ``request_data`` to ``bank_data`` paths gave back 81, with
+their skew at FF down from 27.2 to 16.2 ps.
 
 .. list-table:: Hold path from ``u_proc0_slot1/gang_sec_sum[16]`` to ``u_proc0_gang.normal_coarse[69]`` at FF (ps)
    :header-rows: 1
