@@ -116,13 +116,44 @@ same final top layout (the same DEF). The tile's layout is that of 1.0 and stays
      - 122 of 608
      - 0
      - 111,595
+   * - seed 15
+     - 122 of 608
+     - 0
+     - 114,550
+   * - seed 16
+     - 122 of 608
+     - 0
+     - 113,227
+   * - seed 17
+     - 122 of 608
+     - 0
+     - 112,928
+   * - seed 18
+     - 122 of 608
+     - 0
+     - 112,521
 
 ::
 
-    drc coverage: 373 of 608 windows of 10 um judged, 61.3% of the die (376.7 x 159.0 um)
+    drc coverage: 373 of 608 windows of 10 um judged, 61.3% of the die (376.7 x 159.0 um)   (release run, seeds 4 to 14)
+    drc coverage: 398 of 608 windows of 10 um judged, 65.5% of the die (376.7 x 159.0 um)   (release run, seeds 4 to 18)
 
 Every run passed, with no marker judged, so no closure item came from the further draws. The release run with the
 first seven further draws (seeds 4 to 10) judged 337 windows (55.4%), and seeds 11 to 14 added 36, against 239 windows
 (39.3%) on 1.0's layout. The draws overlap far more than independent fifths of the die would, so each new seed adds
-fewer windows. The other 235 windows of the 1.1 top, 38.7% of its die, are unchecked. Each draw took 80 to 95 minutes
+fewer windows. Seeds 15 to 18 ran in the same clean clone, four side by side on three cores each, in 81 to 83 minutes, and added
+25 windows. The other 210 windows of the 1.1 top, 34.5% of its die, are unchecked. Each draw took 80 to 95 minutes
 on three cores, four or five of them side by side.
+
+Placing the windows
+-------------------
+
+The window GDS files of seeds 4 to 14 were removed for disk space after their count, and their reports remain. The
+script therefore places a window either by the cut shapes of its GDS or, where that file is gone, by the markers of
+its report: the window is the one whose area with its 1 um halo holds every shape or marker, and among several such,
+the one that holds the most of them. Stock markers lie in every window drawn so far. The first rule of the script,
+the most common left edge of the cut shapes, put window 121 of seed 15 at the west edge one column too far east,
+beside another window of the same run, and the script stopped on the two windows at one place. With the rule above
+both ways agree on all 610 windows of the release run and seeds 15 to 18, the draws up to seed 14 give the 373
+windows counted before, and the tile's runs give 28 of 28. A report without markers, and a folder with neither
+window GDS nor reports, are refused.

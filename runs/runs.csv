@@ -80,3 +80,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,koper_fma,448ad19,global_route,,,,0,,,the same screens on the 0.288 um grid (s2) and each screen layout with structure D (scratch copies): all route; 366.5 ps with 5241 hold buffers on the 0.288 um grid; D 405.5 and 373.5 ps with 6199 and 5305; not kept
 2026-12-25,koper_fma,448ad19,final,0.0434,0,0.0133,0,0,,s1 with the global-route setup repair aiming at 20 ps and the routed layout repaired to +35 ps (scratch copy): clk registers 367.1 ps; 4682 hold buffers; power not measured; not released
 2026-12-25,koper_fma,448ad19,revert,,,,,,,grid and plan back to 939af34's: on the 0.16 um straps the top's power at the workload read over 1.0's in every layout measured; release 1.1 stays 939af34
+2026-12-25,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 15 to 18 on the 1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run and seeds 4 to 14: 398 of 608 windows (65.5%)

@@ -14,13 +14,33 @@ BOUNDARY = (235, 0)
 CUTS = {21, 25, 35, 45, 55, 65, 75, 85}
 
 
+HALO_UM = 1.0
+
+
+def place(xs, ys, die):
+    """Column and row of the one window whose area with its halo holds every point; among several, the one that
+    holds the most points without the halo."""
+    columns, rows = math.ceil(die.width() / WINDOW_UM), math.ceil(die.height() / WINDOW_UM)
+    pitch_x, pitch_y = die.width() / columns, die.height() / rows
+
+    def best(values, pitch, count):
+        fits = [index for index in range(count)
+                if min(values) >= index * pitch - HALO_UM and max(values) <= (index + 1) * pitch + HALO_UM]
+        if not fits:
+            return None
+        return max(fits, key=lambda index: sum(index * pitch <= value < (index + 1) * pitch for value in values))
+
+    column, row = best(xs, pitch_x, columns), best(ys, pitch_y, rows)
+    return None if column is None or row is None else (column, row)
+
+
 def window_of(path):
-    """The die and the window's column and row; the deck's windows split the die evenly, with a halo of under 1 um."""
+    """The die and the window's column and row, from the cut shapes that the window clips; cells reach past them."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
     die = None
-    lefts, bottoms = [], []
+    xs, ys = [], []
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         region = db.Region(top.begin_shapes_rec(index))
@@ -30,33 +50,26 @@ def window_of(path):
         if (info.layer, info.datatype) == BOUNDARY:
             die = box
         elif info.layer in CUTS and info.datatype == 0 and box.width() <= 1.2 * WINDOW_UM and box.height() <= 1.2 * WINDOW_UM:
-            lefts.append(round(box.left, 1))
-            bottoms.append(round(box.bottom, 1))
-    if die is None or not lefts:
+            xs += [box.left, box.right]
+            ys += [box.bottom, box.top]
+    if die is None or not xs:
         raise SystemExit(f"{path}: no die boundary or no cut inside one window")
-    columns, rows = math.ceil(die.width() / WINDOW_UM), math.ceil(die.height() / WINDOW_UM)
-    left = max(set(lefts), key=lefts.count)
-    bottom = max(set(bottoms), key=bottoms.count)
-    return die, (int((left + 1.0) // (die.width() / columns)), int((bottom + 1.0) // (die.height() / rows)))
+    window = place(xs, ys, die)
+    if window is None:
+        raise SystemExit(f"{path}: cut shapes spread over more than one window")
+    return die, window
 
 
 def window_of_report(path, die):
-    """The window's column and row from the markers of its report, for a run whose window GDS files are gone.
-    Every marker of a window lies within the window or its halo of under 1 um, so most of them fall in its own
-    column and row, and together they span little more than one window."""
+    """The window's column and row from the markers of its report, for a run whose window GDS files are gone."""
     text = open(path).read()
     points = re.findall(r"<value>[a-z-]+: \(([-\d.]+),([-\d.]+)", text)
     if not points:
         raise SystemExit(f"{path}: no marker to place the window by")
-    columns, rows = math.ceil(die.width() / WINDOW_UM), math.ceil(die.height() / WINDOW_UM)
-    places = [(min(int(float(x) // (die.width() / columns)), columns - 1), min(int(float(y) // (die.height() / rows)), rows - 1))
-              for x, y in points]
-    place = max(set(places), key=places.count)
-    xs = [float(x) for x, _ in points]
-    ys = [float(y) for _, y in points]
-    if places.count(place) <= len(places) / 2 or max(xs) - min(xs) > WINDOW_UM + 2.0 or max(ys) - min(ys) > WINDOW_UM + 2.0:
-        raise SystemExit(f"{path}: markers spread over {len(set(places))} windows")
-    return place
+    window = place([float(x) for x, _ in points], [float(y) for _, y in points], die)
+    if window is None:
+        raise SystemExit(f"{path}: markers spread over more than one window")
+    return window
 
 
 def windows_by_name(folder, pattern):
