@@ -5,7 +5,9 @@ koper-fma design review
 The plan was reviewed before design work by reviewers who had no part in it, each working concrete cases through it.
 Every finding below was shown with a failing case. Findings 1 to 9 came from the review of the first plan and findings
 10 to 13 from the review of the fixed plan. Findings 15 to 19 came from the review of the clock structure of release
-1.1, which read only the requirements and the plan. The fix is what the design does now.
+1.1, which read only the requirements and the plan. Findings 20 to 26 came from the review of the SLVT trunk of the
+top's clock tree, which read the requirements, the plan, the clock structure record and the kit's Liberty tables, and
+applied the swap by hand to the netlist of 1.1's first build. The fix is what the design does now.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +165,55 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
      - The plan states that every port budget of both clocks counts from a register at the mean clock arrival, as the
        constraints set it, and the integration notes give the block's insertion delay.
      - Port budgets in the top's whole sign-off run, and the hand-off constraints read in the open timer.
+   * - 20
+     - The buffer that drives a tile's clock pin drives no other buffer and stays LVT, so a tile pin gains only two
+       swapped cells against five or six on a top register's path. Worked on 1.1's first tree, the tiles' registers
+       would come out about 31 ps later than the top's at SS and 13 ps at FF, which costs setup on the paths out of
+       the tiles and hold on the paths into them, and the plan did not say so.
+     - high
+     - The plan states the measured shift. The tile pins move 10 to 19 ps at SS and up to 6 ps at FF, so the tiles'
+       registers, about 29 ps ahead of the top's in the LVT tree, are level with them at SS and move about 10 ps
+       later against them at FF. Both directions are timed and repaired with the tiles' views.
+     - Flat timing of both levels at SS and FF (tile to spine, spine to tile) and ``make hold-classes`` (tiles and
+       spine).
+   * - 21
+     - The 45 ps saving assumed five swapped BUFx12 on every path. On 1.1's tree 5,673 of 13,084 registers sit
+       behind six swapped cells, a BUFx8 saves 10.7 ps, and the wires do not change, so the mean and the FF figure
+       could not be read from the derivation.
+     - medium
+     - The plan gives five or six swapped cells a path and the measured mean arrival, 347 ps at SS and 221 ps at FF.
+     - ``make clock-figures`` at SS and FF on the final layout.
+   * - 22
+     - Registers behind five and behind six swapped cells differ by about 9 ps at SS and 4 ps at FF after the tree
+       builder has balanced them, and the plan's 30 ps skew bound had read 50 ps at SS in 1.1's first build.
+     - medium
+     - The plan names 30 ps as the tree builder's target and states the difference that the swap adds. The measured
+       skew stands in the clock structure record.
+     - ``make hold-classes`` (skew at FF of each class) and ``make clock-figures``, and the top's whole sign-off run.
+   * - 23
+     - The plan said a bank built 75 ps ahead at SS is about 46 ps ahead at FF, but 1.1's best banks read 33 to 37 ps
+       at FF and nine read -7 to 15 ps. Seven banks hang below fewer swapped cells than the registers and would lose
+       about 13 ps at SS unless hung again.
+     - medium
+     - The banks are hung by arrival after the swap. The plan gives the leads reached (1 to 84 ps at SS, -4 to 55 ps
+       at FF) and says that the inputs that fall short take hold buffers.
+     - ``make hold-classes`` (bank inputs) and hold at FF in the top's whole sign-off run.
+   * - 24
+     - ``ctl_clk`` is balanced at SS by a chain of LVT BUFx4 cells, which shrinks less at FF than the swapped trunk,
+       so its registers come out earlier than the ``clk`` registers at FF.
+     - low
+     - The plan states the offset, about 22 ps at FF and 10 ps at SS. Both crossings keep positive hold.
+     - Flat timing of the crossings in both directions at SS and FF.
+   * - 25
+     - The plan cited 0.5 mW for an all-SLVT tree from a record that held no such figure, and gave no cost for the
+       swap itself, against 0.18 mW of margin under 1.0's power.
+     - medium
+     - The clock structure record holds the all-SLVT layout's sign-off power, and the plan gives the swap's own cost,
+       about 0.1 mW.
+     - Sign-off power at the workload in the top's whole sign-off run.
+   * - 26
+     - The Vt plan named only the trunk, while the rule in Clocking also swaps the buffers behind the gates, a few
+       leaf buffers and one buffer of the ``ctl_clk`` tree.
+     - low
+     - The rule is stated once, in Clocking, and the Vt plan refers to it.
+     - The own SLVT share check on the final layout.

@@ -114,14 +114,38 @@ The tile builds its own tree from its ``clk`` pin: a root buffer, one level to t
 behind each gate. Its registers are clocked 140 to 176 ps after the pin (153 ps mean), and its timing view states
 that insertion delay to the top.
 
-The top's ``clk`` enters at the west edge. The tree builder builds the trunk and branches from the port with BUFx8 and
-BUFx12 cells only, estimated on M5, and takes each tile's clock pin as a sink with the insertion delay of its view,
-so that the tile pins are clocked about 153 ps before the top's registers and the registers on both sides of every
-tile pin are level. BUFx4 is left out, which at the tree stage left about a tenth fewer hold buffers. The top's
-registers come out at a mean arrival of about 390 ps (225 ps at FF) within a 30 ps skew bound. The tile pins set that
-figure, because the trunk reaches the last tile pin about 215 ps after the port and the tile adds its own 153 ps.
-It is about 18 ps later than the first tree's, so the aim of a lower insertion delay is not met. The groups below
-hang on this tree.
+The top's ``clk`` enters at the west edge. The tree builder builds the trunk and branches from the port with LVT
+BUFx8 and BUFx12 cells only, estimated on M5, and takes each tile's clock pin as a sink with the insertion delay of its
+view, so that the tile pins are clocked about 153 ps before the top's registers and the registers on both sides of
+every tile pin are level. BUFx4 is left out, which at the tree stage left about a tenth fewer hold buffers.
+
+A register of the top sits eight cells below the port: the root buffer, three trunk levels, a leaf buffer, its clock
+gate, the buffer behind the gate and a leaf buffer. Built in LVT, the tree reached the clock gates about 285 ps after
+the port and the registers at a mean of 390 ps at SS (234 ps at FF). Once the tree stands, each buffer that drives
+further tree buffers takes the SLVT cell of its size, which has the same footprint. These are the root of each
+clock, 18 trunk buffers, the buffer behind each of 94 gates and 12 leaf buffers that also feed other buffers, such as
+a bank's own buffer, 126 cells in all. A BUFx12 with a 40 ps input slew into 46 fF takes 44.6 ps at
+SS against 53.8 ps in LVT (27.0 against 31.2 ps at FF), and a BUFx8 saves about 10.7 ps at SS. A register's clock
+path has five or six swapped cells, so at about 9 ps a cell the registers come out about 45 ps earlier at SS and
+about 13 ps earlier at FF. The wires are unchanged. The registers' mean arrival is about 347 ps at SS and 221 ps at
+FF, against the tree builder's skew target of 30 ps.
+
+A tile pin sits three buffers below the port, and the last one drives only the pin, so it keeps its LVT cell. The
+tile pins therefore move only 10 to 19 ps earlier at SS (to 183 to 211 ps) and up to 6 ps at FF. In the LVT tree the
+tiles' registers were clocked about 29 ps before the top's at SS. After the swap they are level with them at SS, and
+at FF they move about 10 ps later against the top's registers. Paths from the top into the tiles lose that much hold at
+FF and paths out of the tiles gain it, and flat timing of both levels at SS and FF is the measure.
+
+The banks and the port capture gates are hung by arrival after the swap, so their leads are measured on the swapped
+tree. ``ctl_clk`` is balanced to the ``clk`` registers at SS after the swap as well, and its delay chain of LVT
+BUFx4 cells shrinks less at FF than the swapped trunk, so its registers come out about 22 ps before the ``clk``
+registers at FF (about 10 ps at SS).
+
+Hold checks whose clock paths part in the trunk see a shorter unshared delay, and so a narrower derate window, while
+registers behind five and behind six swapped cells differ by about 9 ps at SS and 4 ps at FF. The leaf buffers stay
+LVT. They are about six in seven of the tree's buffers, and with every buffer in SLVT the top drew 81.38 mW at the
+workload against 80.88 mW with the LVT tree (clock structure record). The swap's own cost is about 0.73 fJ a cycle
+and 65 nW of leakage for each BUFx12 at TT, about 0.1 mW for the 126 cells. The groups below hang on this tree.
 
 .. list-table:: Clock groups of the top
    :header-rows: 1
@@ -173,11 +197,14 @@ the east end, and its wire delay covers its hold.
 
 A bank's inputs have a 50 ps hold time, 55 ps with the derate of its typical-only view, against about 40 ps of
 clock-to-output and logic from the registers that drive them at FF. With the 8 ps uncertainty, a 15 ps window and the
-10 ps repair margin, the bank must be about 48 ps ahead of those registers at FF, and it is built 75 ps ahead at SS
-(about 46 ps at FF). The bank's read data leaves 218 ps after its clock, so its readers lose nothing, and the write
-paths from registers beside the bank have the cycle less 75 ps. The bank's
-clock pins load 25 fF each, so each bank has its own BUFx12 beside its pin edge. Its source is chosen from the tree
-nets within 80 um by their arrival, and chosen again twice with the arrival measured after each move.
+10 ps repair margin, the bank must be about 48 ps ahead of those registers at FF, and it is aimed 75 ps ahead at SS.
+The bank's read data leaves 218 ps after its clock, so its readers lose nothing, and the write paths from registers
+beside the bank have the cycle less 75 ps. The bank's clock pins load 25 fF each, so each bank has its own BUFx12
+beside its pin edge. Its source is chosen from the tree nets within 80 um by their arrival, and chosen again twice
+with the arrival measured after each move. Within that reach the leads come out between 1 and 84 ps at SS and
+between -4 and 55 ps at FF, since a lead shrinks to about half from SS to FF. Seven banks come within 15 ps of the
+aim at SS and one reaches 48 ps at FF, and the bank inputs that fall short take hold buffers, 48 in all on the final
+layout (clock structure record).
 
 Scan links join flip-flops in the order of their chain. Once the tree stands, each chain keeps its flip-flops and
 takes them leaf net by leaf net, with the leaves of one branch together, so that a link between two leaves mostly
@@ -373,7 +400,7 @@ Vt plan
 
 Both levels are synthesized on LVT cells. SLVT cells are swapped in on the paths that miss at the slow corner, chiefly
 the Booth array, the gang compressor and the carry chain, up to at most 28% of the cells at each level and in the
-whole block. LVT is unrestricted.
+whole block. Part of the top's clock tree is SLVT as well, as Clocking states. LVT is unrestricted.
 
 Targets
 =======
