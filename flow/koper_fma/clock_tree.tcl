@@ -22,6 +22,28 @@ puts "clock tree: [llength $detached] bank clock pins taken off the tree"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
 puts "clock tree: [attach_bank_clocks $detached $bank_clock_buffer] bank clock pins joined to their own buffers"
+
+# trunk buffers to SLVT
+# Each buffer that drives further tree buffers (the root, the trunk and the buffer behind each gate) takes the
+# SLVT cell of its size, which has the same footprint and about a sixth less delay at SS. The leaf buffers stay
+# LVT, since they are most of the tree's cells and of its switching power.
+set tree_buffers [concat $clock_buffers $clock_root_buffer]
+set trunk {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $tree_buffers} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $tree_buffers} {
+            lappend trunk $inst
+            break
+        }
+    }
+}
+foreach inst $trunk {
+    $inst swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} [[$inst getMaster] getName]]]
+}
+puts "clock tree: [llength $trunk] tree buffers made SLVT"
 estimate_parasitics -placement
 refresh_port_budgets func
 

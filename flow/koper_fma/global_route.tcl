@@ -56,6 +56,15 @@ if {$overflow > 0} {
     puts "global route: $overflow tracks over capacity after repair, all nets routed again"
     set overflow [route_globally -allow_congestion -congestion_report_file $out/reports/congestion.rerouted.rpt]
 }
+
+# Where that still leaves overflow, M4 to M7 give up their reserve and every net is routed again. The trees
+# tried for 1.1 left one or two M2 tracks over beside the first feeder or below slot 2, where no reserve or
+# placement change helped, and detailed routing closed two such tracks with no violation.
+if {$overflow > 0} {
+    puts "global route: $overflow tracks over capacity, all nets routed again without the reserve on M4 to $max_routing_layer"
+    set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
+    set overflow [route_globally -allow_congestion -congestion_report_file $out/reports/congestion.unreserved.rpt]
+}
 global_connect
 
 estimate_parasitics -global_routing
