@@ -454,6 +454,90 @@ insertion-delay aim, so neither g0 nor the screens were released. The grid and t
 release 1.1 stays 939af34. The plan's text for g0 was reviewed twice by a fresh reviewer (eleven findings, among them
 that the bank leads at FF fall short of the 48 ps the banks need), and was withdrawn with the build.
 
+Third build: the trunk in SLVT
+==============================
+
+On the first build's tree a register's clock path holds seven buffers and its clock gate. An SLVT buffer of the same size has the same footprint and about a sixth less delay at SS, so
+the insertion delay can come down without a new structure. Three ways of using it were built in scratch copies of the
+flow at 7679324, each to the final layout, with the sign-off power check on each that routed.
+
+.. list-table:: SLVT in the top's tree (scratch builds; arrival at SS; hold buffers by hold-classes)
+   :header-rows: 1
+
+   * - try
+     - arrival
+     - hold buffers
+     - overflow
+     - power
+     - result
+   * - tree built on SLVT BUFx8 and BUFx12 (sl1)
+     - 339.6 at the tree stage
+     - 3,312
+     - 2
+     - 80.935
+     - fewest hold buffers, but the global routes stay over capacity
+   * - every buffer of the LVT tree swapped to SLVT afterwards, 833 cells (sl3)
+     - 336.5 at the tree stage
+     - 4,266
+     - 0
+     - 81.383
+     - over 1.0's power
+   * - the 126 buffers that drive tree buffers swapped afterwards (sl5)
+     - 346.6 at SS, 220.5 at FF
+     - 3,769
+     - 1, then 0
+     - 80.946
+     - kept (1bb65e4)
+
+Built on SLVT cells the tree builder went a level deeper (nine) and its tree left two M2 tracks over capacity beside
+the first feeder, at the gcell column of an M5 strap where the crossbar's horizontal buses meet the M6 strap pairs.
+Half the M2 tracks reserved in the crowded gcells, alone or with a ring of gcells round them, left 7 and 8 tracks
+over. A smaller M2 reserve, no reserve on M4 to M7, more congestion iterations, no rule on the root net and padded
+cells left one or two, and density screens over both crossbars moved the overflow below ``u_proc0_slot1`` and
+raised the hold buffers at global route from 1,474 to 2,267. Detailed routing from the two-track routes (with the flow's gate raised for that try alone)
+closed them with no violation.
+
+Swapping every buffer of the LVT tree keeps the tree builder's topology, which routes, but the 833 SLVT cells drew
+about 0.5 mW more at the workload. The leaf buffers are most of the tree's cells and switching, while every register
+shares the trunk, so the kept build swaps only the buffers that drive further tree buffers: the root of each clock,
+18 trunk buffers, the buffer behind each of 94 gates and 12 leaf buffers that also feed a buffer. A register's path
+then has five or six SLVT cells of eight. Its global routes left one M2 track over below ``u_proc0_slot2`` after the full
+reroute, and with M4 to M7 giving up their 5% reserve in one more route every net fitted. Detailed routing then
+finished with no violation.
+
+.. list-table:: The kept build (1bb65e4) against the first build of 1.1 (final layouts, flow reports and own checks)
+   :header-rows: 1
+
+   * - figure
+     - first build (939af34)
+     - 1bb65e4
+   * - clk registers, mean arrival at SS and FF
+     - 390.2, 233.9
+     - 346.6, 220.5
+   * - tile pins at SS
+     - 202.0 to 220.8
+     - 182.9 to 210.8
+   * - ``ctl_clk`` registers at SS and FF
+     - 395.5, 229.6
+     - 336.9, 198.1
+   * - hold buffers: scan links in the top, top and tiles, bank inputs, tiles and spine, other paths, ports
+     - 437, 39, 49, 373, 1,901, 1,581
+     - 411, 3, 48, 130, 1,708, 1,469
+   * - hold buffers in all
+     - 4,380
+     - 3,769
+   * - flat timing at SS: register setup; at FF: register hold, tile to spine, spine to tile
+     - +41.4; +8.9
+     - +41.3; +8.4, +24.6, +33.1
+   * - flat crossings at FF, hold: clk to ctl_clk, ctl_clk to clk
+     - +21.3, +42.4
+     - +33.7, +38.9
+
+The tiles' registers, about 29 ps ahead of the top's at SS in the first build, are level with them now, because a
+tile pin sits below only two swapped cells. That cut the hold buffers between the tiles and the spine from 373 to
+130. The hold-buffer aim of 2,400 is still missed, and two classes are larger than in 1.0 (tiles and spine, 130
+against 0, and other paths in the top, 1,708 against 1,632).
+
 After: release 1.1 against 1.0
 ==============================
 

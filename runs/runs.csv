@@ -81,3 +81,8 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,koper_fma,448ad19,final,0.0434,0,0.0133,0,0,,s1 with the global-route setup repair aiming at 20 ps and the routed layout repaired to +35 ps (scratch copy): clk registers 367.1 ps; 4682 hold buffers; power not measured; not released
 2026-12-25,koper_fma,448ad19,revert,,,,,,,grid and plan back to 939af34's: on the 0.16 um straps the top's power at the workload read over 1.0's in every layout measured; release 1.1 stays 939af34
 2026-12-25,koper_fma,939af34,drc_seeds,,,,,0,,drc alone with seeds 15 to 18 on the 1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run and seeds 4 to 14: 398 of 608 windows (65.5%)
+2026-12-25,koper_fma,7679324,final,0.0613,0,0.0133,2,0,9681,tree built on SLVT BUFx8 and BUFx12 (scratch copy sl1): nine levels; clk registers 339.6 ps at the tree stage; 3312 hold buffers; power 80.935 mW; global routes 2 tracks over on M2 beside the first feeder; detailed routing from them (overflow gate raised for this try alone) closed with 0 violations; not kept
+2026-12-25,koper_fma,7679324,global_route,,,,2,,,sl1 with density screens over both feeder crossbars (sl2): 348.4 ps at the tree stage and 2267 hold buffers at global route against 1474; 2 tracks over near slot 2; not kept
+2026-12-25,koper_fma,7679324,global_route,,,,7,,,sl1 with half the M2 tracks reserved in the crowded gcells and all nets routed again (sl4): 7 tracks over (8 with a ring of gcells round them); a smaller M2 reserve and more congestion iterations left 1 or 2; not kept
+2026-12-25,koper_fma,7679324,final,0.0791,0,0.0131,0,0,9770,LVT tree with every tree buffer swapped to SLVT afterwards (sl3): 833 cells; clk registers 336.5 ps; 4266 hold buffers; power 81.383 mW over 1.0's; not kept
+2026-12-25,koper_fma,7679324,final,0.0787,0,0.0081,0,0,9733,LVT tree with the 126 buffers that drive tree buffers swapped to SLVT (sl5): clk registers 346.6 ps at SS and 220.5 at FF; 3769 hold buffers; flat setup +41.3 ps and hold +8.4 ps; 1 M2 track over until M4 to M7 gave up their reserve in a last global route; kept

@@ -25,16 +25,16 @@ koper_fma,bench_fp64_fma_per_cycle,2
 koper_fma,bench_fp64_latency_cycles,11
 koper_fma,bench_workload_end_ns,3909
 koper_fma,bench_workload_start_ns,1399
-koper_fma,cell_area_um2,9782.55
+koper_fma,cell_area_um2,9733.62
 koper_fma,core_area_um2,58182
 koper_fma,die_area_um2,59907.2
 koper_fma,excepted_endpoints,8
 koper_fma,exceptions,4
-koper_fma,hold_slack_ns,0.007795
+koper_fma,hold_slack_ns,0.008209
 koper_fma,max_delays_ns,0.9375
 koper_fma,period_ns,0.9375
-koper_fma,power_mw,80.8817
-koper_fma,setup_slack_ns,0.050133
+koper_fma,power_mw,80.946
+koper_fma,setup_slack_ns,0.078709
 koper_fma,synth_cells,49135
 koper_fma,timed_endpoints,61964
-koper_fma,wire_length_um,1.11062e+06
+koper_fma,wire_length_um,1.10808e+06
