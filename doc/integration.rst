@@ -8,11 +8,11 @@ on ``clk`` at 937.5 ps and on ``ctl_clk`` at 1,875 ps, which the chip divides fr
 resets and the debug registers are specified in the interface specification, and the floorplan and its sizes are
 derived in the plan.
 
-The layouts of release 1.1 were built from commit 939af34, whose flow times the layout as sign-off does (flow and
+The layouts of release 1.1.1 were built from commit 352845d, whose flow times the layout as sign-off does (flow and
 sign-off correlation record). The tile's layout is the one built from 944576b, unchanged, and the top's differs from
 944576b's in its clock tree, hold buffers and scan links only, so its outline, pins, blocks and straps below are as
 read on 944576b. Both levels read SIGNOFF PASS in whole runs of the sign-off command under the release bars on the
-layouts of 939af34 (make signoff record). Each figure below names the run that produced it, and figures that rest on
+layouts of 352845d (make signoff record). Each figure below names the run that produced it, and figures that rest on
 the bank's typical-only view or on its assumed power are marked as estimates.
 
 Outline
@@ -260,9 +260,9 @@ the tile takes 0.5% and the top 1.5%. The analysis runs on the activity of the t
      - tile sign-off at 944576b
    * - top
      - 1.5%
-     - 1.01% (7.08 mV) on the worse rail, estimate
+     - 1.01% (7.06 mV) on the worse rail, estimate
      - as VDD
-     - top sign-off on the layout of 939af34
+     - top sign-off on the layout of 352845d
    * - block
      - 2%
      - 1.26%, estimate
@@ -289,12 +289,12 @@ uncertainty. No synchronizer stands between the two domains, so the coinciding r
 together.
 
 Inside the block, the ``ctl_clk`` tree is built to the latency of the ``clk`` register tree by a chain of buffers at
-its root, 12 of them in the layout of release 1.1, 939af34 (clock-tree stage of the flow, with the reason in the clock
-tree record). In the final layout the ``ctl_clk`` registers are clocked 5 ps after the ``clk`` registers at SS and
-4 ps ahead at FF (Latency and skew). Any offset between the two pins beyond the uncertainty comes out of the margins of
+its root, 10 of them in the layout of release 1.1.1, 352845d (clock-tree stage of the flow, with the reason in the
+clock tree record). In the final layout the ``ctl_clk`` registers are clocked 10 ps ahead of the ``clk`` registers at
+SS and 22 ps ahead at FF, because part of the ``clk`` tree is SLVT and the delay chain is not (Latency and skew). Any offset between the two pins beyond the uncertainty comes out of the margins of
 the debug crossings, which flat timing of both levels on that layout measured as follows (flat timing record).
 
-.. list-table:: Clock crossings, flat timing of 939af34 in its release run (ps)
+.. list-table:: Clock crossings, flat timing of the layout of 352845d in its release run (ps)
    :header-rows: 1
    :widths: 22 16 16 46
 
@@ -303,26 +303,27 @@ the debug crossings, which flat timing of both levels on that layout measured as
      - hold at FF
      - reduced by
    * - ``clk`` to ``ctl_clk``
-     - +356.4
-     - +21.3
+     - +384.4
+     - +33.7
      - a late ``ctl_clk`` (hold), an early one (setup)
    * - ``ctl_clk`` to ``clk``
-     - +155.6
-     - +42.4
+     - +171.1
+     - +38.9
      - an early ``ctl_clk`` (hold), a late one (setup)
 
-A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 21 ps, or leads it by more
-than about 42 ps, therefore breaks hold in the crossings at the fast corner.
+A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 33 ps, or leads it by more
+than about 38 ps, therefore breaks hold in the crossings at the fast corner.
 
 Latency and skew
 ----------------
 
 The ``clk`` tree drives the top's registers, the eight tile clock pins and the banks' ``rclk`` and ``wclk`` pins. The
-tile pins are clocked earlier than the top's registers by the tile's insertion delay (153 ps at SS, tile sign-off
-at 939af34, the same tile layout as in 1.0), so that the tiles' registers fall in with the top's. Each bank's clock
+tile pins are clocked earlier than the top's registers by about the tile's insertion delay (153 ps at SS, the same
+tile layout as in 1.0), so that the tiles' registers fall in with the top's. The buffers of the top's tree that drive
+further tree buffers are SLVT (plan, Clock structure). Each bank's clock
 pins hang on a BUFx12 of their own, fed from the tree net whose arrival puts the bank closest to 75 ps ahead of the
 registers at SS (plan, Clock structure). The arrivals below are the means of the early and late arrival, read by
-``make clock-figures`` on the final layout of 939af34 with its extracted wires.
+``make clock-figures`` on the final layout of 352845d with its extracted wires.
 
 .. list-table:: Clock arrival from the pins (ps)
    :header-rows: 1
@@ -334,20 +335,20 @@ registers at SS (plan, Clock structure). The arrivals below are the means of the
      - ``clk``, tile pins
      - ``clk``, bank pins (estimate)
    * - SS
-     - 390.2
-     - 395.5
-     - 202.0 to 220.8
-     - 316.9 to 391.3
+     - 346.7
+     - 336.9
+     - 182.9 to 210.8
+     - 261.6 to 345.9
    * - FF
-     - 233.9
-     - 229.6
-     - 120.8 to 140.9
-     - 196.6 to 240.8
+     - 220.5
+     - 198.1
+     - 115.4 to 140.5
+     - 165.1 to 224.6
 
-Sign-off of the top (whole run under the release bars on the layout of 939af34) extracts the wires afresh and reads
-the mean arrival at SS as 390.2 ps for ``clk`` and 395.4 ps for ``ctl_clk``, a clock latency of 395 ps, 50 ps of skew
-among the top's registers, and 22 ps of port skew. The port skew is the largest distance of a register on a port path
-from the mean arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 33.2 ps at TT.
+Sign-off of the top (whole run under the release bars on the layout of 352845d) extracts the wires afresh and reads
+the mean arrival at SS as 346.7 ps for ``clk`` and 336.9 ps for ``ctl_clk``, a clock latency of 347 ps, 63 ps of
+skew among the top's registers, and 26 ps of port skew. The port skew is the largest distance of a register on a port path
+from the mean arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 35.0 ps at TT.
 
 Resets
 ======

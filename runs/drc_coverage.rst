@@ -157,3 +157,39 @@ beside another window of the same run, and the script stopped on the two windows
 both ways agree on all 610 windows of the release run and seeds 15 to 18, the draws up to seed 14 give the 373
 windows counted before, and the tile's runs give 28 of 28. A report without markers, and a folder with neither
 window GDS nor reports, are refused.
+
+Release 1.1.1
+=============
+
+The top's layout of 1.1.1 (352845d) differs from 1.1's in the Vt of its clock tree's trunk and in the hold buffers
+and routes that follow, so its windows were judged afresh: by the release run's whole sign-off, and by the drc check
+alone with further seeds (``signoff run signoff/koper_fma.toml --only drc --seed N -j 3``, each with its own output
+folder), all in the release run's clean clone of 352845d on its build. Every run's report names the same final DEF
+and GDS of the top by their sha256 (``1b39fa0e...`` and ``da203d3f...``). The tile's layout is that of 1.0 and stays
+judged whole. Each draw took about 40 minutes on three cores, up to five of them side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on the 1.1.1 top
+     - windows drawn
+     - markers judged
+     - stock markers, not judged
+   * - release run (whole sign-off)
+     - 122 of 608
+     - 0
+     - 114,847 in 14 rules
+   * - seed 4
+     - 122 of 608
+     - 0
+     - 113,070
+   * - seed 5
+     - 122 of 608
+     - 0
+     - 112,443
+
+::
+
+    drc coverage: 231 of 608 windows of 10 um judged, 38.0% of the die (376.7 x 159.0 um)   (release run, seeds 4 and 5)
+
+Every run passed, with no marker judged. The 377 windows that these runs did not draw are unchecked on this layout.

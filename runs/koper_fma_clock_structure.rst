@@ -609,3 +609,91 @@ The power fell by 0.17 mW: the hold buffers by 0.10 and the rest of the top's ce
 now of BUFx8 and BUFx12 with the banks' larger buffers, took 0.27 more. What was not done: the structure with the
 first tree's cells was not made to route (see structure D above). Eleven further DRC draws on the 1.1 top found no
 marker and bring the judged share to 61.3% (DRC coverage record).
+
+After: release 1.1.1 against 1.0 and 1.1
+========================================
+
+Release 1.1.1 (352845d) builds the same layouts as the kept third build: the release run of its first commit,
+1bb65e4, rebuilt both levels from a clean clone, and the tile's final DEF equals 1.0's and the top's the working
+build's. The figures below are from that run (make signoff record). Its whole sign-off run of the top passed every
+check but the record, whose figures were then written afresh.
+
+.. list-table:: Release 1.1.1 against 1.0 and 1.1 (ps, mW, um2)
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (944576b)
+     - 1.1 (939af34)
+     - 1.1.1 (352845d)
+     - aim of 1.1
+   * - hold buffers at the top (hold-classes)
+     - 4,954 (410.3 um2)
+     - 4,380 (372.5 um2)
+     - 3,769 (315.3 um2)
+     - at most 2,400, no class grown: not met
+   * - top power at the workload (sign-off)
+     - 81.06
+     - 80.88
+     - 80.95
+     - lower: met
+   * - of which clock network, hold buffers, the rest of the top's own cells
+     - 4.64, 1.32, 31.54
+     - 4.91, 1.22, 31.19
+     - 5.02, 1.04, 31.32
+     -
+   * - clk register arrival at SS (mean) and skew
+     - 373.0, 56.1
+     - 390.2, 50.1
+     - 346.7, 63.5
+     - lower: met
+   * - clk register arrival at FF (mean) and skew
+     - 223.6, 49.8
+     - 233.9, 40.9
+     - 220.5, 50.2
+     -
+   * - clock cells at the top: clk buffers (of them SLVT), area
+     - 841, 140.4
+     - 816, 161.1
+     - 816 (126), 161.1
+     -
+   * - setup at SS: tile, top, flat
+     - +9.5, +59.5, +41.4
+     - +9.5, +50.1, +41.4
+     - +9.5, +78.7, +41.3
+     - at least +30 and +20: met
+   * - hold at FF: tile, top, flat
+     - +9.0, +7.1, +7.1
+     - +9.0, +7.8, +8.9
+     - +9.0, +8.2, +8.4
+     - positive: met
+   * - flat crossings at SS, setup and hold: clk to ctl_clk, ctl_clk to clk
+     - +380.5, +67.0; +136.5, +100.4
+     - +356.4, +40.0; +155.6, +107.2
+     - +384.4, +44.8; +171.1, +120.9
+     - positive: met
+   * - flat crossings at FF, hold: clk to ctl_clk, ctl_clk to clk
+     - +39.3, +32.4
+     - +21.3, +42.4
+     - +33.7, +38.9
+     - positive: met
+   * - port skew at the top
+     - 28.9
+     - 22.0
+     - 26.2
+     -
+   * - IR drop at the top
+     - 0.98%
+     - 1.01%
+     - 1.01%
+     -
+   * - clock pin slew at TT
+     -
+     - 33.2
+     - 35.0
+     -
+
+Against 1.0 the power fell by 0.11 mW: the hold buffers by 0.28 and the rest of the top's cells by 0.22, while the
+clock network took 0.38 more. Against 1.1 the 126 SLVT cells and the clock network's other changes took 0.11 mW, the
+611 fewer hold buffers gave back 0.18, and the rest of the top's cells took 0.13 more, 0.07 mW in all. The hold-buffer
+aim stays open (``signoff/pending``), with the tile boundary (130) and the other register paths of the top (1,708)
+above 1.0's classes.

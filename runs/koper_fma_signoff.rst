@@ -162,3 +162,64 @@ Three mutants survive and stand as misses of the testbench: bit 46 of a trailing
 processor 1, the take condition of a load queue, and bit 5 of a feeder's R0 operand tag. The flow's final stage
 had read setup +59.4 ps and hold +7.1 ps. Two further runs of the drc check alone drew other windows (DRC coverage
 record).
+
+Release 1.1.1
+=============
+
+The whole run of the top under the release bars in the release run of 352845d (make signoff record), on eight
+cores in the clean clone beside the working checkout, took 29 minutes. Its check lines, as it printed them:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  design       14 of 14 items passed, 42 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 118 s
+   PASS  crossings    4 of 4 items passed, 120 s
+   PASS  coverage     3 of 3 items passed, 133 s
+   PASS  rtl          6 of 6 items passed, 326 s
+   PASS  grid         7 of 7 items passed, 386 s
+   PASS  placement    4 of 4 items passed, 439 s
+   PASS  electrical   13 of 13 items passed, 516 s
+   PASS  parasitics   3 of 3 items passed, 522 s
+   PASS  corners      11 of 11 items passed, 523 s
+   PASS  slack        36 of 36 items passed, 524 s
+   PASS  lvs          7 of 7 items passed, 597 s
+   PASS  macros       11 of 11 items passed, 617 s
+   PASS  gatesim      24 of 24 items passed, 652 s
+   PASS  power        4 of 4 items passed, 710 s
+   PASS  ir           2 of 2 items passed, 1230 s
+   PASS  exceptions   3 of 3 items passed, 1238 s
+   PASS  clocks       16 of 16 items passed, 1239 s
+   PASS  constrained  19 of 19 items passed, 1239 s
+   PASS  sdc          21 of 21 items passed, 1241 s
+   PASS  routing      6 of 6 items passed, 1603 s
+   PASS  drc          3 of 3 items passed, 1714 s
+   PASS  mutants      2 of 2 items passed, 1747 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Items of its report (``report.json``), as the command wrote them:
+
+.. code-block:: text
+
+   setup/func/SS        0.078709 ns, u_proc0_gang.sec_b[43]$_DFF_P_/QN to u_proc0_slot1/gang_sec_b[2]
+   hold/func/FF         0.008209 ns, s_axi_araddr[15] to u_debug.request_address[15]$_DFFE_PP_/D
+   hold/func/SS         0.022795 ns, bundle1_data[20] to u_proc1_decode.capture_data[20]$_DFF_P_/D
+   port_skew/func/SS/clk  0.026159 ns (at most 0.046875), mean 0.3467; 0 of 779 port registers over
+   slew/func/TT         35.041 ps (at most 60); 0 of 13250 pins over
+   drop/VDD             1.0086 % (at most 1.5), 7.06 mV at u_proc1_bank2_clock_buffer
+   drop/VSS             0.99886 % (at most 1.5), 6.99 mV at u_proc0_bank5_clock_buffer
+   total power          80.95 mW on the run test=workload,seed=1, mode func, corner TT
+   drc                  the deck ran on 122 of the die's 608 windows; 114847 stock markers in 14 rules, not judged
+
+Not judged by this run: the deck's rules outside the 122 windows drawn (DRC coverage record, for the further
+draws), and the banks' own power, which is taken at the specification's 1.5 mW each.

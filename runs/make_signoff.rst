@@ -207,3 +207,101 @@ same. The run took 31 minutes on three cores beside four drc draws.
    PASS  routing      6 of 6 items passed, 1701 s
    PASS  power        4 of 4 items passed, 1868 s
    N/A   record       8 figures were written to runs/signoff.csv, not compared
+
+Release 1.1.1
+=============
+
+First run, at 1bb65e4
+---------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran in a fresh clone of 1bb65e4, placed beside the working checkout, with ``build/`` a
+link to an empty folder. It started at 10:15 and ended at 11:47, 92 minutes, beside four drc draws on four other
+cores. The tile's final DEF came out byte-identical to 1.0's and the top's to the working build's. 32 of the 33
+steps passed: the builds, the tile's sign-off run (SIGNOFF PASS), every own check of both levels with its bad case,
+the hold buffers by class, the clock figures and the hand-off views. The top's sign-off run failed one check:
+
+::
+
+   FAIL  record       21 of 22 items passed, 0 s
+           fail setup_slack_ns: 0.078709, recorded as 0.050133 (within 0.0187)
+   SIGNOFF FAIL koper_fma (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The SLVT trunk moved the top's setup slack by 28.6 ps, more than the record's bar of 2% of the period, and the
+figures in ``runs/signoff.csv`` were still 1.1's. They were written afresh from the same layout in the working
+checkout (``signoff run signoff/koper_fma.toml --record --only placement,routing,power,slack``), and the release
+commit is the one that carries them.
+
+Second run, at 352845d, the release commit
+------------------------------------------
+
+352845d carries the figures that the first run's record check missed, written from the same layout, and changes no
+file that the flow or the sign-off command reads besides ``runs/signoff.csv`` and ``signoff/pending``. Its run was
+started once at 11:57 and cut off when the machine was shut down; nothing of it was kept. On the replaced machine,
+``make signoff SIGNOFF_JOBS=8`` ran again in the fresh clone of 352845d beside the working checkout, with ``build/``
+a link to a new, empty folder, so that the sign-off command compared the lock and every result was rebuilt from the
+commit. It started at 12:41 and ended at 13:28, 47 minutes, beside two drc draws of three cores each (DRC coverage
+record); the layout steps of both levels took 8 minutes, the tile's sign-off run 10 and the top's 29. All 33 steps
+passed, with the same step list as the first run:
+
+.. code-block:: text
+
+   build_fma_slot                       pass
+   build_tile_views                     pass
+   build_koper_fma                      pass
+   build_views                          pass
+   signoff_fma_slot                     pass
+   signoff_koper_fma                    pass
+   fma_slot_scan-sim                    pass
+   fma_slot_scan-sim-bad                pass
+   fma_slot_slvt-share                  pass
+   fma_slot_slvt-share-bad              pass
+   fma_slot_check-layout                pass
+   fma_slot_check-layout-bad            pass
+   fma_slot_correlation                 pass
+   fma_slot_correlation-bad             pass
+   koper_fma_scan-sim                   pass
+   koper_fma_scan-sim-bad               pass
+   koper_fma_slvt-share                 pass
+   koper_fma_slvt-share-bad             pass
+   koper_fma_x-check                    pass
+   koper_fma_x-check-bad                pass
+   koper_fma_x-check-netlist            pass
+   koper_fma_x-check-netlist-bad        pass
+   koper_fma_flat-timing                pass
+   koper_fma_flat-timing-bad            pass
+   koper_fma_check-layout               pass
+   koper_fma_check-layout-bad           pass
+   koper_fma_correlation                pass
+   koper_fma_correlation-bad            pass
+   koper_fma_hold-classes               pass
+   koper_fma_clock-figures              pass
+   koper_fma_clock-figures-bad          pass
+   handoff                              pass
+   handoff_check_bad                    pass
+   signoff: 33 steps, 0 failed
+
+Both sign-off runs read SIGNOFF PASS under the release bars, and the top's record check now passes against the
+figures that 352845d carries:
+
+::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS fma_slot: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each figure of the top equals the one that ``runs/signoff.csv`` holds from the working build, to its last printed
+digit: cell area 9,733.6 um2, wire length 1,108,080 um, power 80.946 mW, setup slack +78.709 ps and hold slack +8.209
+ps, with 61,964 timed endpoints; so does each of the tile's (setup +9.488 ps, hold +9.043 ps, 2.4448 mW). The build
+folders of the first run and of the working build went with the replaced machine, so the DEFs could not be compared
+byte for byte with them. For the next comparison, the final DEFs of this run read:
+
+::
+
+   sha256 1b39fa0ef159a6383e3dec73bbd14fbe6d34d1081a6de922a2e1c057e391dadf  koper_fma final.def
+   sha256 dc2b287d15e8b16620a63f1fe7457201b41c622debbf8edfeb0dda78be2ad372  fma_slot final.def
+
+The own checks gave the figures of the clock structure record: 3,769 hold buffers by class (411 scan links in the
+top, 3 between the top and the tiles, 48 bank inputs, 130 between the tiles and the spine, 1,708 other register
+paths and 1,469 at the ports), clk at the registers 346.7 ps at SS and 220.5 ps at FF, flat timing +41.3 ps of
+setup at SS and +8.4 ps of hold at FF, and 8,328 SLVT cells of 143,270 (5.8%). Each of the twelve hand-off SDC
+files was read in the open timer with no error and no unmatched object.

@@ -141,3 +141,21 @@ This is the eighth survivor of the first table. With ``~window[26]`` held at 1, 
 select of the fraction, guard bit, exponent field and the tiny and huge flags takes ``lead_high`` first, while the
 sticky term reads ``lead_high | lead_middle``, which is 1 either way. No port can see it, so no test can catch it, and
 it stands as a listed survivor. The testbench is locked for 1.1 and was not changed.
+
+Release 1.1.1
+-------------
+
+The first run for 1.1.1, at 1bb65e4, caught 26 of 30 at the top with the same four survivors as 1.1, the rounder's
+middle-lead term among them, and proved none of them equivalent. In the release run of 352845d (make signoff record)
+the top's whole run proved that term equivalent, so it passed with 27 of 30 (90 %), one of them proved equivalent,
+and 20 of 20 control mutants::
+
+    PASS  mutants      2 of 2 items passed, 1747 s
+            note: survivor 1 (all): rtl/slot_lzc.sv:23: u_proc1_slot1.u_trailing.u_count.g_level[1].zeros[46] stuck at 0
+            note: survivor 4 (all): rtl/load_queue.sv:34: '(count != DEPTH[$clog2(DEPTH+1)-1:0]) | pop' stuck at 1, in the logic of u_load_path.g_queue[1].u_queue.take
+            note: survivor 6 (all): rtl/operand_feeder.sv:293: u_proc1_feeder.op_r1[5] stuck at 0 (Yosys's $dff, pin Q, bit 2 of 3)
+
+Its ``mutants.csv`` gives mutant 24, ``'~window[26]' stuck at 1`` in ``u_proc0_slot1.u_round.lead_middle``, as
+equivalent. The three survivors are those of the tables above, and stand as listed misses; the testbench is locked
+and was not changed. The same proof stopped at its time limit in the release run of 1.1, on a design whose slot
+logic is the same.

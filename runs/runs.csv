@@ -86,3 +86,5 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,koper_fma,7679324,global_route,,,,7,,,sl1 with half the M2 tracks reserved in the crowded gcells and all nets routed again (sl4): 7 tracks over (8 with a ring of gcells round them); a smaller M2 reserve and more congestion iterations left 1 or 2; not kept
 2026-12-25,koper_fma,7679324,final,0.0791,0,0.0131,0,0,9770,LVT tree with every tree buffer swapped to SLVT afterwards (sl3): 833 cells; clk registers 336.5 ps; 4266 hold buffers; power 81.383 mW over 1.0's; not kept
 2026-12-25,koper_fma,7679324,final,0.0787,0,0.0081,0,0,9733,LVT tree with the 126 buffers that drive tree buffers swapped to SLVT (sl5): clk registers 346.6 ps at SS and 220.5 at FF; 3769 hold buffers; flat setup +41.3 ps and hold +8.4 ps; 1 M2 track over until M4 to M7 gave up their reserve in a last global route; kept
+2026-12-25,both,1bb65e4,make_signoff,0.078709,,0.008209,,0,9734,first run for 1.1.1 from a clean clone beside the working checkout: 32 of 33 steps pass in 92 minutes; tile SIGNOFF PASS; the top fails only its record check (setup slack moved 28.6 ps against 1.1's recorded figures); not released
+2026-12-25,both,352845d,make_signoff,0.078709,,0.008209,,0,9734,release 1.1.1 from a clean clone beside the working checkout on a replaced machine: 33 steps pass in 47 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars with the lock compared; figures equal the working build's; 3769 hold buffers at the top; top power 80.946 mW
