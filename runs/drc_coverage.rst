@@ -166,7 +166,7 @@ and routes that follow, so its windows were judged afresh: by the release run's 
 alone with further seeds (``signoff run signoff/koper_fma.toml --only drc --seed N -j 3``, each with its own output
 folder), all in the release run's clean clone of 352845d on its build. Every run's report names the same final DEF
 and GDS of the top by their sha256 (``1b39fa0e...`` and ``da203d3f...``). The tile's layout is that of 1.0 and stays
-judged whole. Each draw took about 40 minutes on three cores, up to five of them side by side.
+judged whole. Each draw took 38 to 44 minutes on three cores, five of them side by side.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +187,31 @@ judged whole. Each draw took about 40 minutes on three cores, up to five of them
      - 122 of 608
      - 0
      - 112,443
+   * - seed 6
+     - 122 of 608
+     - 0
+     - 113,443
+   * - seed 7
+     - 122 of 608
+     - 0
+     - 113,255
+   * - seed 8
+     - 122 of 608
+     - 0
+     - 113,543
+   * - seed 9
+     - 122 of 608
+     - 0
+     - 114,903
+   * - seed 10
+     - 122 of 608
+     - 0
+     - 113,069
 
 ::
 
-    drc coverage: 231 of 608 windows of 10 um judged, 38.0% of the die (376.7 x 159.0 um)   (release run, seeds 4 and 5)
+    drc coverage: 336 of 608 windows of 10 um judged, 55.3% of the die (376.7 x 159.0 um)   (release run, seeds 4 to 10)
 
-Every run passed, with no marker judged. The 377 windows that these runs did not draw are unchecked on this layout.
+Every run passed, with no marker judged, so no closure item came from the further draws. The release run and the
+seven further draws (seeds 4 to 10) judged 336 of the 608 windows, 55.3% of the die, against 239 (39.3%) on 1.0's
+layout and 398 (65.5%) on 1.1's over sixteen draws. The other 272 windows of the 1.1.1 top are unchecked.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 koper_fma: repair buffers and overflow
-=====================================
+======================================
 
 The placed top carried about 24,900 repair buffers for 50,500 synthesized cells, and its global routes
 overflowed by 484 horizontal tracks (M4 342, M2 102, M6 40). Every run below was judged at placement or
