@@ -166,7 +166,7 @@ and routes that follow, so its windows were judged afresh: by the release run's 
 alone with further seeds (``signoff run signoff/koper_fma.toml --only drc --seed N -j 3``, each with its own output
 folder), all in the release run's clean clone of 352845d on its build. Every run's report names the same final DEF
 and GDS of the top by their sha256 (``1b39fa0e...`` and ``da203d3f...``). The tile's layout is that of 1.0 and stays
-judged whole. Each draw took 38 to 44 minutes on three cores, five of them side by side.
+judged whole. Each draw took 38 to 47 minutes on three cores, three to five of them side by side.
 
 .. list-table::
    :header-rows: 1
@@ -207,11 +207,31 @@ judged whole. Each draw took 38 to 44 minutes on three cores, five of them side 
      - 122 of 608
      - 0
      - 113,069
+   * - seed 11
+     - 122 of 608
+     - 0
+     - 113,400
+   * - seed 12
+     - 122 of 608
+     - 0
+     - 113,957
+   * - seed 13
+     - 122 of 608
+     - 0
+     - 113,687
+   * - seed 14
+     - 122 of 608
+     - 0
+     - 111,584
+   * - seed 15
+     - 122 of 608
+     - 0
+     - 115,177
 
 ::
 
-    drc coverage: 336 of 608 windows of 10 um judged, 55.3% of the die (376.7 x 159.0 um)   (release run, seeds 4 to 10)
+    drc coverage: 375 of 608 windows of 10 um judged, 61.7% of the die (376.7 x 159.0 um)   (release run, seeds 4 to 15)
 
 Every run passed, with no marker judged, so no closure item came from the further draws. The release run and the
-seven further draws (seeds 4 to 10) judged 336 of the 608 windows, 55.3% of the die, against 239 (39.3%) on 1.0's
-layout and 398 (65.5%) on 1.1's over sixteen draws. The other 272 windows of the 1.1.1 top are unchecked.
+twelve further draws (seeds 4 to 15) judged 375 of the 608 windows, 61.7% of the die, against 239 (39.3%) on 1.0's
+layout and 398 (65.5%) on 1.1's over sixteen draws. The other 233 windows of the 1.1.1 top are unchecked.

@@ -613,10 +613,11 @@ marker and bring the judged share to 61.3% (DRC coverage record).
 After: release 1.1.1 against 1.0 and 1.1
 ========================================
 
-Release 1.1.1 (352845d) builds the same layouts as the kept third build: the release run of its first commit,
-1bb65e4, rebuilt both levels from a clean clone, and the tile's final DEF equals 1.0's and the top's the working
-build's. The figures below are from that run (make signoff record). Its whole sign-off run of the top passed every
-check but the record, whose figures were then written afresh.
+Release 1.1.1 (352845d) builds the same layouts as the kept third build: the first run for it, at 1bb65e4, rebuilt
+both levels from a clean clone, and the tile's final DEF equals 1.0's and the top's the working build's; its whole
+sign-off run of the top passed every check but the record, whose figures were then written afresh. The release run
+of 352845d rebuilt both levels again from a clean clone on a replaced machine, passed all 33 steps, and gave the
+same figures, which the table below holds (make signoff record).
 
 .. list-table:: Release 1.1.1 against 1.0 and 1.1 (ps, mW, um2)
    :header-rows: 1
