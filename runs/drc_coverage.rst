@@ -161,12 +161,13 @@ window GDS nor reports, are refused.
 Release 1.1.1
 =============
 
-The top's layout of 1.1.1 (352845d) differs from 1.1's in the Vt of its clock tree's trunk and in the hold buffers
-and routes that follow, so its windows were judged afresh: by the release run's whole sign-off, and by the drc check
-alone with further seeds (``signoff run signoff/koper_fma.toml --only drc --seed N -j 3``, each with its own output
-folder), all in the release run's clean clone of 352845d on its build. Every run's report names the same final DEF
-and GDS of the top by their sha256 (``1b39fa0e...`` and ``da203d3f...``). The tile's layout is that of 1.0 and stays
-judged whole. Each draw took 38 to 47 minutes on three cores, three to five of them side by side.
+The top's layout of 1.1.1 (352845d) differs from 1.1's in the Vt of its clock tree's trunk and in the hold buffers and
+routes that follow, so its windows were judged afresh: by the release run's whole sign-off, and by the drc check alone
+with further seeds (``signoff run signoff/koper_fma.toml --only drc --seed N -j 3``, each with its own output folder),
+all in the release run's clean clone of 352845d on its build. Every run's report names the same final DEF and GDS of
+the top by their sha256 (``1b39fa0e...`` and ``da203d3f...``). The tile's layout is that of 1.0 and stays judged
+whole. Each draw took 38 to 53 minutes on three cores, three to five of them side by side, the last three beside a run
+of the continuous-integration script.
 
 .. list-table::
    :header-rows: 1
@@ -227,11 +228,25 @@ judged whole. Each draw took 38 to 47 minutes on three cores, three to five of t
      - 122 of 608
      - 0
      - 115,177
+   * - seed 16
+     - 122 of 608
+     - 0
+     - 113,179
+   * - seed 17
+     - 122 of 608
+     - 0
+     - 113,148
+   * - seed 18
+     - 122 of 608
+     - 0
+     - 113,056
 
 ::
 
-    drc coverage: 375 of 608 windows of 10 um judged, 61.7% of the die (376.7 x 159.0 um)   (release run, seeds 4 to 15)
+    drc coverage: 395 of 608 windows of 10 um judged, 65.0% of the die (376.7 x 159.0 um)   (release run, seeds 4 to 18)
 
 Every run passed, with no marker judged, so no closure item came from the further draws. The release run and the
-twelve further draws (seeds 4 to 15) judged 375 of the 608 windows, 61.7% of the die, against 239 (39.3%) on 1.0's
-layout and 398 (65.5%) on 1.1's over sixteen draws. The other 233 windows of the 1.1.1 top are unchecked.
+fifteen further draws (seeds 4 to 18) judged 395 of the 608 windows, 65.0% of the die, against 239 (39.3%) on 1.0's
+layout and 398 (65.5%) on 1.1's over sixteen draws. The release run with the first seven further draws (seeds 4 to
+10) judged 336 windows (55.3%), seeds 11 to 15 added 39 and seeds 16 to 18 added 20. The other 213 windows of the
+1.1.1 top, 35.0% of its die, are unchecked.

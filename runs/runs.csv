@@ -88,3 +88,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,koper_fma,7679324,final,0.0787,0,0.0081,0,0,9733,LVT tree with the 126 buffers that drive tree buffers swapped to SLVT (sl5): clk registers 346.6 ps at SS and 220.5 at FF; 3769 hold buffers; flat setup +41.3 ps and hold +8.4 ps; 1 M2 track over until M4 to M7 gave up their reserve in a last global route; kept
 2026-12-25,both,1bb65e4,make_signoff,0.078709,,0.008209,,0,9734,first run for 1.1.1 from a clean clone beside the working checkout: 32 of 33 steps pass in 92 minutes; tile SIGNOFF PASS; the top fails only its record check (setup slack moved 28.6 ps against 1.1's recorded figures); not released
 2026-12-25,both,352845d,make_signoff,0.078709,,0.008209,,0,9734,release 1.1.1 from a clean clone beside the working checkout on a replaced machine: 33 steps pass in 47 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars with the lock compared; figures equal the working build's; 3769 hold buffers at the top; top power 80.946 mW
+2026-12-25,koper_fma,352845d,drc_seeds,,,,,0,,drc alone with seeds 4 to 18 on the 1.1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run: 395 of 608 windows (65.0%); seeds 4 to 10 alone with it 336 (55.3%)
