@@ -513,7 +513,7 @@ finished with no violation.
      - 1bb65e4
    * - clk registers, mean arrival at SS and FF
      - 390.2, 233.9
-     - 346.6, 220.5
+     - 346.7, 220.5
    * - tile pins at SS
      - 202.0 to 220.8
      - 182.9 to 210.8
