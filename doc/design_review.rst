@@ -7,7 +7,8 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
 10 to 13 from the review of the fixed plan. Findings 15 to 19 came from the review of the clock structure of release
 1.1, which read only the requirements and the plan. Findings 20 to 26 came from the review of the SLVT trunk of the
 top's clock tree, which read the requirements, the plan, the clock structure record and the kit's Liberty tables, and
-applied the swap by hand to the netlist of 1.1's first build. The fix is what the design does now.
+applied the swap by hand to the netlist of 1.1's first build. Findings 27 to 34 came from the review of the spare
+cells of release 1.2, which read only the requirements and the plan. The fix is what the design does now.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,63 @@ applied the swap by hand to the netlist of 1.1's first build. The fix is what th
      - low
      - The rule is stated once, in Clocking, and the Vt plan refers to it.
      - The own SLVT share check on the final layout.
+   * - 27
+     - A sticky bit in the status registers set by processor 1's decode at the east bank end joins spares at the
+       west end some 270 um away. An x1 gate driving 250 um (8 kohm, 43 fF) gives about 490 ps of slew against the
+       kit's 320 ps limit, so the reach covers only one end of such a change.
+     - high
+     - The plan states that the reach holds at the changed register and that a change between distant units
+       relays through the buffers of the sets on its way and takes spine tracks. No spare event wires are built in.
+     - The layout check (reach and the farthest second set) and ECO 1, whose event and status bit both lie at the
+       west end.
+   * - 28
+     - The tile has no spare ports, so a new slot event that the status registers should count, or a clear written
+       into a slot, needs a new pin and cannot be made in metal. A tile change also lands in all eight copies alike.
+     - high
+     - None in the design. The tile's ports are fixed by the interface specification and the testbench. The plan
+       and the integration notes state that a change across the tile's edge is a new tile revision.
+     - The statement in the plan and the integration notes.
+   * - 29
+     - The sticky-bit recipe had no reset term, so a new bit read unknown after reset, and an event taken from a
+       register that keeps its value while idle set the bit again at every edge after a clear.
+     - medium
+     - The plan gives the whole recipe: reset, clear, hold and set, read term, and the qualification of an event by
+       its stage's valid bit. It needs six gates of the set's fifteen.
+     - ECO 1's tests (set by timeout, read, clear, clear at the same edge as a new timeout, no set by another cause)
+       and the four-state reset check.
+   * - 30
+     - Four tile sets at 25 um cover the 66.4 x 33.2 um tile only when they stand close to its middle line at an
+       even pitch, and many registers have only one set in reach. "Along x and y" could be read as either axis
+       alone, which allows wires twice as long.
+     - medium
+     - The reach is defined as the sum of the x and y distances, the flow places the sets for a reach 3 um shorter
+       than the one checked, and the layout check measures it on the placed layout with the distance to the
+       second-nearest set. The tile has six sets, every register within 20.2 um of one and 34.0 um of a second.
+       One set carries one change, and a second change takes the next set.
+     - The layout check on each level's placed layout (spares/reach and its second-set figure).
+   * - 31
+     - Synthesis folds a read-only register's constant into its read logic, so changing an ID bit takes no tie
+       cell: a bit from 0 to 1 needs a gate with the read select, and a bit from 1 to 0 loses the select's term.
+     - medium
+     - The plan gives the cells that a changed constant bit takes. The read-data flip-flops of all 32 bits stand,
+       because the slot counters use every bit.
+     - ECO 1, which changes ID bits 0 and 1 and is proved equivalent to the resynthesized patched RTL.
+   * - 32
+     - Every tile register sits behind a stage clock gate, so a spare flip-flop hangs on a branch of its own near
+       the tile's root, and a new path into it may need hold buffers of its own.
+     - low
+     - None in the design. The spare flip-flops are clock sinks within the tree builder's skew bound, and a change's
+       hold repair uses the set's buffers.
+     - The spare flip-flops' clock arrival against the tile's registers in the release run (spare cells record).
+   * - 33
+     - The layout check requires every set whole and tied, so it fails on a layout in which a change has used
+       spares, and the used flip-flop keeps its spare name.
+     - low
+     - The check applies to the released base layouts. A change's own configuration lists the spares that it uses.
+     - The ECO's own sign-off configuration and checks.
+   * - 34
+     - The spares serve no function of the released design, against the rule that every cell serves the function.
+     - medium
+     - The spares serve the metal-only changes that the requirements provide for. They are counted apart from logic
+       in the README, the integration notes and the runs table.
+     - The README's size row and the integration notes.

@@ -402,6 +402,149 @@ Both levels are synthesized on LVT cells. SLVT cells are swapped in on the paths
 the Booth array, the gang compressor and the carry chain, up to at most 28% of the cells at each level and in the
 whole block. Part of the top's clock tree is SLVT as well, as Clocking states. LVT is unrestricted.
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a functional change can be made on a released layout in metal alone. The
+spares stand in sets, and one set carries one small change of the kinds that a released block most often takes: a
+new sticky status or error bit, a changed bit of a read-only register, an extra term in a decode or an enable, or
+hold repair on a path that a change has made.
+
+A sticky bit that is cleared by writing 1 takes as its next state (q and not clear) or event, forced to 0 by the
+synchronous reset, where clear is the one-cycle write strobe of its register with the written data bit and the
+event is a one-cycle pulse. The scan flip-flop has an inverted output only and no reset, so this takes an inverter
+for q, a NAND2 for the clear, an AO21 for hold and set, a NOR2 with an inverter for the reset, and an AO22 or OR2
+that joins the bit to its register's read select: six gates and the flip-flop. An event taken from a register that
+keeps its value while its stage is idle must also be qualified by the stage's valid bit (one more NAND2). A
+register's constant bit is a term of that bit's read logic after synthesis, not a tie cell. A bit that turns from 0
+to 1 takes an OR2 or AO21 with the register's read select, and one that turns from 1 to 0 has the select's input of
+its gate tied off. A decode term takes one or two NAND or NOR gates, and a hold fix up to two buffers. Each set is therefore:
+
+.. list-table:: Spare set
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - kind
+     - cells
+     - use
+   * - scan flip-flop
+     - ``SDFHx1``
+     - a new register bit
+   * - gates
+     - two ``NAND2x1``, two ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x2``
+     - next-state, clear, decode and read terms
+   * - inverters
+     - two ``INVx1``
+     - polarity
+   * - buffers
+     - two ``BUFx2``
+     - hold delay (the cell that hold repair uses, since the kit's delay cells are barred) and long connections
+   * - tie cells
+     - ``TIELOx1``, ``TIEHIx1``
+     - the set's inputs and changed constants
+
+A set is 17 LVT cells, 1.71 um\ :sup:`2`, with 9.2 nW of leakage at TT and 89 nW at SS by the kit's Liberty
+views.
+
+Placement
+---------
+
+Every register of a level lies within a reach of the flip-flop of a set on its own clock, measured as the sum of
+the x and y distances between cell centres. A change then joins its spares over a connection no longer than the reach. At the
+platform's wire estimate (32 ohm and 0.17 fF per um), 30 um adds about 1 kohm and 5 fF, about 25 ps at SS behind an
+x1 gate. The top's reach is 30 um. The tile's paths have less slack, so its reach is 25 um.
+
+The flow's ``spares`` stage runs after global placement. It takes the scan flip-flops of each clock, traced through
+their clock gates and buffers to the clock port, and covers them. The westmost register not yet covered takes the
+open registers within reach of it, and a set is centred on the register nearest their centroid, in its row. Every
+register within reach of that place is covered. The stage works to a reach 3 um shorter than the one stated, because
+legalizing moves the registers and the spares after it. At the top the place keeps 6 um from the edges of the tiles and
+banks, because a set beside a bank's pin edge took the access tracks of its read data pins and left three routing
+violations. Detailed placement legalizes the sets with the other cells, and the scan chains are stitched after the
+sets stand.
+
+.. list-table:: Spare sets by level
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - level
+     - sets
+     - regions served
+   * - tile
+     - 6 on ``clk``
+     - the multiplier, aligner, adder, normalizer, rounder, bypass entries and status counters, every register
+       within 20.2 um of a set (a change lands in all eight copies)
+   * - top
+     - 44 on ``clk``, 2 on ``ctl_clk``
+     - every register within 27.9 um of a set. Nearest sets by region: debug slave 9 (the ``ctl_clk`` sets among
+       them), status registers 8, export unit 11, load path 16, feeders 12 and 15, gang networks 15 and 11,
+       writebacks 17 and 19, decodes 5 and 10, the bank wrappers at the two ends 6 and 5
+
+A set serves every region within its reach, so the counts by region overlap. The layout check counts them on the
+placed layout of release 1.2 as the distinct nearest sets of each region's registers.
+
+The reach holds for the end of a change at the register that it alters. A change that joins distant units, such as
+an event at the east bank end and a status bit at the west end some 300 um away, relays through the buffers of the
+sets on its way, and it takes spine tracks like any other wire. One set carries one change. A second change near the
+same registers takes the next set, whose distance the layout check reports.
+
+The tile's ports are fixed by the interface specification and the testbench, and the top's wires meet them at fixed
+places, so a change that needs a new signal across the tile's edge is not a metal-only change. The tile's spares
+serve changes whose signals already stand at its pins or inside it, and such a change lands in all eight copies
+alike.
+
+Ties, optimization, scan and clock
+----------------------------------
+
+Every input of a set, the flip-flop's data input included, is tied to the set's own ``TIELOx1``, whose net also
+gives a change its constant 0. The ``TIEHIx1`` gives a constant 1. Outputs are left open. Gates, tie cells and the
+tie net are marked dont-touch, so that no repair resizes, removes or buffers them and no later stage takes a spare
+buffer for its own use. The flip-flop is not marked, because the tree builder refuses a dont-touch flip-flop, and no
+repair removes a register.
+
+The spare flip-flop takes the scan enable and is stitched into the chains like any other: the tile's four chains,
+the top's ``clk`` chains or, on ``ctl_clk``, chain 32. The chains flush through it, and a change that takes it only
+rewires its data input, so the new register stays in its chain. It runs on a free-running clock, so a change builds
+its hold term in logic (the AO21) and needs no clock gate. In the tile its clock pin is joined to the clock port
+before the tree is built, and the tree builder hangs it on a branch of its own. At the top the spare flip-flops are
+taken off the clock ports before the tree is built, like the banks, and each then joins the free-running tree net
+within 80 um whose arrival comes nearest the mean arrival of its clock's registers. Joined to the ports, they had
+made the tree builder build a level and about 300 buffers more, and on one netlist the registers came 51 ps later at
+SS with 628 more hold buffers than with the spares hung afterwards.
+
+The tied inputs start no timing path, so hold repair sees a spare flip-flop only on its scan link, which it treats
+as any other. The spares' buffers are kept from hold repair, and the hold fixes of a change use them. The layout
+check counts the sets, each whole and tied, each flip-flop in a chain on the scan enable, and the reach from every
+register. Equivalence holds ``scan_en`` at 0, where a spare flip-flop reaches nothing but the next scan input, so
+it is not observable.
+
+Cost
+----
+
+.. list-table:: Cost of the spare cells
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - level
+     - cells
+     - area
+     - leakage at TT
+   * - tile
+     - 102 a copy
+     - 10.2 um\ :sup:`2`, 0.71% of its cell area
+     - 55 nW a copy
+   * - top
+     - 782
+     - 78.5 um\ :sup:`2`
+     - 0.42 uW
+   * - block
+     - 1,598
+     - 160.4 um\ :sup:`2`
+     - 0.87 uW
+
+Leakage is negligible against the block's 81 mW at the workload. The 94 spare flip-flops are clock sinks, so they
+draw clock power at every edge. Their share is measured by the sign-off power run of the release.
+
 Targets
 =======
 
