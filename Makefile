@@ -22,7 +22,7 @@ SDC_FILES := $(wildcard constraints/$(LEVEL)_*.sdc)
 LAYOUT_INPUTS := $(FLOW_LIB) $(LEVEL_SETUP) $(SDC_FILES) $(wildcard $(FLOW_HOOKS)/*.tcl)
 
 
-.PHONY: all tools synth floorplan grid place global_place detail_place equiv early check-layout check-layout-bad ci clean FORCE
+.PHONY: all tools synth floorplan grid place global_place spares detail_place equiv early check-layout check-layout-bad ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -74,14 +74,15 @@ endef
 $(eval $(call layout_stage,floorplan,$(OUT)/synth/netlist.v))
 $(eval $(call layout_stage,grid,$(OUT)/floorplan.odb))
 $(eval $(call layout_stage,global_place,$(OUT)/grid.odb))
-$(eval $(call layout_stage,detail_place,$(OUT)/global_place.odb))
+$(eval $(call layout_stage,spares,$(OUT)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(OUT)/spares.odb))
 
 place: detail_place
 	@head -2 $(OUT)/reports/detail_place.timing.txt
 
 # chain order of a stage's layout
 # The top's chains are stitched again by clock leaf once its tree stands, so from then on another file holds them.
-chains_at = $(OUT)/scan_chains$(if $(and $(filter koper_fma,$(LEVEL)),$(filter-out floorplan grid global_place detail_place,$(1))),.tree).txt
+chains_at = $(OUT)/scan_chains$(if $(and $(filter koper_fma,$(LEVEL)),$(filter-out floorplan grid global_place spares detail_place,$(1))),.tree).txt
 
 # tile stages from the clock tree to the final layout
 ifeq ($(LEVEL),fma_slot)
@@ -206,7 +207,8 @@ check-layout: $(OUT)/$(CHECK_STAGE).odb
 # the same check on a small layout that breaks the targets, which it must refuse
 ifeq ($(LEVEL),fma_slot)
 BAD_CASE := tests/cases/layout_bad
-BAD_EXPECTED := die/aspect die/outline die/utilization pins/edges pins/layers scan/count scan/balance scan/links
+BAD_EXPECTED := die/aspect die/outline die/utilization pins/edges pins/layers scan/count scan/balance scan/links \
+    spares/sets spares/reach
 check-layout-bad:
 	@mkdir -p $(OUT)
 	@CHECK_SETUP=$(BAD_CASE)/setup.tcl CHECK_DEF=$(BAD_CASE)/placed.def CHECK_NETLIST=$(BAD_CASE)/netlist.v \
@@ -256,7 +258,7 @@ $(TILE_VIEWS)/fma_slot.lef: $(TILE_VIEWS)/fma_slot_slow.lib ;
 
 tile_views: $(TILE_VIEW_FILES)
 
-TOP_STAGES := floorplan grid global_place detail_place clock_tree tree_repair global_route antenna detail_route eco fill final
+TOP_STAGES := floorplan grid global_place spares detail_place clock_tree tree_repair global_route antenna detail_route eco fill final
 $(OUT)/sums/synth.sum: $(TILE_VIEW_FILES) flow/koper_fma/blocks.tcl
 $(foreach stage,$(TOP_STAGES),$(OUT)/sums/$(stage).sum): $(TILE_VIEW_FILES) $(TOP_FLOW) flow/koper_fma/clock.tcl
 
@@ -438,7 +440,7 @@ ifeq ($(LEVEL),koper_fma)
 # moved and signal routing allowed on M8, which it must refuse
 TOP_BAD_CASE := tests/cases/top_layout_bad
 TOP_BAD_EXPECTED := die/outline settings/top_layer tiles/rows tiles/orientation tiles/gaps banks/pin_edges cells/macros pins/edges \
-    scan/links scan/domains
+    scan/links scan/domains spares/sets spares/ties
 check-layout-bad:
 	$(call require,$(OUT)/$(CHECK_STAGE).def $(call chains_at,$(CHECK_STAGE)))
 	@mkdir -p $(OWN_DIR)

@@ -1,6 +1,7 @@
 source flow/lib/platform.tcl
 source $::env(CHECK_SETUP)
 source flow/lib/pins.tcl
+source scripts/spare_checks.tcl
 
 # targets of the specification, by level
 set targets {
@@ -256,6 +257,11 @@ dict for {index chain} $chains {
 }
 verdict scan/links [expr {![llength $broken]}] [expr {[llength $broken] ? [join [lrange $broken 0 4] "; "] : "every chain runs from its scan input through its flops to its scan output"}]
 verdict scan/ends [expr {![llength $ends]}] [expr {[llength $ends] ? "ends on synchronizer first stages: $ends" : "no chain ends on a synchronizer's first stage"}]
+
+# spare cells, and utilization without them
+set spare_area [check_spares $listed $core_area]
+puts [format "info: utilization %.3f with the spare cells, %.3f without" [expr {$placed / $core_area}] \
+    [expr {($placed - $spare_area) / $core_area}]]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

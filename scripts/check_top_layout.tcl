@@ -1,5 +1,6 @@
 source flow/lib/platform.tcl
 source $::env(CHECK_SETUP)
+source scripts/spare_checks.tcl
 
 # targets of the plan and the specification
 set target {
@@ -450,6 +451,20 @@ dict for {index ports} $domains { dict incr domain_counts $ports }
 verdict scan/domains [expr {![llength $mixed]}] [expr {[llength $mixed] ? [join [lrange $mixed 0 4] "; "] : \
     "each chain within one clock: [join [lmap {ports count} $domain_counts { format {%d on %s} $count $ports }] {, }]"}]
 verdict scan/ends [expr {![llength $ends]}] [expr {[llength $ends] ? "ends on synchronizer first stages: $ends" : "no chain ends on a synchronizer's first stage"}]
+
+# spare cells, and the utilization of the core outside the tiles and banks with and without them
+set core [$block getCoreArea]
+set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
+foreach box $macro_boxes { set free_area [expr {$free_area - [um [$box dx]] * [um [$box dy]]}] }
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set spare_area [check_spares $listed $free_area]
+puts [format "info: %.1f um2 of cells outside the tiles and banks, utilization %.3f with the spare cells, %.3f without" \
+    $cell_area [expr {$cell_area / $free_area}] [expr {($cell_area - $spare_area) / $free_area}]]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

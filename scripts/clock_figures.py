@@ -6,7 +6,7 @@ from pathlib import Path
 CORNERS = [("SS", "slow"), ("FF", "fast")]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 REPORT_PARTS = ["internal_power_mw", "switching_power_mw", "leakage_power_mw"]
-GROUPS = ["registers", "tile pins", "bank pins"]
+GROUPS = ["registers", "spare registers", "tile pins", "bank pins"]
 BANK_MW = 1.5
 TOLERANCE_MW = 1e-4
 
@@ -118,11 +118,14 @@ def main():
             refuse(f"{power_table} has no row for the {clock} clock cell {name}")
     for name, master, area in first["holds"]:
         parts.setdefault(name, "hold buffers")
+    for name in rows:
+        if name.startswith("spare_"):
+            parts.setdefault(name, "spare cells")
         if name not in rows:
             refuse(f"{power_table} has no row for the hold buffer {name}")
     if len(rows) != first["instances"]:
         refuse(f"{power_table} holds {len(rows)} instances, the layout {first['instances']}")
-    part_names = [f"clock network {clock}" for clock in clocks] + ["hold buffers", "rest"]
+    part_names = [f"clock network {clock}" for clock in clocks] + ["hold buffers", "spare cells", "rest"]
     sums = {part: [0, 0.0, 0.0, 0.0, 0.0] for part in part_names}
     for name, (cell, internal, switching, leakage, total) in rows.items():
         entry = sums[parts.get(name, "rest")]
@@ -160,14 +163,14 @@ def main():
 
     # arrival by sink group
     lines.append("Clock arrival at the sinks, rising edge, mean of early and late (ps)")
-    lines.append(f"{'corner':<6} {'clock':<8} {'sinks':<10} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6}  earliest, latest")
+    lines.append(f"{'corner':<6} {'clock':<8} {'sinks':<15} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'skew':>6}  earliest, latest")
     for (label, _), records in zip(CORNERS, corners):
         for clock in clocks:
             for group in GROUPS:
                 if (clock, group) not in records["arrivals"]:
                     continue
                 count, low, mean, high, early_pin, late_pin = records["arrivals"][(clock, group)]
-                lines.append(f"{label:<6} {clock:<8} {group:<10} {count:>6} {low:>7.1f} {mean:>7.1f} {high:>7.1f} "
+                lines.append(f"{label:<6} {clock:<8} {group:<15} {count:>6} {low:>7.1f} {mean:>7.1f} {high:>7.1f} "
                              f"{high - low:>6.1f}  {early_pin}, {late_pin}")
     lines.append("")
 

@@ -109,6 +109,8 @@ foreach clock [all_clocks] {
                 set pin [sta::db_to_sta_pin $iterm]
                 if {$kind in {tile bank}} {
                     set group "$kind pins"
+                } elseif {[get_property $pin is_register_clock] && [string match spare_* $name]} {
+                    set group "spare registers"
                 } elseif {[get_property $pin is_register_clock]} {
                     set group registers
                 } else {

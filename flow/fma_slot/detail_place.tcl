@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 
 read_kit $place_corners
-load_stage global_place
+load_stage spares
 apply_dont_use
 set_dont_use *_ASAP7_75t_SL
 read_constraints func

@@ -8,8 +8,6 @@ read_constraints func
 apply_routing_layers
 
 global_placement -timing_driven -density $place_density
-puts "global place: [stitch_scan_chains $scan_chains $out/scan_chains.txt] scan flops in $scan_chains chains"
-check_constrained
 
 run_hook global_place
 report_stage global_place

@@ -53,6 +53,60 @@ proc attach_bank_clocks {detached buffer} {
     return $joined
 }
 
+# spare flip-flops, taken off their clock ports before the tree is built: a list of {instance port}
+proc detach_spare_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || $net eq "" || ![llength [$net getBTerms]]} { error "spare flip-flop [$inst getName] is not on a clock port" }
+        lappend detached [list $inst [[lindex [$net getBTerms] 0] getName]]
+        $iterm disconnect
+    }
+    return $detached
+}
+
+# each spare flip-flop joins the nearest tree net of its clock, and then the one within reach whose arrival comes
+# nearest the mean arrival of that clock's registers; returns the largest miss
+proc hang_spare_clocks {detached reach corner} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set worst 0.0
+    foreach clock [lsort -unique [lmap item $detached { lindex $item 1 }]] {
+        set taps [tree_taps $clock $corner]
+        set pins {}
+        foreach item $detached {
+            lassign $item inst port
+            if {$port ne $clock} continue
+            set iterm [$inst findITerm CLK]
+            lassign [iterm_centre $iterm] x y
+            set nearest ""
+            set best ""
+            foreach tap $taps {
+                lassign $tap net arrival tx ty
+                set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+                if {$best eq "" || $distance < $best} { set best $distance; set nearest $net }
+            }
+            if {$nearest eq ""} { error "no tree net of $clock for [$inst getName]" }
+            $iterm connect $nearest
+            lappend pins $iterm
+        }
+        estimate_parasitics -placement
+        set target [mean_clock_arrival $clock $corner]
+        foreach iterm $pins {
+            set pin [[$iterm getInst] getName]/CLK
+            hang_at_arrival $iterm [list $pin] $target $taps $reach $corner
+        }
+        estimate_parasitics -placement
+        foreach iterm $pins {
+            set miss [expr {abs([pin_clock_arrival [[$iterm getInst] getName]/CLK $corner] - $target)}]
+            set worst [expr {max($worst, $miss)}]
+        }
+    }
+    return $worst
+}
+
 # the bank clock buffers of attach_bank_clocks: {buffer {bank clock pins}}
 proc bank_clock_drivers {} {
     global bank_master

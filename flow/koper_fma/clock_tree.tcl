@@ -16,6 +16,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 set detached [detach_bank_clocks]
 puts "clock tree: [llength $detached] bank clock pins taken off the tree"
 
+# spare flip-flops off the tree
+# Joined to the ports, the spare flip-flops spread over the spine made the tree builder build a level and about
+# 300 buffers more, and on one netlist its registers came 51 ps later at SS with 628 more hold buffers than with
+# the spares hung afterwards. They join the tree once it stands, like the banks.
+set spares [detach_spare_clocks]
+puts "clock tree: [llength $spares] spare flip-flops taken off the tree"
+
 # trees from the clk and ctl_clk pins
 # Each tile's clock pin is a sink with the insertion delay of its timing view, so the registers inside the
 # tiles come out level with the top's own.
@@ -58,6 +65,9 @@ dict for {gate pins} [port_capture_gates $port_capture_inputs] {
 }
 puts [format "clock tree: %d groups hung by arrival, worst %.1f ps off their lead" [llength $groups] \
     [hang_groups $groups $clock_tap_reach slow $clock_tap_rounds]]
+
+puts [format "clock tree: %d spare flip-flops hung by arrival, worst %.1f ps off the registers" [llength $spares] \
+    [hang_spare_clocks $spares $clock_tap_reach slow]]
 
 # scan chains in the tree's leaf order
 puts "clock tree: [restitch_top_chains $out/scan_chains.txt $out/scan_chains.tree.txt] scan links between clock leaves"

@@ -3,7 +3,7 @@ source flow/koper_fma/top.tcl
 
 read_kit $place_corners
 read_block_views $place_corners
-load_stage global_place
+load_stage spares
 apply_dont_use
 set_dont_use *_ASAP7_75t_SL
 read_constraints func

@@ -14,8 +14,6 @@ apply_routing_layers
 # cells are still spread far apart, and there they buffered about 23,000 nets for wires that legal places
 # no longer have, so the netlist is left to the repairs after placement.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-puts "global place: [stitch_top_chains $out/scan_chains.txt] scan flops in $scan_chains chains"
-puts "global place: [check_top_constrained] synchronizer inputs bounded by their maximum delay alone"
 
 run_hook global_place
 report_stage global_place

@@ -108,6 +108,24 @@ set bump_pitch 50.0
 set place_density 0.40
 set tap_distance 25
 
+# spare cells
+# A set carries one small change: a register with its next-state, clear and read terms, a changed constant, or a
+# hold fix. Every register of the level lies within the reach of a set on its own clock.
+set spare_reach 30.0
+set spare_clocks {clk ctl_clk}
+# A set next to a bank took the access tracks of its read data pins and left three routing violations, so sets
+# keep 6 um from the edges of the tiles and banks.
+set spare_clearance 6.0
+# The sets are placed for a reach shorter by the margin, since legalizing moves registers and spares alike.
+set spare_legalizing_margin 3.0
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_set {
+    NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1
+    OAI21x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2
+    TIEHIx1_ASAP7_75t_L 1
+}
+
 # clock tree
 # Tree wires are estimated on M5, whose resistance is about a third of the platform's clock wire value.
 # BUFx4 is left out of the tree, whose long trunk nets it drove a level deeper.

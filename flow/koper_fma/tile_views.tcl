@@ -31,7 +31,7 @@ puts -nonewline $channel [constraints_without_drivers constraints/${design_top}_
 close $channel
 # Behind the tile's clock tree the view carries the tree's insertion delay, with the tile's extracted wires.
 set stage $::env(TILE_STAGE)
-set tree_built [expr {$stage ni {floorplan grid global_place detail_place}}]
+set tree_built [expr {$stage ni {floorplan grid global_place spares detail_place}}]
 set ::clock_tree_built $tree_built
 read_sdc $sdc
 run_hook timing

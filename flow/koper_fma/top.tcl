@@ -79,22 +79,6 @@ proc place_side_pins {names edge layer margin} {
     }
 }
 
-# clock port behind a flip-flop's clock pin, through clock gates and buffers
-proc clock_source {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq ""} { error "clock net [$net getName] has no driver" }
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$driver findITerm $input] getNet]
-    }
-    error "no clock port found behind [$inst getName]"
-}
-
 # stitch the top's scan flops into the tiles' chains by placement
 # Chains 0 to 31 take the clk flops: the northern half of them in 16 strips from the west for the north
 # row's tiles, the southern half for the south row's, so that all 32 chains are alike in length. Each chain

@@ -2,6 +2,7 @@ source flow/lib/platform.tcl
 source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/pins.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/lib/reports.tcl
 source flow/lib/checks.tcl
 source flow/lib/vt.tcl

@@ -56,6 +56,15 @@ odb::dbBPin_destroy $pin
 set pin [odb::dbBPin_create $bterm]
 odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
 $pin setPlacementStatus PLACED
+
+# a spare set that has lost a gate, and a spare gate's input taken off its tie
+set spare [$block findInst spare_0_xor2]
+if {$spare eq "NULL" || $spare eq ""} { error "no spare_0_xor2 to remove" }
+odb::dbInst_destroy $spare
+set spare [$block findInst spare_1_nand2_0]
+if {$spare eq "NULL" || $spare eq ""} { error "no spare_1_nand2_0 to untie" }
+[$spare findITerm A] disconnect
+puts "damage: spare_0_xor2 removed, spare_1_nand2_0/A untied"
 write_def $::env(DAMAGED_DEF)
 
 # the first flop of the ctl_clk chain listed in chain 5 as well
