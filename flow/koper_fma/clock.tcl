@@ -68,35 +68,45 @@ proc detach_spare_clocks {} {
     return $detached
 }
 
-# each spare flip-flop joins the nearest tree net of its clock, and then the one within reach whose arrival comes
-# nearest the mean arrival of that clock's registers; returns the largest miss
-proc hang_spare_clocks {detached reach corner} {
+# each spare flip-flop joins a tree net of its clock: of the nets whose drivers lie within the reach, the one whose
+# arrival comes nearest the mean arrival of the clock's registers, as long as the wire that the spares add to a net
+# stays within the budget; else the nearest net. Returns the largest miss.
+# Without a budget, five spare flip-flops joined one leaf over 140 um of the spine, and 70 clock pins read up to
+# 73 ps of slew at TT against sign-off's 60. With one spare a net, the good nets ran out and some spares came up to
+# 197 ps early.
+proc hang_spare_clocks {detached reach budget corner} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set worst 0.0
     foreach clock [lsort -unique [lmap item $detached { lindex $item 1 }]] {
         set taps [tree_taps $clock $corner]
+        estimate_parasitics -placement
+        set target [mean_clock_arrival $clock $corner]
+        set left {}
+        foreach tap $taps { dict set left [[lindex $tap 0] getName] $budget }
         set pins {}
         foreach item $detached {
             lassign $item inst port
             if {$port ne $clock} continue
             set iterm [$inst findITerm CLK]
             lassign [iterm_centre $iterm] x y
-            set nearest ""
             set best ""
+            set best_cost ""
+            set nearest ""
+            set nearest_distance ""
             foreach tap $taps {
                 lassign $tap net arrival tx ty
-                set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-                if {$best eq "" || $distance < $best} { set best $distance; set nearest $net }
+                set distance [expr {(abs($tx - $x) + abs($ty - $y)) / double($dbu)}]
+                if {$nearest_distance eq "" || $distance < $nearest_distance} { set nearest_distance $distance; set nearest [list $net $distance] }
+                if {$distance > $reach || $distance > [dict get $left [$net getName]]} continue
+                set cost [expr {abs($arrival + 0.1 * $distance - $target)}]
+                if {$best_cost eq "" || $cost < $best_cost} { set best_cost $cost; set best [list $net $distance] }
             }
-            if {$nearest eq ""} { error "no tree net of $clock for [$inst getName]" }
-            $iterm connect $nearest
+            if {$best eq ""} { set best $nearest }
+            if {$best eq ""} { error "no tree net of $clock for [$inst getName]" }
+            lassign $best net distance
+            $iterm connect $net
+            dict set left [$net getName] [expr {[dict get $left [$net getName]] - $distance}]
             lappend pins $iterm
-        }
-        estimate_parasitics -placement
-        set target [mean_clock_arrival $clock $corner]
-        foreach iterm $pins {
-            set pin [[$iterm getInst] getName]/CLK
-            hang_at_arrival $iterm [list $pin] $target $taps $reach $corner
         }
         estimate_parasitics -placement
         foreach iterm $pins {

@@ -67,7 +67,7 @@ puts [format "clock tree: %d groups hung by arrival, worst %.1f ps off their lea
     [hang_groups $groups $clock_tap_reach slow $clock_tap_rounds]]
 
 puts [format "clock tree: %d spare flip-flops hung by arrival, worst %.1f ps off the registers" [llength $spares] \
-    [hang_spare_clocks $spares $clock_tap_reach slow]]
+    [hang_spare_clocks $spares $spare_clock_reach $spare_clock_wire slow]]
 
 # scan chains in the tree's leaf order
 puts "clock tree: [restitch_top_chains $out/scan_chains.txt $out/scan_chains.tree.txt] scan links between clock leaves"

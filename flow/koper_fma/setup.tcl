@@ -147,6 +147,9 @@ set port_clock_lead 20
 set port_clock_bound 26
 set clock_tap_reach 80
 set clock_tap_rounds 3
+# spare flip-flops join tree nets within the reach, adding at most this much wire to any one net
+set spare_clock_reach 80
+set spare_clock_wire 80
 
 # repair after the tree
 set hold_margin 10
