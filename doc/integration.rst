@@ -484,8 +484,9 @@ Scan
 
 The block has 33 scan chains. Chains 0 to 31 are in the ``clk`` domain, and each runs first through one chain of one
 tile and then through the top's flip-flops of a strip beside that tile, taken clock leaf by clock leaf. Chain 32
-holds the 166 ``ctl_clk`` flip-flops. The numbering of chains against tiles is in the interface specification under
-Top ports. The lengths below come from the stitched chain lists of both levels' layouts of 944576b.
+holds the 166 ``ctl_clk`` flip-flops and the two spare ``ctl_clk`` flip-flops. The numbering of chains against tiles
+is in the interface specification under Top ports. The lengths below come from the stitched chain lists of both
+levels' layouts of release 1.2, spare flip-flops included.
 
 .. list-table:: Chain lengths (flip-flops)
    :header-rows: 1
@@ -496,33 +497,37 @@ Top ports. The lengths below come from the stitched chain lists of both levels' 
      - in the tile chain
      - at the top
      - length
-   * - 0, 4, 8, 12, 16, 20, 24, 28
+   * - 0 to 2, 16 to 18
+     - ``clk``
+     - 321
+     - 411
+     - 732
+   * - 3, 19
      - ``clk``
      - 320
-     - 409
-     - 729
-   * - 1 to 3, 5 to 7, 9 to 11, 13, 17 to 19, 21 to 23, 25 to 27, 29
+     - 411
+     - 731
+   * - 4 to 6, 8 to 10, 12 to 14, 20 to 22, 24 to 26, 28 to 30
      - ``clk``
-     - 319
-     - 409
-     - 728
-   * - 14, 15, 30, 31
+     - 321
+     - 410
+     - 731
+   * - 7, 11, 15, 23, 27, 31
      - ``clk``
-     - 319
-     - 408
-     - 727
+     - 320
+     - 410
+     - 730
    * - 32
      - ``ctl_clk``
      - none
-     - 166
-     - 166
+     - 168
+     - 168
 
-The chains hold 23,466 flip-flops, 13,250 at the top and 1,277 in each tile. All 33 chains shifted through in the scan
-shift check on the layout of 9ec6df2 (make signoff record), which had the same chain lengths. The check has not been
-run on the layout of 944576b.
+The chains hold 23,560 flip-flops: 13,296 at the top, of which 46 are spare, and 1,283 in each tile, of which 6 are
+spare. The scan shift check of the release run of 1.2 shifted through all 33 chains (make signoff record).
 
 Shift runs at 100 MHz, with both clocks at 10 ns and rising together, and the chains shift in parallel, so a load or
-an unload takes 729 shift cycles (7.29 us). The scan ports have the budgets listed under Port budgets, against the
+an unload takes 732 shift cycles (7.32 us). The scan ports have the budgets listed under Port budgets, against the
 clock of their chain.
 
 The constraints take ``scan_en`` as constant in each mode, 1 throughout shift and 0 throughout the functional mode, so
@@ -653,6 +658,42 @@ The worst setup path of the top runs from the gang network into slot 1, and its 
 between two registers of a feeder, so neither passes through a bank. The flow's final stage read the same worst
 setup at SS and hold at FF within 0.2 ps on both levels (+59.4 ps and +7.1 ps on the top, +9.5 ps and +9.0 ps on the
 tile).
+
+Spare cells
+===========
+
+Both levels carry spare cells for metal-only changes, placed in sets named ``spare_N_KIND`` (``spare_12_nand2_0``,
+``spare_12_flop``). A set holds one ``SDFHx1`` scan flip-flop, two ``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an
+``OR2x2``, an ``AO21x1``, an ``OAI21x1``, an ``AO22x1``, an ``XOR2x2``, two ``INVx1``, two ``BUFx2``, a ``TIEHIx1``
+and a ``TIELOx1``, all LVT. The plan derives the set and the reach.
+
+.. list-table:: Spare cells of release 1.2
+   :header-rows: 1
+   :widths: 14 16 14 14 42
+
+   * - level
+     - sets
+     - cells
+     - area
+     - reach
+   * - tile
+     - 6 on ``clk``
+     - 102 a copy
+     - 10.2 um\ :sup:`2`
+     - every register within 20.2 um of a set (25 um allowed), x plus y
+   * - top
+     - 44 on ``clk``, 2 on ``ctl_clk``
+     - 782
+     - 78.5 um\ :sup:`2`
+     - every register within 27.9 um of a set on its clock (30 um allowed)
+
+Every input of a set is tied to its ``TIELOx1`` through the net ``spare_N_low``, and the outputs are open. Gates,
+tie cells and tie nets are marked dont-touch. Each spare flip-flop is in a scan chain on ``scan_en``, with its data
+input tied low, and runs on a free-running net of its clock: in the tile on a branch of the tree builder's, at the
+top on a tree net chosen by its arrival against the registers' mean (spare cells record). A change that takes a spare flip-flop rewires only its data
+input, so the new register stays in its chain. The tile's spares serve changes inside the tile, and such a change
+lands in all eight copies. A change that needs a new signal across the tile's edge is a new tile revision. The cell
+counts elsewhere in these notes include the spares, and the README states them apart from the logic.
 
 DRC coverage
 ============

@@ -508,9 +508,12 @@ rewires its data input, so the new register stays in its chain. It runs on a fre
 its hold term in logic (the AO21) and needs no clock gate. In the tile its clock pin is joined to the clock port
 before the tree is built, and the tree builder hangs it on a branch of its own. At the top the spare flip-flops are
 taken off the clock ports before the tree is built, like the banks, and each then joins the free-running tree net
-within 80 um whose arrival comes nearest the mean arrival of its clock's registers. Joined to the ports, they had
-made the tree builder build a level and about 300 buffers more, and on one netlist the registers came 51 ps later at
-SS with 628 more hold buffers than with the spares hung afterwards.
+within 80 um whose arrival comes nearest the mean arrival of its clock's registers, as long as the spares add no
+more than 80 um of wire to one net, and else the nearest tree net. Joined to the ports, they had made the tree
+builder build a level and about 300 buffers more, and on one netlist the registers came 51 ps later at SS with 628
+more hold buffers than with the spares hung afterwards. Without the wire bound, five spares joined one leaf over
+140 um of the spine and broke sign-off's clock slew limit. Where no good net lies near, a spare flip-flop is clocked
+early, and the spare cells record gives the spread.
 
 The tied inputs start no timing path, so hold repair sees a spare flip-flop only on its scan link, which it treats
 as any other. The spares' buffers are kept from hold repair, and the hold fixes of a change use them. The layout

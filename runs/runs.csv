@@ -89,3 +89,10 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,both,1bb65e4,make_signoff,0.078709,,0.008209,,0,9734,first run for 1.1.1 from a clean clone beside the working checkout: 32 of 33 steps pass in 92 minutes; tile SIGNOFF PASS; the top fails only its record check (setup slack moved 28.6 ps against 1.1's recorded figures); not released
 2026-12-25,both,352845d,make_signoff,0.078709,,0.008209,,0,9734,release 1.1.1 from a clean clone beside the working checkout on a replaced machine: 33 steps pass in 47 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars with the lock compared; figures equal the working build's; 3769 hold buffers at the top; top power 80.946 mW
 2026-12-25,koper_fma,352845d,drc_seeds,,,,,0,,drc alone with seeds 4 to 18 on the 1.1.1 top in the release clone: 122 of 608 windows each and 0 markers; with the release run: 395 of 608 windows (65.0%); seeds 4 to 10 alone with it 336 (55.3%)
+2026-12-25,koper_fma,33608cd,final,0.0465,0,0.0079,0,3,9845,working tree on 33608cd: spare sets (35 on the top at a reach of 30 um) with the spare flip-flops on the clock ports: 3 router violations on M5 beside the read data pins of u_proc1_bank5 where a set stood against the bank's pin edge; a further router call left them; not kept
+2026-12-25,koper_fma,33608cd,final,0.0421,0,0.0067,0,0,9929,spare sets kept 6 um from the tiles and banks (39 on the top; 4 in the tile): clean route; the tree builder built 1039 buffers at depth 9 with the spare flip-flops on the ports; clk registers 377.9 ps at SS; 4296 hold buffers; not kept
+2026-12-25,koper_fma,33608cd,final,0.0815,0,0.0062,0,0,9837,experiment: the same top spares on 1.1.1's tile (no tile spares): 1023 tree buffers; clk registers 341.6 ps at SS; 3488 hold buffers; shows that the top's hold count moves with the tile's views as well as with its own spares
+2026-12-25,koper_fma,33608cd,final,0.0314,0,0.0074,0,0,9807,spare flip-flops taken off the ports before the tree and hung by arrival after it: 726 tree buffers at depth 8; clk registers 326.8 ps at SS; 3668 hold buffers; one register 0.4 um beyond the reach after legalizing; sign-off setup +31.4 ps and hold +7.2 ps (slack only)
+2026-12-25,both,3035d1d,final,0.0348,0,0.0074,0,0,9787,release 1.2 layout: sets placed for a reach 3 um short of the checked one (46 on the top and 6 in the tile); 743 tree buffers; clk registers 326.0 ps at SS and 203.2 at FF; 3511 hold buffers; tile setup +10.4 ps and hold +9.2 ps (SIGNOFF PASS with --record)
+2026-12-25,koper_fma,3035d1d,signoff_record,0.034817,,0.007433,,0,9791,whole sign-off run with --record on the layout of 3035d1d: SIGNOFF FAIL on clocks alone (clock slew 73.4 ps at TT against 60 on 70 pins where five spare flip-flops had joined one leaf); power 80.382 mW; DRC 0 markers; not kept
+2026-12-25,koper_fma,0156e5c,final,0.037031,0,0.007552,0,0,9785,spare flip-flops hung with at most 80 um of added wire a tree net: clocks check 16 of 16; 3409 hold buffers; clk registers 328.7 ps at SS and 204.5 at FF; flat setup +34.2 ps and hold +8.9 ps; sign-off slack, power (80.508 mW), placement, routing, size and exceptions recorded with --record

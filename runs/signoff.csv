@@ -6,18 +6,18 @@ fma_slot,bench_fp64_fma_per_cycle,2
 fma_slot,bench_fp64_latency_cycles,11
 fma_slot,bench_workload_end_ns,3909
 fma_slot,bench_workload_start_ns,1399
-fma_slot,cell_area_um2,1430.04
+fma_slot,cell_area_um2,1446.51
 fma_slot,core_area_um2,1995.27
 fma_slot,die_area_um2,2205.81
 fma_slot,excepted_endpoints,0
 fma_slot,exceptions,2
-fma_slot,hold_slack_ns,0.009043
+fma_slot,hold_slack_ns,0.009221
 fma_slot,period_ns,0.9375
-fma_slot,power_mw,2.44477
-fma_slot,setup_slack_ns,0.009488
+fma_slot,power_mw,2.38176
+fma_slot,setup_slack_ns,0.010383
 fma_slot,synth_cells,9216
-fma_slot,timed_endpoints,5630
-fma_slot,wire_length_um,45875.1
+fma_slot,timed_endpoints,5642
+fma_slot,wire_length_um,46447.3
 koper_fma,bench_cycles,4877
 koper_fma,bench_fp32_fma_per_cycle,8
 koper_fma,bench_fp32_latency_cycles,11
@@ -25,16 +25,16 @@ koper_fma,bench_fp64_fma_per_cycle,2
 koper_fma,bench_fp64_latency_cycles,11
 koper_fma,bench_workload_end_ns,3909
 koper_fma,bench_workload_start_ns,1399
-koper_fma,cell_area_um2,9733.62
+koper_fma,cell_area_um2,9785.47
 koper_fma,core_area_um2,58182
 koper_fma,die_area_um2,59907.2
 koper_fma,excepted_endpoints,8
 koper_fma,exceptions,4
-koper_fma,hold_slack_ns,0.008209
+koper_fma,hold_slack_ns,0.007552
 koper_fma,max_delays_ns,0.9375
 koper_fma,period_ns,0.9375
-koper_fma,power_mw,80.946
-koper_fma,setup_slack_ns,0.078709
-koper_fma,synth_cells,49135
-koper_fma,timed_endpoints,61964
-koper_fma,wire_length_um,1.10808e+06
+koper_fma,power_mw,80.5079
+koper_fma,setup_slack_ns,0.037031
+koper_fma,synth_cells,48907
+koper_fma,timed_endpoints,62056
+koper_fma,wire_length_um,1.11059e+06
