@@ -81,6 +81,7 @@ def main():
     if not runs:
         raise SystemExit("usage: drc_coverage.py DRC_FOLDER ...")
     union = set()
+    counts = []
     die = None
     # folders with window GDS files first, since the die comes from them
     runs.sort(key=lambda folder: not windows_by_name(folder, "window*.gds"))
@@ -102,11 +103,21 @@ def main():
         if len(drawn) != len(files):
             raise SystemExit(f"{folder}: {len(files)} windows but {len(drawn)} places")
         union |= drawn
+        counts.append(len(drawn))
         columns, rows = math.ceil(die.width() / WINDOW_UM), math.ceil(die.height() / WINDOW_UM)
         print(f"{folder}: {len(drawn)} of {columns * rows} windows{'' if files[0].endswith('.gds') else ', placed by their markers'}")
     total = columns * rows
     print(f"drc coverage: {len(union)} of {total} windows of {WINDOW_UM:g} um judged, {100.0 * len(union) / total:.1f}% of the die "
           f"({die.width():.1f} x {die.height():.1f} um)")
+
+    # against draws that were independent and even over the die, and where the overlap leaves windows out
+    missed = 1.0
+    for count in counts:
+        missed *= 1.0 - count / total
+    print(f"independent draws of the same sizes would judge {total * (1.0 - missed):.0f} windows, {100.0 * (1.0 - missed):.1f}%")
+    print("windows judged (#) and unchecked (.), north row first, west to east:")
+    for row in reversed(range(rows)):
+        print("  " + "".join("#" if (column, row) in union else "." for column in range(columns)))
 
 
 if __name__ == "__main__":
