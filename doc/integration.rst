@@ -8,12 +8,13 @@ on ``clk`` at 937.5 ps and on ``ctl_clk`` at 1,875 ps, which the chip divides fr
 resets and the debug registers are specified in the interface specification, and the floorplan and its sizes are
 derived in the plan.
 
-The layouts of release 1.1.1 were built from commit 352845d, whose flow times the layout as sign-off does (flow and
-sign-off correlation record). The tile's layout is the one built from 944576b, unchanged, and the top's differs from
-944576b's in its clock tree, hold buffers and scan links only, so its outline, pins, blocks and straps below are as
-read on 944576b. Both levels read SIGNOFF PASS in whole runs of the sign-off command under the release bars on the
-layouts of 352845d (make signoff record). Each figure below names the run that produced it, and figures that rest on
-the bank's typical-only view or on its assumed power are marked as estimates.
+The layouts of release 1.2 were built from commit 723db23. Release 1.2 adds spare cells to both levels (Spare
+cells, below), so both levels were placed and routed afresh, while their outlines, pins, blocks and straps are those
+of the earlier releases. The pin positions and the outline below were read on 944576b, and the flow places pins and
+blocks by the same scripts from the same settings. Both levels read SIGNOFF PASS in whole runs of the sign-off
+command under the release bars on the layouts of 723db23 (make signoff record). Each figure below names the run
+that produced it, and figures that rest on the bank's typical-only view or on its assumed power are marked as
+estimates.
 
 Outline
 =======
@@ -255,18 +256,18 @@ the tile takes 0.5% and the top 1.5%. The analysis runs on the activity of the t
      - run
    * - tile
      - 0.5%
-     - 0.23%
-     - 0.25%
-     - tile sign-off at 944576b
+     - 0.15%
+     - 0.15%
+     - tile sign-off at 723db23
    * - top
      - 1.5%
-     - 1.01% (7.06 mV) on the worse rail, estimate
-     - as VDD
-     - top sign-off on the layout of 352845d
+     - 1.01% (7.04 mV), estimate
+     - 1.00%, estimate
+     - top sign-off on the layout of 723db23
    * - block
      - 2%
-     - 1.26%, estimate
-     - 1.26%, estimate
+     - 1.16%, estimate
+     - 1.15%, estimate
      - sum of the two levels
 
 The kit's bank view carries placeholder power tables, so the power and drop analyses read a copy of it without them
@@ -289,12 +290,12 @@ uncertainty. No synchronizer stands between the two domains, so the coinciding r
 together.
 
 Inside the block, the ``ctl_clk`` tree is built to the latency of the ``clk`` register tree by a chain of buffers at
-its root, 10 of them in the layout of release 1.1.1, 352845d (clock-tree stage of the flow, with the reason in the
-clock tree record). In the final layout the ``ctl_clk`` registers are clocked 10 ps ahead of the ``clk`` registers at
-SS and 22 ps ahead at FF, because part of the ``clk`` tree is SLVT and the delay chain is not (Latency and skew). Any offset between the two pins beyond the uncertainty comes out of the margins of
+its root, 10 of them in the layout of release 1.2, 723db23 (clock-tree stage of the flow, with the reason in the
+clock tree record). In the final layout the ``ctl_clk`` registers are clocked 2 ps after the ``clk`` registers at SS
+and 10 ps ahead at FF, because part of the ``clk`` tree is SLVT and the delay chain is not (Latency and skew). Any offset between the two pins beyond the uncertainty comes out of the margins of
 the debug crossings, which flat timing of both levels on that layout measured as follows (flat timing record).
 
-.. list-table:: Clock crossings, flat timing of the layout of 352845d in its release run (ps)
+.. list-table:: Clock crossings, flat timing of the layout of 723db23 in its release run (ps)
    :header-rows: 1
    :widths: 22 16 16 46
 
@@ -303,27 +304,28 @@ the debug crossings, which flat timing of both levels on that layout measured as
      - hold at FF
      - reduced by
    * - ``clk`` to ``ctl_clk``
-     - +384.4
-     - +33.7
+     - +477.5
+     - +28.1
      - a late ``ctl_clk`` (hold), an early one (setup)
    * - ``ctl_clk`` to ``clk``
-     - +171.1
-     - +38.9
+     - +304.7
+     - +50.5
      - an early ``ctl_clk`` (hold), a late one (setup)
 
-A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 33 ps, or leads it by more
-than about 38 ps, therefore breaks hold in the crossings at the fast corner.
+A ``ctl_clk`` edge that lags the coinciding ``clk`` edge at the pins by more than about 28 ps, or leads it by more
+than about 50 ps, therefore breaks hold in the crossings at the fast corner.
 
 Latency and skew
 ----------------
 
 The ``clk`` tree drives the top's registers, the eight tile clock pins and the banks' ``rclk`` and ``wclk`` pins. The
-tile pins are clocked earlier than the top's registers by about the tile's insertion delay (153 ps at SS, the same
-tile layout as in 1.0), so that the tiles' registers fall in with the top's. The buffers of the top's tree that drive
+tile pins are clocked earlier than the top's registers by about the tile's insertion delay (145 ps at SS in release
+1.2), so that the tiles' registers fall in with the top's. The buffers of the top's tree that drive
 further tree buffers are SLVT (plan, Clock structure). Each bank's clock
 pins hang on a BUFx12 of their own, fed from the tree net whose arrival puts the bank closest to 75 ps ahead of the
-registers at SS (plan, Clock structure). The arrivals below are the means of the early and late arrival, read by
-``make clock-figures`` on the final layout of 352845d with its extracted wires.
+registers at SS (plan, Clock structure). The spare flip-flops hang on tree nets chosen by arrival (Spare cells). The
+arrivals below are the means of the early and late arrival, read by ``make clock-figures`` on the final layout of
+723db23 with its extracted wires.
 
 .. list-table:: Clock arrival from the pins (ps)
    :header-rows: 1
@@ -335,20 +337,21 @@ registers at SS (plan, Clock structure). The arrivals below are the means of the
      - ``clk``, tile pins
      - ``clk``, bank pins (estimate)
    * - SS
-     - 346.7
-     - 336.9
-     - 182.9 to 210.8
-     - 261.6 to 345.9
+     - 328.8
+     - 330.6
+     - 171.8 to 192.6
+     - 254.1 to 316.4
    * - FF
-     - 220.5
-     - 198.1
-     - 115.4 to 140.5
-     - 165.1 to 224.6
+     - 204.5
+     - 194.7
+     - 105.5 to 126.8
+     - 162.7 to 203.3
 
-Sign-off of the top (whole run under the release bars on the layout of 352845d) extracts the wires afresh and reads
-the mean arrival at SS as 346.7 ps for ``clk`` and 336.9 ps for ``ctl_clk``, a clock latency of 347 ps, 63 ps of
-skew among the top's registers, and 26 ps of port skew. The port skew is the largest distance of a register on a port path
-from the mean arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 35.0 ps at TT.
+Sign-off of the top (whole run under the release bars on the layout of 723db23) extracts the wires afresh and reads
+the mean arrival at SS as 328.8 ps for ``clk`` and 330.6 ps for ``ctl_clk``, a clock latency of 331 ps, 118 ps of
+skew among the clock pins (the spare flip-flops included), and 23 ps of port skew. The port skew is the largest distance of a register on a port path
+from the mean arrival, against a limit of 46.9 ps (5% of the period). The clock pin slew is 58.4 ps at TT, at a
+spare flip-flop, against sign-off's 60 ps.
 
 Resets
 ======
@@ -716,25 +719,23 @@ Markers of the rules that the kit's stock blocks also break are counted and not 
      - 28 (7 x 4)
      - all 28
      - 0
-     - 9,630 in 11 rules
-     - tile sign-off at 944576b
+     - 9,745 in 11 rules
+     - tile sign-off at 723db23
    * - top
      - 608 (38 x 16)
      - 122
      - 0
-     - 115,672 in 14 rules
-     - top sign-off on the layout of 944576b
+     - 116,546 in 14 rules
+     - top sign-off on the layout of 723db23
 
-The tile's layout is checked everywhere, on all 28 windows in its whole run and again in two runs of the drc check
-alone with seeds 2 and 3. Since the top's GDS merges that same tile GDS, the inside of each tile copy is covered too.
+The tile's layout is checked everywhere, on all 28 windows in its whole run. Since the top's GDS merges that same tile GDS, the inside of each tile copy is covered too.
 The shapes of the top itself (the spine, the bank ends, M7 over the tiles and the M8 and M9 mesh) are checked only in
 the sampled windows, and the banks, which have no layout, are taken as their LEF pins. Windows that no run has drawn
 are unchecked.
 
-.. note::
-
-   The top's windows checked so far are 122 of 608, from the whole sign-off run on the layout of 944576b. Further
-   seeded runs of the drc check on that layout are running, and the README carries the figure after them.
+On the layout of release 1.2 the release run and seven further draws judged 338 of the top's 608 windows (55.6%),
+with no marker. The draws seldom reach the edge rows over the tiles or the die's west and east edges, and the other
+270 windows are unchecked (DRC coverage record).
 
 Open items
 ==========

@@ -128,7 +128,9 @@ a bank's own buffer, 126 cells in all. A BUFx12 with a 40 ps input slew into 46 
 SS against 53.8 ps in LVT (27.0 against 31.2 ps at FF), and a BUFx8 saves about 10.7 ps at SS. A register's clock
 path has five or six swapped cells, so at about 9 ps a cell the registers come out about 45 ps earlier at SS and
 about 13 ps earlier at FF. The wires are unchanged. The registers' mean arrival is about 347 ps at SS and 221 ps at
-FF, against the tree builder's skew target of 30 ps.
+FF, against the tree builder's skew target of 30 ps. In release 1.2 the tree, built for the tiles' new views and
+without the spare flip-flops, has 743 buffers against 801, the swap takes 119 cells, and the registers' mean arrival
+is 328.8 ps at SS and 204.5 ps at FF (spare cells record).
 
 A tile pin sits three buffers below the port, and the last one drives only the pin, so it keeps its LVT cell. The
 tile pins therefore move only 10 to 19 ps earlier at SS (to 183 to 211 ps) and up to 6 ps at FF. In the LVT tree the
@@ -546,7 +548,8 @@ Cost
      - 0.87 uW
 
 Leakage is negligible against the block's 81 mW at the workload. The 94 spare flip-flops are clock sinks, so they
-draw clock power at every edge. Their share is measured by the sign-off power run of the release.
+draw clock power at every edge. In the sign-off power run of release 1.2 the spare cells drew 0.063 mW at the top and
+0.008 mW in each tile, 0.13 mW in all (spare cells record).
 
 Targets
 =======

@@ -250,3 +250,84 @@ fifteen further draws (seeds 4 to 18) judged 395 of the 608 windows, 65.0% of th
 layout and 398 (65.5%) on 1.1's over sixteen draws. The release run with the first seven further draws (seeds 4 to
 10) judged 336 windows (55.3%), seeds 11 to 15 added 39 and seeds 16 to 18 added 20. The other 213 windows of the
 1.1.1 top, 35.0% of its die, are unchecked.
+
+Release 1.2
+===========
+
+The top's layout of 1.2 (723db23) is new throughout, so its windows were judged afresh: by the release run's whole
+sign-off in the clean clone, and by the drc check alone with seven further seeds (``signoff run
+signoff/koper_fma.toml --only drc --seed N -j 3``, each with its own output folder) on the working build, whose final
+DEF is byte-identical to the release run's (``b7681ef7...``). The GDS files of the two builds differ in their sha256
+(``1d910aa5...`` against ``820e5567...``), as two merges of the same DEF do. Each draw took 42 to 51 minutes on three
+cores beside the two ``make signoff`` runs. An eighth draw (seed 15) was stopped before it ended, to free cores for a
+run of the continuous-integration script, and is not counted. The tile is judged whole in each of its runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run on the 1.2 top
+     - windows drawn
+     - markers judged
+     - stock markers, not judged
+   * - release run (whole sign-off)
+     - 122 of 608
+     - 0
+     - 116,546 in 14 rules
+   * - seed 4
+     - 122 of 608
+     - 0
+     - 114,465
+   * - seed 5
+     - 122 of 608
+     - 0
+     - 114,086
+   * - seed 6
+     - 122 of 608
+     - 0
+     - 114,839
+   * - seed 7
+     - 122 of 608
+     - 0
+     - 116,345
+   * - seed 8
+     - 122 of 608
+     - 0
+     - 116,385
+   * - seed 9
+     - 122 of 608
+     - 0
+     - 116,650
+   * - seed 14
+     - 122 of 608
+     - 0
+     - 113,656
+
+::
+
+    drc coverage: 338 of 608 windows of 10 um judged, 55.6% of the die (376.7 x 159.0 um)
+    independent draws of the same sizes would judge 507 windows, 83.3%
+    windows judged (#) and unchecked (.), north row first, west to east:
+      ........#............#................
+      ####.#......#.....#.#...#..#.......#..
+      ..###.#......#........#.........#.#.#.
+      .#####.#.##..###.#.######...#..######.
+      .####..##################..##########.
+      .################.#..#..#.#..#########
+      ..###################.################
+      ######################################
+      .#######.##################.#########.
+      ..##.#######..#######################.
+      .###..#..#...#.##################.##.#
+      ..##..#.####.####################.#.#.
+      .###..##..#..######..#.###.#####..###.
+      ..##..........#...#....#.....#........
+      ..........#.........#.....#........#..
+      ..........#...........................
+
+Every run passed, with no marker judged. The eight draws judged 338 of the 608 windows (55.6%), against 507 (83.3%)
+that eight independent, even draws of 122 windows would judge, so the deck's draws overlap far more than chance. The
+map shows what they leave out: the deck draws mostly in the spine and the bank ends, and seldom in the three rows of
+windows at the north and south edges, which lie over the tile rows and the pin edges, or in the columns at the west
+and east die edges. The other 270 windows of the 1.2 top, 44.4% of its die, are unchecked. Inside them, the tiles'
+own shapes are covered by the tile's whole runs, since the top's GDS merges the same tile GDS. The top's own shapes
+there (M7 over the tiles, the M8 and M9 mesh, the pins and the spare sets near the die edges) are not.

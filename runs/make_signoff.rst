@@ -305,3 +305,65 @@ top, 3 between the top and the tiles, 48 bank inputs, 130 between the tiles and 
 paths and 1,469 at the ports), clk at the registers 346.7 ps at SS and 220.5 ps at FF, flat timing +41.3 ps of
 setup at SS and +8.4 ps of hold at FF, and 8,328 SLVT cells of 143,270 (5.8%). Each of the twelve hand-off SDC
 files was read in the open timer with no error and no unmatched object.
+
+Release 1.2
+===========
+
+Working checkout, at 723db23
+----------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran in the working checkout on the layouts that the flow of 723db23 had built there,
+from 20:40 to 21:29, beside two drc draws of three cores each. All 33 steps passed, and both levels read SIGNOFF PASS
+under the release bars:
+
+::
+
+   SIGNOFF PASS fma_slot: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Clean clone, at 723db23, the release commit
+-------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran once in a fresh clone of 723db23, placed beside the working checkout so that the
+sign-off command compared the lock, with ``build/`` a link to a new, empty folder. It started at 21:29 and ended at
+22:30, 61 minutes, beside two to three drc draws of three cores each (DRC coverage record). All 33 steps passed, with
+the step list of 1.1.1:
+
+.. code-block:: text
+
+   signoff_fma_slot                     pass
+   signoff_koper_fma                    pass
+   fma_slot_check-layout                pass
+   fma_slot_check-layout-bad            pass
+   koper_fma_check-layout               pass
+   koper_fma_check-layout-bad           pass
+   koper_fma_hold-classes               pass
+   koper_fma_clock-figures              pass
+   handoff                              pass
+   signoff: 33 steps, 0 failed
+
+(the other 24 steps pass as well, and are those of the 1.1.1 list above). Both levels read SIGNOFF PASS under the
+release bars, and both record checks pass against the figures that 723db23 carries:
+
+::
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fma_slot: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The final DEFs of both levels are byte-identical to the working build's:
+
+::
+
+   sha256 b7681ef78bc8e525db44965fdf9bd8768a53a1dd4059dfedf35002d9bc698e0e  koper_fma final.def
+   sha256 bd318478abd814da24984b5c817beb30f31fe6b15f522124518c8b250e5dcd5a  fma_slot final.def
+
+Every figure of the top equals the working build's: cell area 9,785.5 um2, wire length 1,110,600 um, power 80.508 mW,
+setup slack +37.031 ps and hold slack +7.552 ps, with 62,056 timed endpoints; so does each of the tile's (setup
++10.383 ps, hold +9.221 ps, 2.3818 mW). The own checks gave the spare cells record's figures: 3,409 hold buffers by
+class, clk at the registers 328.8 ps at SS, flat timing +34.2 ps of setup at SS and +8.9 ps of hold at FF, 5,833
+SLVT cells of 145,459 (4.0%), and the layout check's spares at both levels. The one difference is the top's mutant
+score: 26 of 30 (86.7%) in the clean clone against 27 of 30 with one proved equivalent (90%) in the working checkout,
+because the equivalence proof of slot 1's middle-lead term (``rtl/slot_round.sv:33``) stopped at its time limit and
+the mutant counted as a fourth survivor. Both pass the bar of 85%.

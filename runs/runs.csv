@@ -96,3 +96,6 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,both,3035d1d,final,0.0348,0,0.0074,0,0,9787,release 1.2 layout: sets placed for a reach 3 um short of the checked one (46 on the top and 6 in the tile); 743 tree buffers; clk registers 326.0 ps at SS and 203.2 at FF; 3511 hold buffers; tile setup +10.4 ps and hold +9.2 ps (SIGNOFF PASS with --record)
 2026-12-25,koper_fma,3035d1d,signoff_record,0.034817,,0.007433,,0,9791,whole sign-off run with --record on the layout of 3035d1d: SIGNOFF FAIL on clocks alone (clock slew 73.4 ps at TT against 60 on 70 pins where five spare flip-flops had joined one leaf); power 80.382 mW; DRC 0 markers; not kept
 2026-12-25,koper_fma,0156e5c,final,0.037031,0,0.007552,0,0,9785,spare flip-flops hung with at most 80 um of added wire a tree net: clocks check 16 of 16; 3409 hold buffers; clk registers 328.7 ps at SS and 204.5 at FF; flat setup +34.2 ps and hold +8.9 ps; sign-off slack, power (80.508 mW), placement, routing, size and exceptions recorded with --record
+2026-12-25,both,723db23,make_signoff,0.037031,,0.007552,,0,9786,release 1.2 in the working checkout: 33 steps pass in 49 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars; 3409 hold buffers; top power 80.508 mW; spares: tile 6 sets (102 cells) and top 46 sets (782 cells)
+2026-12-25,both,723db23,make_signoff,0.037031,,0.007552,,0,9786,release 1.2 from a clean clone beside the working checkout: 33 steps pass in 61 minutes; SIGNOFF PASS both levels under the release bars with the lock compared; DEFs byte-identical to the working build's; top mutants 86.7% (middle-lead proof stopped at its limit) against 90% in the working checkout
+2026-12-25,koper_fma,723db23,drc_seeds,,,,,0,,drc alone with seeds 4 to 9 and 14 on the 1.2 top (working build; DEF identical to the release run's): 122 of 608 windows each and 0 markers; with the release run 338 of 608 windows (55.6%) against 507 for independent draws; seed 15 stopped and not counted
