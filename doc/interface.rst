@@ -769,7 +769,7 @@ Address map
    * - 0x4000
      - ID
      - RO
-     - 0x4B460001
+     - 0x4B460001 in revision 1, 0x4B460002 in revision 2
    * - 0x4004
      - CONFIG
      - RO
@@ -839,6 +839,8 @@ Address map
      - export entry dropped
    * - 9
      - surplus credit
+   * - 10
+     - debug bank access timed out (revision 2 only)
 
 Bits not listed read 0. Flag fields use the order [3] invalid (NV), [2] overflow (OF), [1] underflow (UF), [0] inexact
 (NX). Writing 1 to an ERROR bit clears it. An event at the same edge as a clear is applied after the clear, so a
@@ -847,6 +849,33 @@ sticky bit stays set and a counter reads 1. All status registers are in the ``cl
 
 In the bank window the word address is {pair, r[4:3]} and the bank is r mod 8, so register r of thread t sits at byte
 address 0x2000 x processor + 0x400 x (r mod 8) + 0x20 x (t div 2) + 8 x (r div 8) + 4 x (t mod 2).
+
+Revisions
+---------
+
+Revision 1 is the block of releases 1.0 to 1.2. Revision 2 is release 1.2 with ECO 1, a change made in metal alone,
+and differs from revision 1 only in two debug registers. The ports, their timing and every other register are the
+same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - register
+     - revision 1
+     - revision 2
+   * - ID
+     - 0x4B460001
+     - 0x4B460002
+   * - ERROR bit 10
+     - reads 0
+     - sticky, set at the ``clk`` edge at which a debug bank access ends with SLVERR because no free bank cycle came
+       within 16 ``clk`` cycles
+
+No other SLVERR sets bit 10: not an unmapped address, not an access answered with SLVERR because ``rst_n`` came, and
+not a request that a reset ends before its time-out. The bit follows the rules of the other ERROR bits. Writing 1
+clears it, and ``rst_n`` clears it. The rule for an event at the same edge as a clear holds for it as well, but a
+time-out never falls on the edge of an ERROR write, because the slave carries one access at a time.
 
 Arithmetic
 ==========
@@ -911,7 +940,7 @@ No error stops the block. Each is recorded in the status registers, and the traf
      - ERROR bit 9
    * - debug time-out
      - access ends with SLVERR and changes nothing
-     - AXI response only
+     - AXI response, and ERROR bit 10 in revision 2
    * - unmapped address
      - access ends with SLVERR and changes nothing
      - AXI response only

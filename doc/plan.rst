@@ -551,6 +551,71 @@ Leakage is negligible against the block's 81 mW at the workload. The 94 spare fl
 draw clock power at every edge. In the sign-off power run of release 1.2 the spare cells drew 0.063 mW at the top and
 0.008 mW in each tile, 0.13 mW in all (spare cells record).
 
+ECO 1
+=====
+
+ECO 1 turns release 1.2 into revision 2 of the block, as the interface specification states it (Debug access,
+Revisions): ERROR bit 10 records a debug bank access that timed out, and ID reads 0x4B460002. It is made on the top's
+final layout of release 1.2 in metal alone. The RTL and testbench of the release stay as they are. The change is a
+patch of the RTL in ``eco/eco1``, beside the matching patch of a copy of the testbench, and the flow applies both to
+copies under the build folder. The resynthesized copy of the RTL is the reference of the equivalence proof.
+
+The timeout is the term of the debug slave that answers SLVERR in ``ACCESS_LAST`` when the bank cycle was not
+issued, qualified by the control reset as that answer is. The clear is the ERROR write strobe of the status
+registers with bit 10 of the write data. The debug slave captures bit 10 of the written word in ``bank_data``
+together with ``status_write_data``, so that register serves as bit 10 of the status write data.
+
+.. list-table:: Logic of ECO 1
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - function
+     - spare kind
+     - inputs
+   * - ERROR bit 10
+     - ``SDFHx1``
+     - its next state, below
+   * - bit 10 true
+     - ``INVx1``
+     - the flip-flop's inverted output
+   * - not clear
+     - ``OR2x2``
+     - inverted ERROR write strobe, inverted ``bank_data[10]``
+   * - timeout
+     - ``AND2x2``
+     - ``ACCESS_LAST`` decode, inverted issue of the bank cycle
+   * - hold or set
+     - ``AO22x1``
+     - bit 10 and not clear, timeout and inverted control reset
+   * - next state
+     - ``AND2x2``
+     - hold or set, inverted reset
+   * - bit 10 read
+     - ``AO21x1``
+     - ERROR read select and bit 10, or the old read term of bit 10
+   * - ID bit 0 to 0
+     - ``AND2x2``
+     - old read term of bit 0, inverted ID read select
+   * - ID bit 1 to 1
+     - ``OR2x2``
+     - old read term of bit 1, ID read select
+
+The flow's ``eco1`` stage takes each gate from the nearest free spare of its kind to the register that it serves,
+and the timeout gate from the spare nearest the ``ACCESS_LAST`` decode. Each tapped net of release 1.2 is named in the
+script and refused unless the registers behind it are those of its meaning. A connection longer than 90 um is relayed
+by a spare buffer halfway. ``bank_data[10]`` lies about 150 um west of the status registers, so it takes one relay.
+Ten spare cells of five sets are used, and no cell is added, removed, moved or resized.
+
+The estimate of changed nets is 27: the nine new gate outputs, nine tapped nets that gain a load, the spare
+flip-flop's output, the three read terms whose register moves behind a new gate, and the tie nets of the five sets
+whose inputs leave them. The router may move other wires aside to make room, and sign-off counts every net whose
+wires differ from release 1.2.
+
+The new paths start at registers and end at registers of ``clk``. A path that needs hold repair would take the
+spare buffers, and the stage stops where one of the four new endpoints has less hold slack than the flow's repair
+margin (10 ps). The spare flip-flop stays in its scan chain, so ERROR bit 10 is scanned like the others and the
+chains keep their lengths.
+
 Targets
 =======
 
