@@ -1,8 +1,10 @@
 LEVEL ?= fma_slot
 THREADS ?= 4
 BUILD ?= build
-OUT := $(BUILD)/$(LEVEL)
-DESIGN_JSON ?= designs/$(LEVEL).json
+# ECO names a metal-only change of the top, built in a folder of its own from the released layout
+ECO ?=
+OUT := $(BUILD)/$(LEVEL)$(if $(ECO),_$(ECO))
+DESIGN_JSON ?= designs/$(LEVEL)$(if $(ECO),_$(ECO)).json
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SHELL := /bin/bash
 
@@ -200,7 +202,7 @@ clean:
 CHECK_STAGE ?= detail_place
 CHECK_SCRIPT := $(if $(filter koper_fma,$(LEVEL)),scripts/check_top_layout.tcl,scripts/check_layout.tcl)
 check-layout: $(OUT)/$(CHECK_STAGE).odb
-	CHECK_SETUP=$(LEVEL_SETUP) CHECK_DEF=$(OUT)/$(CHECK_STAGE).def CHECK_NETLIST=$(OUT)/synth/netlist.v \
+	CHECK_SETUP=$(LEVEL_SETUP) CHECK_DEF=$(OUT)/$(CHECK_STAGE).def CHECK_NETLIST=$(OUT)/synth/netlist.v $(if $(ECO),CHECK_USED_SPARES=$(OUT)/$(ECO).spares.txt) \
 	    CHECK_CHAINS=$(call chains_at,$(CHECK_STAGE)) CHECK_LIMITS=signoff/$(LEVEL).limits.toml \
 	    $(LAYOUT) $(CHECK_SCRIPT) 2>&1 | grep -E "^(PASS|FAIL|info|[0-9]+ passed)|rror"; exit $${PIPESTATUS[0]}
 
@@ -239,7 +241,7 @@ TOP_FLOW := flow/koper_fma/blocks.tcl flow/koper_fma/top.tcl
 TILE_REBUILD ?= 1
 tile:
 ifeq ($(TILE_REBUILD),1)
-	$(MAKE) LEVEL=fma_slot DESIGN_JSON=$(TILE_DESIGN_JSON) $(TILE_STAGE)
+	$(MAKE) LEVEL=fma_slot ECO= DESIGN_JSON=$(TILE_DESIGN_JSON) $(TILE_STAGE)
 else
 	@test -f $(TILE_OUT)/$(TILE_STAGE).odb || { echo "no tile layout $(TILE_OUT)/$(TILE_STAGE).odb"; exit 1; }
 endif
@@ -271,7 +273,16 @@ $(eval $(call layout_stage,antenna,$(OUT)/global_route.odb))
 $(eval $(call layout_stage,detail_route,$(OUT)/antenna.odb))
 $(eval $(call layout_stage,eco,$(OUT)/detail_route.odb))
 $(eval $(call layout_stage,fill,$(OUT)/eco.odb))
+ifeq ($(ECO),)
 $(eval $(call layout_stage,final,$(OUT)/fill.odb))
+else
+# a metal-only change on the released top's final layout, checked and extracted by the final stage after it
+export ECO_START := $(BUILD)/koper_fma/final.odb
+export FINAL_INPUT := $(ECO)
+$(eval $(call layout_stage,$(ECO),$(ECO_START)))
+$(OUT)/sums/$(ECO).sum: $(TILE_VIEW_FILES) $(TOP_FLOW) flow/eco.tcl
+$(eval $(call layout_stage,final,$(OUT)/$(ECO).odb))
+endif
 
 route: detail_route
 	@head -4 $(OUT)/reports/detail_route.timing.txt
@@ -347,7 +358,7 @@ endif
 
 # flow against sign-off: the twenty worst setup and hold endpoints of the final layout at SS and FF, each timed
 # in a session of its own, against the endpoints of the last sign-off run
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(LEVEL)$(if $(ECO),_$(ECO))
 CORRELATION_DIR := $(OUT)/correlation
 CORRELATION_COUNT := 20
 CORRELATION_PS := 3.0
@@ -378,7 +389,7 @@ correlation-bad:
 # own checks beside the sign-off command
 # These read what the flow has built and fail when an input is missing. They never start a layout stage, so
 # `make signoff` builds every level first.
-OWN_DIR = $(BUILD)/$(LEVEL)/checks
+OWN_DIR = $(OUT)/checks
 TOP_JSON := designs/koper_fma.json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
@@ -595,6 +606,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 TILE_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad check-layout check-layout-bad correlation correlation-bad
 TOP_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad x-check x-check-bad x-check-netlist x-check-netlist-bad \
     flat-timing flat-timing-bad check-layout check-layout-bad correlation correlation-bad hold-classes clock-figures clock-figures-bad
+# a change's layout is judged by the same checks, which have seen their bad cases on the release
+ECO_CHECKS := check-layout scan-sim flat-timing hold-classes clock-figures
 signoff_step = mkdir -p $(SIGNOFF_DIR); { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_DIR)/status; \
     tail -1 $(SIGNOFF_DIR)/$(1).log
 signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(SIGNOFF_JOBS) --release signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \
@@ -608,12 +621,18 @@ signoff:
 	@$(call signoff_step,build_tile_views,$(MAKE) LEVEL=koper_fma tile_views)
 	@$(call signoff_step,build_koper_fma,$(MAKE) LEVEL=koper_fma gds)
 	@$(call signoff_step,build_views,$(MAKE) views)
+	@$(foreach eco,$(ECO_NAMES),$(call signoff_step,build_koper_fma_$(eco),$(MAKE) LEVEL=koper_fma ECO=$(eco) synth gds);)
 	@$(call signoff_level,fma_slot)
 	@$(call signoff_level,koper_fma)
+	@$(foreach eco,$(ECO_NAMES),$(call signoff_level,koper_fma_$(eco));)
 	@$(foreach check,$(TILE_CHECKS),$(call signoff_step,fma_slot_$(check),$(MAKE) LEVEL=fma_slot $(check));)
 	@$(foreach check,$(TOP_CHECKS),$(call signoff_step,koper_fma_$(check),$(MAKE) LEVEL=koper_fma CHECK_STAGE=final $(check));)
+	@$(call signoff_step,eco1_proof,$(MAKE) eco1-proof)
+	@$(call signoff_step,eco1_proof_bad,$(MAKE) eco1-proof-bad)
+	@$(foreach eco,$(ECO_NAMES),$(foreach check,$(ECO_CHECKS),$(call signoff_step,koper_fma_$(eco)_$(check),$(MAKE) LEVEL=koper_fma ECO=$(eco) CHECK_STAGE=final $(check));))
 	@$(call signoff_step,handoff,$(MAKE) handoff)
 	@$(call signoff_step,handoff_check_bad,$(MAKE) handoff-check-bad)
 	@awk '{ printf "%-36s %s\n", $$1, $$2 == 0 ? "pass" : "FAIL" } $$2 != 0 { failed++ } \
 	    END { printf "signoff: %d steps, %d failed\n", NR, failed; exit failed > 0 }' $(SIGNOFF_DIR)/status
 include flow/handoff.mk
+include eco/eco.mk

@@ -17,7 +17,9 @@ handoff_corners = $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner)$(2))
 handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(call handoff_corners,$(1)_$(mode),$(2)))
 handoff_views = $(HANDOFF_DIR)/$(1)/$(1).gds $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_lvs.v \
     $(call handoff_corners,$(HANDOFF_DIR)/$(1)/$(1),.spef) $(call handoff_modes,$(HANDOFF_DIR)/$(1)/$(1),.sdc)
-handoff_session = LEVEL=$(1) OUT=$(BUILD)/$(1) FLOW_HOOKS=tools/hooks/$(1)
+# With ECO set, the top's views are those of that change, made from its own layout folder.
+handoff_out = $(BUILD)/$(1)$(if $(and $(ECO),$(filter koper_fma,$(1))),_$(ECO))
+handoff_session = LEVEL=$(1) OUT=$(call handoff_out,$(1)) FLOW_HOOKS=tools/hooks/$(1)
 
 HANDOFF_TILE_VIEWS := $(HANDOFF_DIR)/fma_slot/fma_slot.lef $(call handoff_corners,$(HANDOFF_DIR)/fma_slot/fma_slot,.lib)
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(HANDOFF_TILE_VIEWS)
@@ -26,7 +28,7 @@ HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_modes,$(HANDO
 # what each level's views are made from
 TILE_FINAL_VIEWS := $(BUILD)/fma_slot/views/fma_slot.lef $(call handoff_corners,$(BUILD)/fma_slot/views/fma_slot,.lib)
 handoff_inputs.fma_slot = $(addprefix $(BUILD)/fma_slot/,final.odb final.spef final.gds) $(TILE_FINAL_VIEWS)
-handoff_inputs.koper_fma = $(addprefix $(BUILD)/koper_fma/,final.odb final.spef final.gds) $(TILE_FINAL_VIEWS) \
+handoff_inputs.koper_fma = $(addprefix $(call handoff_out,koper_fma)/,final.odb final.spef final.gds) $(TILE_FINAL_VIEWS) \
     flow/koper_fma/blocks.tcl
 handoff_settings = $(wildcard flow/handoff/*.tcl) flow/handoff.mk $(FLOW_LIB) flow/$(1)/setup.tcl \
     $(wildcard constraints/$(1)_*.sdc) $(wildcard tools/hooks/$(1)/*.tcl) tools/tools.mk
@@ -36,11 +38,15 @@ handoff_settings = $(wildcard flow/handoff/*.tcl) flow/handoff.mk $(FLOW_LIB) fl
 handoff: $(HANDOFF_DIR)/manifest.tsv
 	@cat $(HANDOFF_DIR)/sdc_check.txt
 	@echo "hand-off: $$(grep -vc '^#\|^file' $<) files in $(HANDOFF_DIR), listed in $<"
+ifeq ($(ECO),)
+	@$(foreach eco,$(ECO_NAMES),$(MAKE) --no-print-directory ECO=$(eco) HANDOFF_DIR=$(HANDOFF_DIR)/$(eco) HANDOFF_LEVELS=koper_fma handoff &&) true
+endif
 
 handoff-layouts:
 ifeq ($(HANDOFF_REBUILD),1)
-	$(MAKE) LEVEL=fma_slot gds
-	$(MAKE) LEVEL=koper_fma tile_views gds
+	$(MAKE) LEVEL=fma_slot ECO= gds
+	$(MAKE) LEVEL=koper_fma ECO= tile_views gds
+	$(if $(ECO),$(MAKE) LEVEL=koper_fma ECO=$(ECO) gds)
 else
 	@echo "hand-off: layouts and tile views taken as they stand"
 endif
@@ -59,11 +65,11 @@ $(HANDOFF_DIR)/sums/%.sum: handoff-layouts FORCE
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: $(HANDOFF_DIR)/sums/$(1).sum
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.gds $$@
+	cp $(call handoff_out,$(1))/final.gds $$@
 
 $(call handoff_corners,$(HANDOFF_DIR)/$(1)/$(1),.spef): $(HANDOFF_DIR)/sums/$(1).sum
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.spef $$@
+	cp $(call handoff_out,$(1))/final.spef $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_lvs.v &: $(HANDOFF_DIR)/sums/$(1).sum
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)

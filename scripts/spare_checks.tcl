@@ -31,6 +31,17 @@ proc check_spares {chained free_area} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
+    # spares that a change has taken, one name a line, are counted apart and may leave their tie net
+    set used {}
+    if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+        set channel [open $::env(CHECK_USED_SPARES)]
+        set used [lsort [split [string trim [read $channel]] \n]]
+        close $channel
+        foreach name $used {
+            if {[$block findInst $name] eq "NULL"} { error "used spare $name is not in the layout" }
+        }
+    }
+
     set expected [dict create $spare_tie 1 $spare_flop 1]
     foreach {master count} $spare_set { dict incr expected $master $count }
     set sets {}
@@ -66,6 +77,10 @@ proc check_spares {chained free_area} {
         if {$tie_driven != 1} { lappend untied "set $index has no tie-low cell on its own net" }
         foreach inst $insts {
             set is_flop [expr {[[$inst getMaster] getName] eq $spare_flop}]
+            if {[lsearch -sorted $used [$inst getName]] >= 0} {
+                if {$is_flop && [lsearch -sorted $chained [$inst getName]] < 0} { lappend unstitched [$inst getName] }
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set pin [[$iterm getMTerm] getName]
@@ -123,9 +138,15 @@ proc check_spares {chained free_area} {
         if {$nearest eq "" || $nearest > $reach} { lappend beyond [$inst getName]; continue }
         if {$nearest > $farthest} { set farthest $nearest }
     }
-    verdict spares/reach [expr {$registers > 0 && ![llength $beyond]}] [string trimright [format \
+    # The reach is a rule of the released layout. After a change it tells how far the next change must reach.
+    set reach_text [string trimright [format \
         "%d registers on %s, %d beyond %.0f um of a spare flip-flop on their clock, the farthest within reach at %.1f um %s" \
         $registers [join [dict keys $clocks_seen] { and }] [llength $beyond] $spare_reach [expr {double($farthest) / $dbu}] [lrange $beyond 0 2]]]
+    if {[llength $used]} {
+        puts "info: spares left after the changes: $reach_text"
+    } else {
+        verdict spares/reach [expr {$registers > 0 && ![llength $beyond]}] $reach_text
+    }
     foreach region [lsort [dict keys $region_sets]] {
         puts [format "info: spares of %s: %d nearest sets, the farthest register at %.1f um" $region \
             [dict size [dict get $region_sets $region]] [expr {double([dict get $region_far $region]) / $dbu}]]
@@ -133,5 +154,6 @@ proc check_spares {chained free_area} {
     puts [format "info: the second spare flip-flop on a register's clock at most %.1f um away" [expr {double($farthest_second) / $dbu}]]
     puts [format "info: %d spare cells in %d sets, %.1f um2, %.2f%% of the free core" $spare_cells [dict size $sets] $spare_area \
         [expr {100.0 * $spare_area / $free_area}]]
+    if {[llength $used]} { puts "info: [llength $used] spare cells taken by changes ([join $used {, }])" }
     return $spare_area
 }

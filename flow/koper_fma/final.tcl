@@ -4,7 +4,7 @@ source flow/koper_fma/clock.tcl
 
 read_kit $final_corners
 read_block_views $final_corners
-load_stage fill
+load_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "fill"}]
 apply_dont_use
 read_constraints func 1
 apply_routing_layers
