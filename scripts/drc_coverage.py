@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Windows of 10 um that sign-off's deck ran on, in one or more runs, and their share of the die."""
+"""Windows of 10 um that sign-off's deck ran on, in one or more runs, their share of the die, and which of a list of
+windows they judged."""
 import glob
 import math
 import os
@@ -78,10 +79,20 @@ def windows_by_name(folder, pattern):
 
 def main():
     runs = sys.argv[1:]
+    listed = None
+    if runs[:1] == ["--windows"]:
+        if len(runs) < 2:
+            raise SystemExit("--windows wants a file of windows, one 'column row' a line")
+        with open(runs[1]) as channel:
+            listed = {tuple(int(value) for value in line.split()) for line in channel if line.strip()}
+        if not listed:
+            raise SystemExit(f"{runs[1]}: no windows listed")
+        runs = runs[2:]
     if not runs:
-        raise SystemExit("usage: drc_coverage.py DRC_FOLDER ...")
+        raise SystemExit("usage: drc_coverage.py [--windows FILE] DRC_FOLDER ...")
     union = set()
     counts = []
+    judged_by = {}
     die = None
     # folders with window GDS files first, since the die comes from them
     runs.sort(key=lambda folder: not windows_by_name(folder, "window*.gds"))
@@ -104,6 +115,8 @@ def main():
             raise SystemExit(f"{folder}: {len(files)} windows but {len(drawn)} places")
         union |= drawn
         counts.append(len(drawn))
+        for window in drawn:
+            judged_by.setdefault(window, []).append(folder)
         columns, rows = math.ceil(die.width() / WINDOW_UM), math.ceil(die.height() / WINDOW_UM)
         print(f"{folder}: {len(drawn)} of {columns * rows} windows{'' if files[0].endswith('.gds') else ', placed by their markers'}")
     total = columns * rows
@@ -118,6 +131,18 @@ def main():
     print("windows judged (#) and unchecked (.), north row first, west to east:")
     for row in reversed(range(rows)):
         print("  " + "".join("#" if (column, row) in union else "." for column in range(columns)))
+
+    # the listed windows, such as those that hold a change's wires
+    if listed is not None:
+        outside = [window for window in listed if window[0] >= columns or window[1] >= rows]
+        if outside:
+            raise SystemExit(f"listed windows outside the die: {sorted(outside)}")
+        judged = sorted(window for window in listed if window in union)
+        print(f"listed windows: {len(judged)} of {len(listed)} judged")
+        for window in sorted(listed):
+            runs_of = judged_by.get(window, [])
+            print(f"  window {window[0]} {window[1]}: " + (", ".join(run.rstrip('/') for run in runs_of)
+                                                           if runs_of else "unchecked"))
 
 
 if __name__ == "__main__":
