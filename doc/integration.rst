@@ -698,6 +698,43 @@ input, so the new register stays in its chain. The tile's spares serve changes i
 lands in all eight copies. A change that needs a new signal across the tile's edge is a new tile revision. The cell
 counts elsewhere in these notes include the spares, and the README states them apart from the logic.
 
+Revision 2
+==========
+
+Revision 2 of the block is release 1.2 with ECO 1, a change made in metal alone on the top's final layout (plan,
+ECO 1). Its views are built by ``make handoff`` into ``build/handoff/eco1``, beside those of revision 1 in
+``build/handoff``, with the same file names and the same tile views. The outline, the pins and their order, the
+supply straps, the bumps and every cell and its place are those of release 1.2, and so are the port budgets, the
+modes and the clock structure. Only wires and the connections of ten spare cells differ.
+
+.. list-table:: What revision 2 changes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - change
+   * - ports
+     - none
+   * - ID (0x4000)
+     - reads 0x4B460002
+   * - ERROR bit 10 (0x4008)
+     - sticky, set when a debug bank access ends with SLVERR because no free bank cycle came within 16 ``clk``
+       cycles, cleared by writing 1 and by ``rst_n`` (interface specification, Revisions)
+   * - spare cells at the top
+     - ten taken: ``spare_14_flop``, ``spare_14_inv_1``, ``spare_14_or2``, ``spare_14_ao22``, ``spare_14_and2``,
+       ``spare_14_ao21``, ``spare_11_and2``, ``spare_19_and2``, ``spare_13_or2`` and the relay ``spare_7_buf_1``
+   * - nets
+     - 30 nets have other wires: 27 whose pins changed and 3 that the router moved aside
+   * - scan
+     - ERROR bit 10 is ``spare_14_flop``, which stays in chain 20 at its place, so the chains, their lengths and
+       their order are unchanged and the bit is scanned like the others
+
+The tile is unchanged, so its spares are all free. At the top 772 spare cells stay free in 46 sets, of which set 14
+has lost its flip-flop and five gates. With that flip-flop taken, 68 registers that stood nearest it (of the load
+path, the decodes, the gang networks and the writebacks) lie beyond 30 um of a free spare flip-flop on their clock,
+the farthest at 38.1 um, so a further change there reaches a little farther to the next set (layout check of the
+change in its release run).
+
 DRC coverage
 ============
 

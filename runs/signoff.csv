@@ -38,3 +38,23 @@ koper_fma,setup_slack_ns,0.037031
 koper_fma,synth_cells,48907
 koper_fma,timed_endpoints,62056
 koper_fma,wire_length_um,1.11059e+06
+koper_fma_eco1,bench_cycles,4877
+koper_fma_eco1,bench_fp32_fma_per_cycle,8
+koper_fma_eco1,bench_fp32_latency_cycles,11
+koper_fma_eco1,bench_fp64_fma_per_cycle,2
+koper_fma_eco1,bench_fp64_latency_cycles,11
+koper_fma_eco1,bench_workload_end_ns,3909
+koper_fma_eco1,bench_workload_start_ns,1399
+koper_fma_eco1,cell_area_um2,9785.47
+koper_fma_eco1,core_area_um2,58182
+koper_fma_eco1,die_area_um2,59907.2
+koper_fma_eco1,excepted_endpoints,8
+koper_fma_eco1,exceptions,4
+koper_fma_eco1,hold_slack_ns,0.007562
+koper_fma_eco1,max_delays_ns,0.9375
+koper_fma_eco1,period_ns,0.9375
+koper_fma_eco1,power_mw,80.5093
+koper_fma_eco1,setup_slack_ns,0.037029
+koper_fma_eco1,synth_cells,49256
+koper_fma_eco1,timed_endpoints,62058
+koper_fma_eco1,wire_length_um,1.11103e+06
