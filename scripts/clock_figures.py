@@ -99,9 +99,10 @@ def main():
     # the sign-off run must be of this layout
     report = json.loads(report_path.read_text())
     digest = hashlib.sha256(layout_def.read_bytes()).hexdigest()
-    judged = [value for key, value in report.get("inputs", {}).items() if key.endswith(f"{level}/final.def")]
+    # a change's run also names the released layout that it started from, in a folder of another name
+    judged = [value for key, value in report.get("inputs", {}).items() if key.endswith(f"{layout_def.parent.name}/final.def")]
     if not judged:
-        refuse(f"{report_path} names no final.def of {level} among its inputs")
+        refuse(f"{report_path} names no final.def of {layout_def.parent.name} among its inputs")
     if judged != [digest]:
         refuse(f"{report_path} judged a final.def of sha256 {judged[0]}, the layout's is {digest}")
     figures = report.get("figures", {})
