@@ -101,6 +101,7 @@ puts "eco1: [llength $eco_taken] spare cells taken ([join $eco_taken {, }])"
 puts "eco1: [llength $eco_touched] nets changed, [eco_clear_wires] of them had wires"
 global_route -end_incremental
 
+file mkdir $out/reports
 detailed_route -output_drc $out/reports/eco1.drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 puts "eco1: [route_markers $out/reports/eco1.drc.rpt] violations of the routing rules"
