@@ -99,3 +99,8 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-25,both,723db23,make_signoff,0.037031,,0.007552,,0,9786,release 1.2 in the working checkout: 33 steps pass in 49 minutes; SIGNOFF PASS fma_slot and koper_fma under the release bars; 3409 hold buffers; top power 80.508 mW; spares: tile 6 sets (102 cells) and top 46 sets (782 cells)
 2026-12-25,both,723db23,make_signoff,0.037031,,0.007552,,0,9786,release 1.2 from a clean clone beside the working checkout: 33 steps pass in 61 minutes; SIGNOFF PASS both levels under the release bars with the lock compared; DEFs byte-identical to the working build's; top mutants 86.7% (middle-lead proof stopped at its limit) against 90% in the working checkout
 2026-12-25,koper_fma,723db23,drc_seeds,,,,,0,,drc alone with seeds 4 to 9 and 14 on the 1.2 top (working build; DEF identical to the release run's): 122 of 608 windows each and 0 markers; with the release run 338 of 608 windows (55.6%) against 507 for independent draws; seed 15 stopped and not counted
+2026-12-25,koper_fma_eco1,b909960,eco1,0.0312,0,0.0532,,0,9781,ECO 1 on release 1.2's final top: 10 spare cells of 5 sets taken; 27 nets changed; 0 router violations and 0 antenna nets; new paths at least +220.4 ps setup (SS) and +53.2 ps hold (FF) at the flow's extraction; no hold repair needed
+2026-12-26,koper_fma_eco1,d7af1ce,signoff_record,0.037029,,0.007562,,0,9785,whole run with --record in the working checkout: 29 passed, levels failed (the tile's GDS rebuilt since its last run), so its power left the tiles out (61.455 mW); frozen 0 cells added, removed, moved or resized and 30 nets rerouted; equiv and rtl against the patched RTL pass; mutants 27 of 30 and 20 of 20
+2026-12-26,fma_slot,d7af1ce,signoff,0.010383,,0.009221,,0,1447,whole tile run under the release bars on its rebuilt GDS (byte-identical DEF): SIGNOFF PASS
+2026-12-26,koper_fma_eco1,d7af1ce,signoff_record,,,,,,,power check alone with --record after the tile's run: 80.509 mW, which replaced the whole run's figure
+2026-12-26,koper_fma_eco1,d7af1ce,drc_seeds,,,,,0,,drc alone with seeds 8 14 5 and 4 on the change's GDS and the record run's draw: 122 windows each and 0 markers; 38 of the 49 windows that hold the changed wires judged and 11 unchecked
