@@ -337,13 +337,13 @@ ECO 1
 
 ECO 1 changes the wires of 30 nets of the 1.2 top, in 49 of its windows, and leaves every other window's shapes as
 they were, so the coverage above holds for those. The change's GDS was checked by the release draw of its whole run
-with ``--record`` and by seeds 8, 14, 5 and 4, the seeds of the draws above that reached the most of the 49 (the
-die is the same, and a seed draws the same windows). Every run passed with no marker:
+with ``--record``, by seeds 8, 14, 5 and 4, the seeds of the draws above that reached the most of the 49 (the die
+is the same, and a seed draws the same windows), and by the new seeds 16 and 17. Every run passed with no marker:
 
 ::
 
-    drc coverage: 295 of 608 windows of 10 um judged, 48.5% of the die (376.7 x 159.0 um)
-    listed windows: 38 of 49 judged
+    drc coverage: 325 of 608 windows of 10 um judged, 53.5% of the die (376.7 x 159.0 um)
+    listed windows: 40 of 49 judged
 
-The other eleven windows of the change are unchecked. ``scripts/changed_windows.py`` lists the 49 windows from the
+The other nine windows of the change are unchecked. ``scripts/changed_windows.py`` lists the 49 windows from the
 two final DEFs, and ``drc_coverage.py --windows`` names the runs that judged each (ECO 1 record).

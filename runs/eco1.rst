@@ -158,18 +158,17 @@ wires differ, the same count as sign-off's frozen check. Their old and new wires
 windows of 10 um. Every other window holds the same shapes as in release 1.2, where the release run and seven draws
 judged it or left it unchecked (DRC coverage record). Running one seed again on the same die draws the same
 windows, so the change's GDS was checked by the release draw of its whole run and by the seeds of release 1.2's
-draws that reached the most of the 49 (8, 14, 5 and 4), each ``signoff run signoff/koper_fma_eco1.toml --only drc
---seed N``. Each judged 122 windows with no marker:
+draws that reached the most of the 49 (8, 14, 5 and 4), and then by two new seeds (16 and 17), each ``signoff run
+signoff/koper_fma_eco1.toml --only drc --seed N``. Each judged 122 windows with no marker:
 
 ::
 
-   drc coverage: 295 of 608 windows of 10 um judged, 48.5% of the die (376.7 x 159.0 um)
-   listed windows: 38 of 49 judged
+   drc coverage: 325 of 608 windows of 10 um judged, 53.5% of the die (376.7 x 159.0 um)
+   listed windows: 40 of 49 judged
 
-The eleven windows that no draw reached are unchecked. They lie along the relay from ``bank_data[10]`` in the west
+The nine windows that no draw reached are unchecked. They lie along the relay from ``bank_data[10]`` in the west
 to the status registers, in columns 4 to 14 and rows 4 to 6 (column from the west and row from the south edge, each
-window 9.91 x 9.94 um): (4, 4), (5, 4), (7, 4), (7, 5), (8, 5), (10, 5), (11, 5), (12, 5), (12, 6), (13, 6) and
-(14, 5). The router reported no violation on the changed nets, and sign-off's routing check passed on the whole
+window 9.91 x 9.94 um): (4, 4), (5, 4), (7, 4), (7, 5), (10, 5), (11, 5), (12, 5), (13, 6) and (14, 5). The router reported no violation on the changed nets, and sign-off's routing check passed on the whole
 layout.
 
 Scan
@@ -232,5 +231,5 @@ Release 1.2 from its release run at 723db23, ECO 1 from the runs above in the wo
      - 86.7% to 90%
      - 90% (27 of 30), 20 of 20 in control logic
 
-Left open: the eleven DRC windows above, the same-edge test that cannot be built, the two mutants of the change that
+Left open: the nine DRC windows above, the same-edge test that cannot be built, the two mutants of the change that
 survive for that reason, and the project's own equivalence run at the top, which ended INCONCLUSIVE.

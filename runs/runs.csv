@@ -103,4 +103,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26,koper_fma_eco1,d7af1ce,signoff_record,0.037029,,0.007562,,0,9785,whole run with --record in the working checkout: 29 passed, levels failed (the tile's GDS rebuilt since its last run), so its power left the tiles out (61.455 mW); frozen 0 cells added, removed, moved or resized and 30 nets rerouted; equiv and rtl against the patched RTL pass; mutants 27 of 30 and 20 of 20
 2026-12-26,fma_slot,d7af1ce,signoff,0.010383,,0.009221,,0,1447,whole tile run under the release bars on its rebuilt GDS (byte-identical DEF): SIGNOFF PASS
 2026-12-26,koper_fma_eco1,d7af1ce,signoff_record,,,,,,,power check alone with --record after the tile's run: 80.509 mW, which replaced the whole run's figure
-2026-12-26,koper_fma_eco1,d7af1ce,drc_seeds,,,,,0,,drc alone with seeds 8 14 5 and 4 on the change's GDS and the record run's draw: 122 windows each and 0 markers; 38 of the 49 windows that hold the changed wires judged and 11 unchecked
+2026-12-26,koper_fma_eco1,d7af1ce,drc_seeds,,,,,0,,drc alone with seeds 8 14 5 4 16 and 17 on the change's GDS and the record run's draw: 122 windows each and 0 markers; 40 of the 49 windows that hold the changed wires judged and 9 unchecked
