@@ -367,3 +367,62 @@ SLVT cells of 145,459 (4.0%), and the layout check's spares at both levels. The 
 score: 26 of 30 (86.7%) in the clean clone against 27 of 30 with one proved equivalent (90%) in the working checkout,
 because the equivalence proof of slot 1's middle-lead term (``rtl/slot_round.sv:33``) stopped at its time limit and
 the mutant counted as a fourth survivor. Both pass the bar of 85%.
+
+ECO 1
+=====
+
+Clean clone, at 689be45, the ECO 1 commit
+-----------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran once in a fresh clone of 689be45, placed beside the working checkout so that the
+sign-off command compared the lock, with ``build/`` a link to a new, empty folder. It builds release 1.2 and then
+ECO 1 from the commit, and signs off the tile, the top of release 1.2 and the top of revision 2 in whole runs under
+the release bars. It started at 02:42 and ended at 04:32, 110 minutes, beside two drc draws of two
+cores each until 03:45. Its steps are those of release 1.2 and these of the change:
+
+.. code-block:: text
+
+   build_koper_fma_eco1                 pass
+   signoff_fma_slot                     pass
+   signoff_koper_fma                    pass
+   signoff_koper_fma_eco1               pass
+   eco1_proof                           pass
+   eco1_proof_bad                       pass
+   koper_fma_eco1_check-layout          pass
+   koper_fma_eco1_scan-sim              pass
+   koper_fma_eco1_flat-timing           pass
+   koper_fma_eco1_hold-classes          pass
+   koper_fma_eco1_clock-figures         pass
+   handoff                              pass
+   signoff: 42 steps, 0 failed
+
+Every configuration read SIGNOFF PASS under the release bars, and each record check passed against the figures
+that the commit carries:
+
+::
+
+   SIGNOFF PASS fma_slot: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  frozen       7 of 7 items passed, 482 s
+   PASS  equiv        6 of 6 items passed, 1440 s
+   PASS  rtl          7 of 7 items passed, 949 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS koper_fma_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The change's figures equal those of the working checkout: setup +37.0 ps, hold +7.6 ps, 80.509 mW, 30 rerouted nets,
+and 0 cells added, removed, moved or resized. Its mutants read 26 of 30 (86.7%), where the record run in the working
+checkout read 27 of 30, because the proof of the rounder's middle-lead term stopped at its time limit, as it does in
+some runs of release 1.2 (README, Open items). The release 1.2 top read 27 of 30 in this run. The hand-off wrote revision 1's views to ``build/handoff`` and revision 2's
+to ``build/handoff/eco1``, each SDC read with no error (12 of 12 and 6 of 6). The final DEFs are
+byte-identical to the working build's, release 1.2's to those of its release run:
+
+::
+
+   sha256 b7681ef78bc8e525db44965fdf9bd8768a53a1dd4059dfedf35002d9bc698e0e  koper_fma final.def (release 1.2)
+   sha256 bd318478abd814da24984b5c817beb30f31fe6b15f522124518c8b250e5dcd5a  fma_slot final.def
+   sha256 611523e5495eb9c8b2c390d20d09772021301653b256553804c4c0108bfba0cc  koper_fma_eco1 final.def (revision 2)
+
+Two earlier clones did not finish. In the clone of d7af1ce the clock figures script, tried in the working checkout
+meanwhile, was found to read the released DEF from the change's sign-off report, and the clone was stopped within
+a minute. In the clone of 5fbb455 the change's stage stopped because a clean build had no reports folder for the
+router's report (build_koper_fma_eco1 exit 2). Both were mended (5fbb455 and 689be45) before the run above.

@@ -104,3 +104,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26,fma_slot,d7af1ce,signoff,0.010383,,0.009221,,0,1447,whole tile run under the release bars on its rebuilt GDS (byte-identical DEF): SIGNOFF PASS
 2026-12-26,koper_fma_eco1,d7af1ce,signoff_record,,,,,,,power check alone with --record after the tile's run: 80.509 mW, which replaced the whole run's figure
 2026-12-26,koper_fma_eco1,d7af1ce,drc_seeds,,,,,0,,drc alone with seeds 8 14 5 4 16 and 17 on the change's GDS and the record run's draw: 122 windows each and 0 markers; 40 of the 49 windows that hold the changed wires judged and 9 unchecked
+2026-12-26,both,689be45,make_signoff,0.037029,,0.007562,,0,9786,ECO 1 from a clean clone beside the working checkout: 42 steps pass in 110 minutes; SIGNOFF PASS fma_slot koper_fma and koper_fma_eco1 under the release bars with the lock compared; DEFs byte-identical to the working build's; the change's mutants 86.7% (middle-lead proof stopped at its limit); hand-off views of both revisions
