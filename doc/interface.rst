@@ -419,7 +419,9 @@ of the bundle that the signal belongs to. All outputs come from registers except
    * - ``op_valid``
      - in
      - 1
-     - sampled at c+4 for the even thread and at c+5 for the odd thread
+     - sampled at c+4 for the even thread and at c+5 for the odd thread. Every other ``op_`` field is sampled with it
+       for each thread, and the forwarding decision uses ``op_pair``, ``op_src_a``, ``op_src_b``, ``op_src_c`` and
+       ``op_r1`` of the even edge only
    * - ``op_thread``
      - in
      - 1
@@ -435,7 +437,8 @@ of the bundle that the signal belongs to. All outputs come from registers except
    * - ``op_pair``, ``op_dst``
      - in
      - 5, 5
-     - pair and destination register, returned on ``res_`` and kept in the bypass entry
+     - pair and destination register, returned on ``res_`` with each thread's result, and kept in the bypass entry
+       from the even edge
    * - ``op_src_a``, ``op_src_b``, ``op_src_c``
      - in
      - 5 each
@@ -484,7 +487,7 @@ of the bundle that the signal belongs to. All outputs come from registers except
    * - ``gang_sec_lz``, ``gang_sec_lo``
      - out
      - 6 each
-     - leading zeros and leading ones of ``gang_sec_sum``, 41 when there are none
+     - the numbers of leading zeros and of leading ones of ``gang_sec_sum`` (41 for a sum of all zeros or all ones)
    * - ``cy_in``
      - in
      - 1
@@ -501,11 +504,11 @@ of the bundle that the signal belongs to. All outputs come from registers except
    * - ``stat_ops``
      - out
      - 32
-     - FP32 results produced, one per thread, wrapping
+     - FP32 results produced, one per thread, wrapping, counted at c+10 (even) and c+11 (odd)
    * - ``stat_flags``
      - out
      - 4
-     - sticky OR of ``res_flags``
+     - sticky OR of ``res_flags``, counted at c+10 (even) and c+11 (odd)
 
 The section sum is ``gang_sec_a + gang_sec_b + cy_in`` modulo 2^41, built as a carry-select adder. ``cy_out`` is the
 carry out of ``gang_sec_a + gang_sec_b + 1`` when ``cy_in`` is high and of ``gang_sec_a + gang_sec_b`` otherwise.
@@ -655,10 +658,11 @@ enables the even half of lane j and bit 2j+1 its odd half. A half whose mask bit
 with a clear mask changes nothing but is handled like any other.
 
 An accepted load is held in the input register in the middle of the spine at edge n and enters the queue of its
-processor at edge n+1. Each processor's queue holds three loads. The oldest load of a queue is written, all four lanes
-at one edge, at the first edge with no result write to any of its four banks. Result writes of one processor come at
-most every other edge and at most two loads are ahead of a new one in its queue, so a load is written at an edge from
-n+2 to n+7. Loads of one processor are written in the order they were accepted.
+processor at edge n+1. Each processor's queue holds three loads. A load is written, all four lanes at one edge and
+whatever its mask, at its write edge W. W is the first edge from n+2 on at which the load is the oldest of its queue
+and its processor writes no result to any of its four banks. Result writes of one processor come at most every other
+edge and at most two loads are ahead of a new one in its queue, so W lies in n+2 to n+7. Loads of one processor are
+written in the order they were accepted.
 
 For each processor a counter counts the loads from the edge that accepts them until the edge after their bank write.
 ``load_ready`` comes from a register and is gated by the synchronized reset. It is high at edge n+1 when both
@@ -707,15 +711,20 @@ edge c+11 is shown after edge c+12 and sampled by the receiver at c+13. Entries 
 
 The receiver must meet the following contract.
 
-* It returns the credit for an entry at most 4 cycles after the cycle in which that entry's ``exp_valid`` was high.
+* It returns the credit for an entry in the cycle in which that entry's ``exp_valid`` is high or at most 4 cycles
+  after it.
 * It is reset with the block by ``rst_n`` and returns no credit for an entry sent before that reset.
 
 The sequencer keeps the sustained export rate at no more than 3 bundles with the export flag in any 4 consecutive
 cycles, counting both processors at their bundle ports. A credit comes back at most 6 edges after it is spent, so the
-8 credits never run out at one entry per cycle, and with this rate the buffer drains by at least one entry in every
-four cycles after a pause of the receiver. With a receiver that keeps its contract and a sequencer that keeps the rate,
-no entry is dropped. The port itself carries one entry per cycle, which is what both processors exporting every other
-cycle would need.
+8 credits never run out at one entry per cycle. With a receiver that keeps its contract and a sequencer that keeps the
+rate, no entry is dropped. The port itself carries one entry per cycle, which is what both processors exporting every
+other cycle would need.
+
+A receiver that holds credits back longer than its contract allows (a pause) breaks the contract. Entries then wait in
+the buffer, and an entry that finds it full is dropped as stated below. Once the receiver returns a credit in every
+cycle until it holds none longer than the contract allows, the buffer drains by at least one entry in every four
+cycles while the rate is kept.
 
 In the ``clk`` domain reset the buffer is emptied and entries in it are lost, ``exp_valid`` is low, credits are
 ignored and the count is set to 8.
@@ -728,13 +737,14 @@ is in reset, each of ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` i
 accepted. A write needs both AW and W, which can be accepted at different edges. Once AR is held without a write, AW
 and W are not accepted, and once AW or W is held without a read, AR is not accepted. When AR is accepted at the same
 edge as AW or W, the write is carried out first, its missing half is still accepted, and the read follows. A response
-stays valid until the master takes it, and the readies rise again only after the response of every accepted request
-has been taken.
+stays valid until the master takes it. The readies are high again at the ``ctl_clk`` edge after the one at which the
+response of the last accepted request is taken.
 
-The request crosses to the ``clk`` domain by a handshake and is carried out there. A bank read takes an edge at which
-that bank has no bundle read. A bank write takes an edge at which that bank has no result write and no load write. An
-access that finds no such edge within 16 ``clk`` cycles of reaching the ``clk`` domain ends with SLVERR and changes
-nothing. Status registers need no bank cycle.
+The request crosses to the ``clk`` domain by a handshake and is carried out there. Take E as the ``ctl_clk`` edge that
+accepts its last channel. A bank read takes the first of the ``clk`` edges E+4 to E+19 at which its bank has no bundle
+read. A bank write takes the first of the edges E+3 to E+18 at which its bank has no result write and no load write.
+An access that finds no such edge ends with SLVERR at edge E+19 and changes nothing. Status registers need no bank
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +755,7 @@ nothing. Status registers need no bank cycle.
    * - OKAY (00)
      - access carried out, or a write to a read-only register, which is ignored
    * - SLVERR (10)
-     - unmapped address, no free bank cycle within 16 ``clk`` cycles, or cancelled by ``rst_n``
+     - unmapped address, no free bank cycle in its window, or cancelled by ``rst_n``
 
 A read that ends with SLVERR returns 0 on ``s_axi_rdata``. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the
 bytes written in the bank window and is ignored by the registers. A bank write with no strobe set waits for its bank
@@ -842,10 +852,30 @@ Address map
    * - 10
      - debug bank access timed out (revision 2 only)
 
-Bits not listed read 0. Flag fields use the order [3] invalid (NV), [2] overflow (OF), [1] underflow (UF), [0] inexact
-(NX). Writing 1 to an ERROR bit clears it. An event at the same edge as a clear is applied after the clear, so a
-sticky bit stays set and a counter reads 1. All status registers are in the ``clk`` domain and are cleared by
-``rst_n``. A status read returns the value held at one edge between the acceptance of the request and its response.
+Bits that a register's row does not list read 0. Flag fields use the order [3] invalid (NV), [2] overflow (OF), [1]
+underflow (UF), [0] inexact (NX). Writing 1 to an ERROR bit clears it. An event at the same edge as a clear is applied
+after the clear, so a sticky bit stays set and a counter reads 1. All status registers are in the ``clk`` domain and
+are cleared by ``rst_n``. A status read accepted at ``ctl_clk`` edge E returns the values held after ``clk`` edge E+1.
+Events reach the status registers at these edges, with S the edge that samples a bundle and c its R0 edge:
+
+.. list-table:: Status events
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event
+     - edge
+   * - rejected or dropped bundle
+     - S+2
+   * - FP32 result of a slot
+     - c+10 (even thread) and c+11 (odd thread)
+   * - FP64 result
+     - c+9 (even thread) and c+10 (odd thread)
+   * - dropped export entry
+     - c+12
+   * - surplus credit
+     - two edges after the edge that samples the credit
+   * - debug time-out
+     - the edge at which the access ends with SLVERR
 
 In the bank window the word address is {pair, r[4:3]} and the bank is r mod 8, so register r of thread t sits at byte
 address 0x2000 x processor + 0x400 x (r mod 8) + 0x20 x (t div 2) + 8 x (r div 8) + 4 x (t mod 2).
@@ -870,7 +900,7 @@ same.
    * - ERROR bit 10
      - reads 0
      - sticky, set at the ``clk`` edge at which a debug bank access ends with SLVERR because no free bank cycle came
-       within 16 ``clk`` cycles
+       in its window
 
 No other SLVERR sets bit 10: not an unmapped address, not an access answered with SLVERR because ``rst_n`` came, and
 not a request that a reset ends before its time-out. The bit follows the rules of the other ERROR bits. Writing 1
@@ -968,8 +998,8 @@ Bank contents are kept through either reset, and no bank is written while the ``
 ``ctl_rst_n`` alone
 -------------------
 
-* At the ``ctl_clk`` edges A'+2 to R'+1 the slave is reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from edge
-  A'+2 on, the readies are low at A'+2 to R'+2, and a new request can be accepted from R'+3.
+* At the ``ctl_clk`` edges A'+2 to R'+1 the slave is reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are low at the
+  ``ctl_clk`` edges from A'+2 on, the readies are low at A'+2 to R'+2, and a new request can be accepted from R'+3.
 * A transfer in progress ends without a response. The ``clk`` side drops a request that it has not yet carried out,
   and a write that it already carried out stays in the bank. No response of an access started before the reset is ever
   delivered after it.
@@ -1034,15 +1064,14 @@ Meeting requests
    * - requests that meet
      - outcome
    * - bundle read and load on one word
-     - the read returns the load's data when the load is written at or before the read edge (write-first). At the ports
-       a load accepted at n is seen by bank reads at edges n+7 and later and is not seen at n+1 or before, and the order
-       in between is free
+     - the load is written at its write edge W (Load port). A read at W or later returns the load's data in the halves
+       that its mask enables (write-first), and a read before W the older word
    * - bundle read and debug write on one word
      - write-first at the bank. At the ports the order is free, and a write whose OKAY has been received is seen by
        every later bank read
    * - result write and load on one register
-     - they never share an edge, and the later write holds. At the ports the order is free while the load is in flight
-       (n+2 to n+7)
+     - the load is written at its write edge W (Load port), which is never the result's write edge c+11. The register
+       holds the load's data in the halves that its mask enables when W is later than c+11, and the result otherwise
    * - result write and debug write on one register
      - they never share an edge, and the later write holds. At the ports the order is free
    * - load and debug write on one word
@@ -1050,8 +1079,8 @@ Meeting requests
    * - debug read and any write on one word
      - the read returns the word at its read edge, written data included. At the ports the order is free
    * - debug access and bundles on one bank port
-     - bundle reads and result writes always win. The debug access waits and ends with SLVERR after 16 ``clk`` cycles
-       without a free edge
+     - bundle reads and result writes always win. The debug access waits and ends with SLVERR at E+19 when no edge of
+       its window is free (Debug access)
    * - FP32 and FP64 bundles interleaved on one processor
      - they never meet at the slot adder, the bank write or the export, as shown under Pipeline
    * - a rejected bundle and its neighbours
