@@ -8,7 +8,8 @@ Every finding below was shown with a failing case. Findings 1 to 9 came from the
 1.1, which read only the requirements and the plan. Findings 20 to 26 came from the review of the SLVT trunk of the
 top's clock tree, which read the requirements, the plan, the clock structure record and the kit's Liberty tables, and
 applied the swap by hand to the netlist of 1.1's first build. Findings 27 to 34 came from the review of the spare
-cells of release 1.2, which read only the requirements and the plan. The fix is what the design does now.
+cells of release 1.2, and findings 35 to 39 from the review of ECO 2's reset structure, each of which read only the
+requirements and the plan. The fix is what the design does now.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,41 @@ cells of release 1.2, which read only the requirements and the plan. The fix is 
      - The spares serve the metal-only changes that the requirements provide for. They are counted apart from logic
        in the README, the integration notes and the runs table.
      - The README's size row and the integration notes.
+   * - 35
+     - The reset tree of the plan starts at the synchronizer's inverted output, and ECO 1 takes an inverted reset from
+       it, so the crossing register seemed to sample the inverted reset, and ECO 2's true early reset would hold the
+       readies low outside reset.
+     - none
+     - No fault in the layout. The tree starts with an inverter, the crossing register took the true reset from a
+       buffer after it, and ECO 2 gives it the true reset through a spare inverter. The stage refuses a crossing
+       register fed by anything but the synchronizer.
+     - Sign-off's equiv on ECO 2's final netlist against the resynthesized patched RTL, and the copied bench.
+   * - 36
+     - A flip-flop, an inverter and a flip-flop give about 37 ps at FF. With spares chosen by distance on different
+       branches of the tree, the new paths and the crossing register's shorter path could miss hold.
+     - medium
+     - The stage stops where a new endpoint has less hold slack than the repair margin, and a spare buffer would then
+       serve as the hold fix. In the layout the three endpoints keep at least 22.7 ps at FF.
+     - The eco2 stage's hold report and sign-off's slack check at the fast corner.
+   * - 37
+     - The ``clk`` domain now leaves reset at R+4, two edges later, and the bundle port has no back-pressure, so a
+       bundle sampled at R+2 or R+3 is ignored where revision 2 before the change executed it. ID stays 0x4B460002.
+     - medium
+     - The interface specification states R+4 under Reset and lists the change under Revisions. The ID is kept,
+       because the change is asked for alone, so the layout of ECO 1 alone is superseded and not handed off.
+     - The copied bench's reset tests at the new numbering.
+   * - 38
+     - The section named no RTL patch, testbench patch, equivalence reference or sign-off configuration, and against
+       ECO 1's RTL the netlist has two registers without a partner.
+     - medium
+     - The plan names them. ECO 2 has its own patches after ECO 1's, its resynthesized copy as the equivalence
+       reference, and its own sign-off configuration.
+     - Sign-off of ECO 2's configuration, equiv and rtl included.
+   * - 39
+     - At A odd a request accepted at X = A+3 first reaches the ``clk`` side at A+4, a reset edge, and ends with
+       SLVERR, as the request accepted at X did before the change at A even.
+     - low
+     - None in the design. The rule is that no channel is accepted while the logic behind it is in reset, and at A+3
+       the ``clk`` domain is not. The interface specification gives the outcome and the edge of the SLVERR at both
+       phases.
+     - The copied bench's reset_accept test at both phases of A.

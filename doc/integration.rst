@@ -358,7 +358,9 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` the ``ctl_clk`` domain. Both are active low and may change at any
 time. Each is synchronized in assertion and release by two flip-flops on the clock of its domain, so a reset takes
-effect only while its clock runs, and its minimum length is counted in cycles of that clock. The derivation of the
+effect only while its clock runs, and its minimum length is counted in cycles of that clock. The ``clk`` domain takes
+its reset two ``clk`` cycles after its synchronizer, which the debug slave samples, so the slave's readies are low at
+every ``ctl_clk`` edge of a ``clk`` domain reset. The derivation of the
 minimum lengths, the numbering of reset edges and the full behaviour of each reset are in the interface specification,
 under Clocks and resets and under Reset.
 
@@ -701,11 +703,11 @@ counts elsewhere in these notes include the spares, and the README states them a
 Revision 2
 ==========
 
-Revision 2 of the block is release 1.2 with ECO 1, a change made in metal alone on the top's final layout (plan,
-ECO 1). Its views are built by ``make handoff`` into ``build/handoff/eco1``, beside those of revision 1 in
-``build/handoff``, with the same file names and the same tile views. The outline, the pins and their order, the
-supply straps, the bumps and every cell and its place are those of release 1.2, and so are the port budgets, the
-modes and the clock structure. Only wires and the connections of ten spare cells differ.
+Revision 2 of the block is release 1.2 with ECO 1 and ECO 2, changes made in metal alone on the top's final layout
+(plan, ECO 1 and ECO 2). Its views are built by ``make handoff`` into ``build/handoff/eco2``, beside those of
+revision 1 in ``build/handoff``, with the same file names and the same tile views. The outline, the pins and their
+order, the supply straps, the bumps and every cell and its place are those of release 1.2, and so are the port
+budgets, the modes and the clock structure. Only wires and the connections of fourteen spare cells differ.
 
 .. list-table:: What revision 2 changes
    :header-rows: 1
@@ -718,22 +720,25 @@ modes and the clock structure. Only wires and the connections of ten spare cells
    * - ID (0x4000)
      - reads 0x4B460002
    * - ERROR bit 10 (0x4008)
-     - sticky, set when a debug bank access ends with SLVERR because no free bank cycle came within 16 ``clk``
-       cycles, cleared by writing 1 and by ``rst_n`` (interface specification, Revisions)
+     - sticky, set when a debug bank access ends with SLVERR because no free bank cycle came in its window, cleared
+       by writing 1 and by ``rst_n`` (interface specification, Revisions)
+   * - ``clk`` domain reset
+     - at edges A+4 to R+3, two edges later than in revision 1, so that the slave's readies are low at every
+       ``ctl_clk`` edge inside it (interface specification, Reset)
    * - spare cells at the top
-     - ten taken: ``spare_14_flop``, ``spare_14_inv_1``, ``spare_14_or2``, ``spare_14_ao22``, ``spare_14_and2``,
-       ``spare_14_ao21``, ``spare_11_and2``, ``spare_19_and2``, ``spare_13_or2`` and the relay ``spare_7_buf_1``
+     - fourteen taken. ECO 1: ``spare_14_flop``, ``spare_14_inv_1``, ``spare_14_or2``, ``spare_14_ao22``,
+       ``spare_14_and2``, ``spare_14_ao21``, ``spare_11_and2``, ``spare_19_and2``, ``spare_13_or2`` and the relay
+       ``spare_7_buf_1``. ECO 2: ``spare_8_flop`` and ``spare_11_flop`` as the two reset delays, ``spare_45_inv_0``
+       and ``spare_11_inv_0``
    * - nets
-     - 30 nets have other wires: 27 whose pins changed and 3 that the router moved aside
+     - ECO 1 gave 30 nets other wires and ECO 2 11, each count with the neighbours that the router moved aside
    * - scan
-     - ERROR bit 10 is ``spare_14_flop``, which stays in chain 20 at its place, so the chains, their lengths and
-       their order are unchanged and the bit is scanned like the others
+     - ERROR bit 10 is ``spare_14_flop`` in chain 20, and the reset delays stay in their chains at their places, so
+       the chains, their lengths and their order are unchanged
 
-The tile is unchanged, so its spares are all free. At the top 772 spare cells stay free in 46 sets, of which set 14
-has lost its flip-flop and five gates. With that flip-flop taken, 68 registers that stood nearest it (of the load
-path, the decodes, the gang networks and the writebacks) lie beyond 30 um of a free spare flip-flop on their clock,
-the farthest at 38.1 um, so a further change there reaches a little farther to the next set (layout check of the
-change in its release run).
+The tile is unchanged, so its spares are all free. At the top 768 spare cells stay free in 46 sets. Sets 8, 11 and 14
+have lost their flip-flops, so a further change near the registers that they served reaches a little farther to the
+next set (layout check of the change in its release run).
 
 DRC coverage
 ============

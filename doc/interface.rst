@@ -21,12 +21,14 @@ and no synchronizer stands between them.
 
 ``rst_n`` resets the ``clk`` domain and ``ctl_rst_n`` resets the ``ctl_clk`` domain. Both are active low and may change
 at any time. Each passes through its own synchronizer of two flip-flops without asynchronous clear, so that both its
-assertion and its release are synchronous to its clock. The synchronizer's output (``rst`` for the ``clk`` domain,
-``ctl_rst`` for the ``ctl_clk`` domain) is the only reset used inside. Each synchronized reset is passed into the other
-domain through one register. No flip-flop has an asynchronous reset, and datapath registers have no reset.
+assertion and its release are synchronous to its clock. The ``ctl_clk`` domain takes its synchronizer's output
+(``ctl_rst``) as its reset, and one ``clk`` register passes it into the ``clk`` domain. The output of the ``clk``
+synchronizer is passed into the ``ctl_clk`` domain through one register, and the ``clk`` domain takes it as its reset
+(``rst``) two flip-flops later. The slave therefore sees a ``clk`` domain reset before the first ``ctl_clk`` edge
+inside it. No flip-flop has an asynchronous reset, and datapath registers have no reset.
 
 In the rest of this document, A is the first ``clk`` edge that samples ``rst_n`` low and R the first ``clk`` edge that
-samples it high again. The ``clk`` domain is in reset at edges A+2 to R+1. Where ``rst_n`` changes close to an edge, A
+samples it high again. The ``clk`` domain is in reset at edges A+4 to R+3. Where ``rst_n`` changes close to an edge, A
 or R can be one edge later than the edge at which the change is applied. A' and R' are the ``ctl_clk`` edges that do
 the same for ``ctl_rst_n``, and the ``ctl_clk`` domain is in reset at the ``ctl_clk`` edges A'+2 to R'+1, counted in
 ``ctl_clk`` edges.
@@ -407,7 +409,7 @@ of the bundle that the signal belongs to. All outputs come from registers except
    * - ``rst``
      - in
      - 1
-     - synchronous reset, active high, from the top's synchronizer
+     - synchronous reset, active high, the top's ``rst``
    * - ``scan_en``
      - in
      - 1
@@ -672,7 +674,7 @@ the spine, so an accepted load always finds room. With no
 result writes in the way, the port takes three loads in every four cycles for one processor, and one load per cycle
 when the loads alternate between the processors.
 
-``load_ready`` is low at edges A+2 to R+2. A load accepted but not written by edge A+1 is discarded.
+``load_ready`` is low at edges A+4 to R+4. A load accepted but not written by edge A+3 is discarded.
 
 Export
 ======
@@ -883,15 +885,15 @@ address 0x2000 x processor + 0x400 x (r mod 8) + 0x20 x (t div 2) + 8 x (r div 8
 Revisions
 ---------
 
-Revision 1 is the block of releases 1.0 to 1.2. Revision 2 is release 1.2 with ECO 1, a change made in metal alone,
-and differs from revision 1 only in two debug registers. The ports, their timing and every other register are the
-same.
+Revision 1 is the block of releases 1.0 to 1.2. Revision 2 is release 1.2 with ECO 1 and ECO 2, changes made in metal
+alone. It differs from revision 1 in two debug registers and in the edges of the ``clk`` domain's reset. The ports and
+every other register are the same.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 30 52
 
-   * - register
+   * - item
      - revision 1
      - revision 2
    * - ID
@@ -901,6 +903,9 @@ same.
      - reads 0
      - sticky, set at the ``clk`` edge at which a debug bank access ends with SLVERR because no free bank cycle came
        in its window
+   * - ``clk`` domain reset
+     - edges A+2 to R+1, and the slave can accept a request at the first ``ctl_clk`` edge inside it
+     - edges A+4 to R+3 (Clocks and resets)
 
 No other SLVERR sets bit 10: not an unmapped address, not an access answered with SLVERR because ``rst_n`` came, and
 not a request that a reset ends before its time-out. The bit follows the rules of the other ERROR bits. Writing 1
@@ -983,16 +988,24 @@ Bank contents are kept through either reset, and no bank is written while the ``
 ``rst_n`` alone
 ---------------
 
-* Bundles sampled at edges A+2 to R+1 are ignored. A bundle that has not written its banks by edge A+1 is cancelled and
-  writes, exports and counts nothing further. The first bundle executed after reset can be sampled at R+2.
+* Bundles sampled at edges A+4 to R+3 are ignored. A bundle that has not written its banks by edge A+3 is cancelled and
+  writes, exports and counts nothing further. The first bundle executed after reset can be sampled at R+4.
 * Loads are handled as stated under Load port. Queues and counters are emptied.
-* The export buffer is emptied, ``exp_valid`` is low after A+2 until a new entry is sent, credits sampled at A+2 to R+1
-  are ignored and the count is 8 after R+1.
+* The export buffer is emptied, ``exp_valid`` is low after A+4 until a new entry is sent, credits sampled at A+4 to R+3
+  are ignored and the count is 8 after R+3.
 * Bypass entries, status registers and the tiles' counters are cleared.
 * The slave sees the reset at the first ``ctl_clk`` edge X at or after A+2 and sees its end at the first ``ctl_clk``
-  edge Y at or after R+2. Its readies are low at the ``ctl_clk`` edges after X up to and including Y. A request whose
-  answer has not reached the slave by edge X, including one accepted at X, ends with SLVERR. Such a write may still
-  have reached its bank at an edge up to A+1, so the word holds either value afterwards.
+  edge Y at or after R+2. Its readies are low at the ``ctl_clk`` edges after X up to and including Y, so no channel is
+  accepted while the ``clk`` domain is in reset.
+* A request that the ``clk`` domain answers at or before edge A+3 keeps its answer. The ``clk`` domain answers a
+  register write or an unmapped address at E+2, a register read at E+3, a bank write one edge after its bank write and
+  a bank read two edges after its bank read, where E is the edge that accepts the last channel. Every other request with
+  a channel accepted at or before X ends with SLVERR. A bank write among them may have reached its bank at an edge up to
+  A+3, so the word holds either value afterwards.
+* That SLVERR is valid at the third ``ctl_clk`` edge after X when X is A+2, and at the second when X is A+3. A read held
+  behind a write is answered at the later of the third ``ctl_clk`` edge after X and the second after the one at which
+  the write's response is taken. A write whose missing half is accepted after Y is answered at the ``ctl_clk`` edge
+  after that half.
 * The ``ctl_clk`` domain is otherwise unaffected, and a response already complete is delivered normally.
 
 ``ctl_rst_n`` alone
@@ -1026,11 +1039,12 @@ at assertion.
      - internal reset edges needed
    * - pipeline valids, queues, counters, export buffer and bypass entries, cleared at the first reset edge
      - 1
-   * - the ``ctl_clk`` register that passes the reset to the slave, which samples on every other ``clk`` edge
+   * - the ``ctl_clk`` register that passes the reset to the slave, which samples the synchronizer's output, as long as
+       the internal reset, on every other ``clk`` edge
      - 2
-   * - debug handshake, whose ``ctl_clk`` side withdraws its request one ``ctl_clk`` cycle after it sees the reset, at
-       the latest at reset edge 4, while the ``clk`` side must still be in reset
-     - 4
+   * - debug handshake, whose ``ctl_clk`` side can still hand over a read held behind a write one ``ctl_clk`` cycle
+       after X, at the latest at reset edge 2, which the ``clk`` side must answer in reset at reset edge 3
+     - 3
    * - credit receiver, whose credit for an entry sampled at reset edge 1 can arrive until reset edge 5 and must be
        ignored
      - 5

@@ -93,7 +93,9 @@ Each reset pin passes through the wrapper ``reset_sync``, which is two flip-flop
 reset's own clock. Assertion and release are therefore both synchronous, and the reset that the other domain samples
 through its one crossing register never changes between edges. A synchronizer with asynchronous assertion would let
 that crossing register go metastable and could leave a debug transfer without an end. Only the synchronized resets are
-used inside.
+used inside. The ``clk`` domain takes its reset two flip-flops after its synchronizer, whose output is what the
+``ctl_clk`` crossing register samples, so that the slave's readies are low before the first ``ctl_clk`` edge of a
+``clk`` domain reset at either phase (ECO 2).
 
 Every pipeline register group is gated by its stage valid through the wrapper ``clock_gate``, which instantiates the
 kit's ``ICGx1_ASAP7_75t_R`` with its test enable (``SE``) tied to ``scan_en``. Datapath registers have no reset. Every
@@ -615,6 +617,63 @@ The new paths start at registers and end at registers of ``clk``. A path that ne
 spare buffers, and the stage stops where one of the four new endpoints has less hold slack than the flow's repair
 margin (10 ps). The spare flip-flop stays in its scan chain, so ERROR bit 10 is scanned like the others and the
 chains keep their lengths.
+
+ECO 2
+=====
+
+ECO 2 mends the debug slave's readies at the start of a ``clk`` domain reset, on revision 2's final layout and in
+metal alone. The slave's readies are gated by a ``ctl_clk`` register that samples the ``clk`` synchronizer's output.
+With the ``clk`` logic on that same output, the register saw the reset only at the first ``ctl_clk`` edge X at or
+after A+2, where the ``clk`` domain was already in reset, and the readies were still high at X. Gating the readies
+with the synchronizer's output itself would not meet the port budget, because that output changes at odd ``clk``
+edges, 937.5 ps into the ``ctl_clk`` cycle, and the AXI outputs must be valid 940 ps before the next ``ctl_clk``
+edge.
+
+The slave must therefore sample a reset that runs ahead of the ``clk`` logic's. If it samples a signal that rises
+after ``clk`` edge A+k, its readies are low from the second ``ctl_clk`` edge at or after A+k+1. The first ``ctl_clk``
+edge of a reset that starts at A+d is the first even edge at or after A+d, so the readies are low there at both
+phases of A only when d is at least k+3. The synchronizer's output rises after A+1, and an earlier tap would be its
+first stage, which can go metastable. The ``clk`` logic therefore takes its reset two flip-flops after the
+synchronizer (d = 4), and the crossing register keeps the synchronizer's output. Every ``clk`` domain edge of the
+reset numbering moves by two, and the minimum reset lengths are unchanged (interface specification, Reset).
+
+.. list-table:: Logic of ECO 2
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - function
+     - spare kind
+     - inputs
+   * - early reset, true
+     - ``INVx1``
+     - the synchronizer's inverted output, and drives the crossing register and the first delay flip-flop
+   * - first delay
+     - ``SDFHx1``
+     - early reset
+   * - first delay, true
+     - ``INVx1``
+     - the first delay's inverted output
+   * - second delay
+     - ``SDFHx1``
+     - first delay, true, and its inverted output drives the root of the reset tree
+
+As for ECO 1, the change is a patch of the RTL in ``eco/eco2`` with a patch of the copied testbench, both applied
+after ECO 1's, its resynthesized copy is the reference of the equivalence proof, and it has its own sign-off
+configuration, whose frozen check starts from ECO 1's final layout.
+
+The flow's ``eco2`` stage finds the synchronizer, its one load that is not a scan link (the root of the reset tree)
+and the crossing register, and refuses the layout unless the crossing register's data comes from the synchronizer
+alone. The second delay flip-flop is the free spare on ``clk`` nearest the root, and the first the one nearest the
+synchronizer. Each flip-flop keeps the RTL's polarity through an inverter, so the equivalence proof matches its
+registers directly. The reset tree stays as it was built, and it now starts at the second delay flip-flop. The tree's
+loads include the reset of ERROR bit 10 that ECO 1 tapped, so bit 10 follows the new reset like every other status
+bit.
+
+The estimate of changed nets is 9: the two new nets of the inverters, the outputs of both flip-flops, the
+synchronizer's output, the tree net that loses the crossing register, and the tie nets of the three sets whose inputs
+leave them. The new endpoints are the two flip-flops and the crossing register, and the stage stops where one of them
+has less hold slack than the repair margin. The reset tree's worst setup path is reported from the second flip-flop.
+Both flip-flops stay in their scan chains.
 
 Targets
 =======
