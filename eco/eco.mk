@@ -1,15 +1,17 @@
 # sources of a functional change: copies of the RTL, testbench and model with the change's patches applied
 # The testbench and model stay as they are in the repository. A change's design file names the copies.
-ECO_NAMES := $(notdir $(wildcard eco/eco*[0-9]))
+# Each change is made on the layout of the one before it, so its copies carry the patches of every earlier change
+# first.
+eco_patches = $(foreach eco,$(call eco_chain,$(1)),$(sort $(wildcard eco/$(eco)/*.patch)))
 
 define eco_sources
-$(BUILD)/$(1)/sums/sources.sum: $(sort $(wildcard eco/$(1)/*.patch)) $(wildcard rtl/*.sv tb/*.sv model/*.sv) FORCE
+$(BUILD)/$(1)/sums/sources.sum: $(call eco_patches,$(1)) $(wildcard rtl/*.sv tb/*.sv model/*.sv) FORCE
 	$$(call content_sum,patch -p1)
 
 $(BUILD)/$(1)/src/applied: $(BUILD)/$(1)/sums/sources.sum
 	@rm -rf $$(@D) && mkdir -p $$(@D)
 	cp -r rtl tb model $$(@D)/
-	for patch in $(sort $(wildcard eco/$(1)/*.patch)); do patch -s -p1 -d $$(@D) < $$$$patch || exit 1; done
+	for patch in $(call eco_patches,$(1)); do patch -s -p1 -d $$(@D) < $$$$patch || exit 1; done
 	@touch $$@
 
 $(BUILD)/$(1)/src/rtl/%.sv $(BUILD)/$(1)/src/tb/%.sv $(BUILD)/$(1)/src/model/%.sv: $(BUILD)/$(1)/src/applied ;
