@@ -1,8 +1,12 @@
 LEVEL ?= fma_slot
 THREADS ?= 4
 BUILD ?= build
-# ECO names a metal-only change of the top, built in a folder of its own from the released layout
+# ECO names a metal-only change of the top, built in a folder of its own from the layout of the change before it,
+# or from the released layout for the first
 ECO ?=
+ECO_NAMES := $(sort $(notdir $(wildcard eco/eco*[0-9])))
+eco_chain = $(shell printf '%s\n' $(ECO_NAMES) | sed '/^$(1)$$/q')
+ECO_BASE := $(if $(ECO),$(lastword $(filter-out $(ECO),$(call eco_chain,$(ECO)))))
 OUT := $(BUILD)/$(LEVEL)$(if $(ECO),_$(ECO))
 DESIGN_JSON ?= designs/$(LEVEL)$(if $(ECO),_$(ECO)).json
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -276,8 +280,12 @@ $(eval $(call layout_stage,fill,$(OUT)/eco.odb))
 ifeq ($(ECO),)
 $(eval $(call layout_stage,final,$(OUT)/fill.odb))
 else
-# a metal-only change on the released top's final layout, checked and extracted by the final stage after it
-export ECO_START := $(BUILD)/koper_fma/final.odb
+# a metal-only change on the final layout before it, checked and extracted by the final stage after it
+export ECO_START := $(BUILD)/koper_fma$(addprefix _,$(ECO_BASE))/final.odb
+ifneq ($(ECO_BASE),)
+$(ECO_START): FORCE
+	$(MAKE) LEVEL=koper_fma ECO=$(ECO_BASE) final
+endif
 export FINAL_INPUT := $(ECO)
 $(eval $(call layout_stage,$(ECO),$(ECO_START)))
 $(OUT)/sums/$(ECO).sum: $(TILE_VIEW_FILES) $(TOP_FLOW) flow/eco.tcl
@@ -390,7 +398,7 @@ correlation-bad:
 # These read what the flow has built and fail when an input is missing. They never start a layout stage, so
 # `make signoff` builds every level first.
 OWN_DIR = $(OUT)/checks
-TOP_JSON := designs/koper_fma.json
+TOP_JSON := designs/koper_fma$(if $(ECO),_$(ECO)).json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODEL_FILES := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -407,10 +415,10 @@ $(CELL_COPIES)/cells_%.v: $(CELL_MODEL_FILES)
 
 # four-state run of the top from unknown registers and banks, both resets at their minimum length and idle
 # inputs, in which no control output may stay unknown
-XCHECK_DIR := $(BUILD)/koper_fma/xcheck
+XCHECK_DIR := $(BUILD)/koper_fma$(if $(ECO),_$(ECO))/xcheck
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 XCHECK_RTL = model/cells/ICGx1_ASAP7_75t_R.sv $(BANK_MODEL) $(TOP_RTL)
-XCHECK_NETLISTS := $(BUILD)/fma_slot/synth/netlist.v $(BUILD)/koper_fma/synth/netlist.v
+XCHECK_NETLISTS := $(BUILD)/fma_slot/synth/netlist.v $(BUILD)/koper_fma$(if $(ECO),_$(ECO))/synth/netlist.v
 
 define xcheck_run
 	@mkdir -p $(XCHECK_DIR)
@@ -607,7 +615,7 @@ TILE_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad check-layout chec
 TOP_CHECKS := scan-sim scan-sim-bad slvt-share slvt-share-bad x-check x-check-bad x-check-netlist x-check-netlist-bad \
     flat-timing flat-timing-bad check-layout check-layout-bad correlation correlation-bad hold-classes clock-figures clock-figures-bad
 # a change's layout is judged by the same checks, which have seen their bad cases on the release
-ECO_CHECKS := check-layout scan-sim flat-timing hold-classes clock-figures
+ECO_CHECKS := check-layout scan-sim flat-timing hold-classes clock-figures x-check x-check-netlist
 signoff_step = mkdir -p $(SIGNOFF_DIR); { $(2); } > $(SIGNOFF_DIR)/$(1).log 2>&1; echo "$(1) $$?" >> $(SIGNOFF_DIR)/status; \
     tail -1 $(SIGNOFF_DIR)/$(1).log
 signoff_level = mkdir -p $(SIGNOFF_DIR); signoff run -j $(SIGNOFF_JOBS) --release signoff/$(1).toml > $(SIGNOFF_DIR)/signoff_$(1).log 2>&1; \

@@ -38,8 +38,9 @@ handoff_settings = $(wildcard flow/handoff/*.tcl) flow/handoff.mk $(FLOW_LIB) fl
 handoff: $(HANDOFF_DIR)/manifest.tsv
 	@cat $(HANDOFF_DIR)/sdc_check.txt
 	@echo "hand-off: $$(grep -vc '^#\|^file' $<) files in $(HANDOFF_DIR), listed in $<"
+# the top's views of the newest change, which carries every change before it
 ifeq ($(ECO),)
-	@$(foreach eco,$(ECO_NAMES),$(MAKE) --no-print-directory ECO=$(eco) HANDOFF_DIR=$(HANDOFF_DIR)/$(eco) HANDOFF_LEVELS=koper_fma handoff &&) true
+	@$(foreach eco,$(lastword $(ECO_NAMES)),$(MAKE) --no-print-directory ECO=$(eco) HANDOFF_DIR=$(HANDOFF_DIR)/$(eco) HANDOFF_LEVELS=koper_fma handoff &&) true
 endif
 
 handoff-layouts:
