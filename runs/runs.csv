@@ -105,3 +105,9 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26,koper_fma_eco1,d7af1ce,signoff_record,,,,,,,power check alone with --record after the tile's run: 80.509 mW, which replaced the whole run's figure
 2026-12-26,koper_fma_eco1,d7af1ce,drc_seeds,,,,,0,,drc alone with seeds 8 14 5 4 16 and 17 on the change's GDS and the record run's draw: 122 windows each and 0 markers; 40 of the 49 windows that hold the changed wires judged and 9 unchecked
 2026-12-26,both,689be45,make_signoff,0.037029,,0.007562,,0,9786,ECO 1 from a clean clone beside the working checkout: 42 steps pass in 110 minutes; SIGNOFF PASS fma_slot koper_fma and koper_fma_eco1 under the release bars with the lock compared; DEFs byte-identical to the working build's; the change's mutants 86.7% (middle-lead proof stopped at its limit); hand-off views of both revisions
+2026-12-26,fma_slot,199d206,signoff,0.010383,,0.009221,,0,1447,whole tile run on this machine's fresh build (tile DEF byte-identical to the release's): SIGNOFF PASS
+2026-12-26,koper_fma_eco2,faa64ce,eco2,,,,,0,9785,eco2 stage on ECO 1's final top: spare_11_flop spare_8_flop spare_45_inv_0 spare_11_inv_0; 9 nets changed and 0 routing violations; new endpoints at least +650.7 ps setup and +22.7 ps hold at FF; reset tree +89.3 ps at SS against +118.1 before
+2026-12-26,koper_fma_eco2,faa64ce,eco2_hold_floor,,,,,,,the same stage with ECO_HOLD_FLOOR=100 stops on five endpoint-corner pairs as it should
+2026-12-26,koper_fma_eco2,faa64ce,signoff_partial,0.037026,,0.007519,,,,equiv rtl structure crossings frozen slack clocks electrical before the bench patch: 8 passed; frozen 0 cells added removed moved or resized and 11 nets rerouted
+2026-12-26,koper_fma_eco2,6d47463,signoff_record,0.037026,,0.007519,,0,9785,whole run with --record in the working checkout: SIGNOFF PASS 30 passed; power 80.510 mW; mutants 27 of 30 and 20 of 20; bench 16 of 16 and gatesim 24 of 24 with reset_accept
+2026-12-26,koper_fma_eco2,6d47463,drc_seeds,,,,,0,,drc alone with seeds 8 14 5 and 4 on the change's GDS and the record run's draw: 122 windows each and 0 markers; 23 of the 24 windows that hold the changed wires judged and 1 unchecked

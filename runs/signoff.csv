@@ -58,3 +58,23 @@ koper_fma_eco1,setup_slack_ns,0.037029
 koper_fma_eco1,synth_cells,49256
 koper_fma_eco1,timed_endpoints,62058
 koper_fma_eco1,wire_length_um,1.11103e+06
+koper_fma_eco2,bench_cycles,4877
+koper_fma_eco2,bench_fp32_fma_per_cycle,8
+koper_fma_eco2,bench_fp32_latency_cycles,11
+koper_fma_eco2,bench_fp64_fma_per_cycle,2
+koper_fma_eco2,bench_fp64_latency_cycles,11
+koper_fma_eco2,bench_workload_end_ns,3909
+koper_fma_eco2,bench_workload_start_ns,1399
+koper_fma_eco2,cell_area_um2,9785.47
+koper_fma_eco2,core_area_um2,58182
+koper_fma_eco2,die_area_um2,59907.2
+koper_fma_eco2,excepted_endpoints,8
+koper_fma_eco2,exceptions,4
+koper_fma_eco2,hold_slack_ns,0.007519
+koper_fma_eco2,max_delays_ns,0.9375
+koper_fma_eco2,period_ns,0.9375
+koper_fma_eco2,power_mw,80.51
+koper_fma_eco2,setup_slack_ns,0.037026
+koper_fma_eco2,synth_cells,51102
+koper_fma_eco2,timed_endpoints,62062
+koper_fma_eco2,wire_length_um,1.11114e+06
