@@ -777,9 +777,10 @@ are unchecked.
 
 On the layout of release 1.2 the release run and seven further draws judged 338 of the top's 608 windows (55.6%),
 with no marker. The draws seldom reach the edge rows over the tiles or the die's west and east edges, and the other
-270 windows are unchecked (DRC coverage record). Revision 2 changes the wires in 49 windows. Seven draws on its GDS
+270 windows are unchecked (DRC coverage record). ECO 1 changes the wires in 49 windows. Seven draws on its GDS
 judged 40 of them with no marker, and the other 9, along the relay from the west bank end to the status
-registers, are unchecked (ECO 1 record).
+registers, are unchecked (ECO 1 record). ECO 2 changes the wires in 24 windows, and six draws on its GDS judged 23
+of them with no marker, leaving one unchecked (ECO 2 record).
 
 Open items
 ==========

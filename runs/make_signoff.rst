@@ -368,6 +368,80 @@ score: 26 of 30 (86.7%) in the clean clone against 27 of 30 with one proved equi
 because the equivalence proof of slot 1's middle-lead term (``rtl/slot_round.sv:33``) stopped at its time limit and
 the mutant counted as a fourth survivor. Both pass the bar of 85%.
 
+ECO 2
+=====
+
+Clean clone, at b6a1ad2, the ECO 2 commit
+-----------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran in a fresh clone of b6a1ad2, placed beside the working checkout so that the
+sign-off command compared the lock, with ``build/`` a link to a new, empty folder. It started at 15:16. It built
+every level and then ran the tile's and release 1.2's sign-off whole under the release bars:
+
+.. code-block:: text
+
+   build_fma_slot                       pass
+   build_tile_views                     pass
+   build_koper_fma                      pass
+   build_views                          pass
+   build_koper_fma_eco1                 pass
+   build_koper_fma_eco2                 pass
+   signoff_fma_slot                     pass
+   signoff_koper_fma                    pass
+
+::
+
+   SIGNOFF PASS fma_slot: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS koper_fma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every final DEF is byte-identical to the working build's, and those of the tile, release 1.2 and ECO 1 to their
+release runs:
+
+::
+
+   sha256 bd318478abd814da...  fma_slot final.def
+   sha256 b7681ef78bc8e525...  koper_fma final.def (release 1.2)
+   sha256 611523e5495eb9c8...  koper_fma_eco1 final.def
+   sha256 a5d9aaedcb025595...  koper_fma_eco2 final.def (revision 2 with ECO 2)
+
+At 16:14, six minutes into ECO 1's sign-off run, the make was stopped so that the run would end within the session:
+ECO 1's layout is byte-identical to the one that its own release run signed off (below), and ECO 2 does not change
+it. In the same clone ECO 2's configuration then ran whole under the release bars (``signoff run -j 13 --release
+signoff/koper_fma_eco2.toml``), its own checks ran as ``make signoff`` runs them, and then the hand-off:
+
+.. code-block:: text
+
+   signoff_koper_fma_eco2               pass
+   koper_fma_eco2_check-layout          pass
+   koper_fma_eco2_scan-sim              pass
+   koper_fma_eco2_flat-timing           pass
+   koper_fma_eco2_hold-classes          pass
+   koper_fma_eco2_x-check               pass
+   koper_fma_eco2_x-check-netlist       pass
+   koper_fma_eco2_clock-figures         pass
+   handoff                              pass
+   handoff_check_bad                    pass
+
+::
+
+   PASS  frozen       7 of 7 items passed, 413 s
+   PASS  equiv        6 of 6 items passed, 480 s
+   PASS  rtl          7 of 7 items passed, 745 s
+   PASS  mutants      2 of 2 items passed, 773 s
+   PASS  drc          3 of 3 items passed, 1404 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS koper_fma_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The run took 1,476 seconds. Its figures equal those of the working checkout: setup +37.0 ps at SS, hold +7.5 ps at
+FF, 80.510 mW, 11 rerouted nets, 0 cells added, removed, moved or resized, and mutants 27 of 30 (90%) with 20 of 20 in
+control logic. The hand-off wrote revision 1's views to ``build/handoff`` and revision 2's, with both changes, to
+``build/handoff/eco2``, each SDC read with no error (12 of 12 and 6 of 6), and the bad constraints were refused.
+The clone finished at 16:43.
+
+Not run in this clone: ECO 1's sign-off, ECO 1's proofs and own checks, and the own checks of the tile and of release
+1.2 with the bad cases that they must refuse. Each passed in ECO 1's release run at 689be45 (below), on layouts that
+are byte-identical to these.
+
 ECO 1
 =====
 

@@ -111,3 +111,4 @@ date,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 2026-12-26,koper_fma_eco2,faa64ce,signoff_partial,0.037026,,0.007519,,,,equiv rtl structure crossings frozen slack clocks electrical before the bench patch: 8 passed; frozen 0 cells added removed moved or resized and 11 nets rerouted
 2026-12-26,koper_fma_eco2,6d47463,signoff_record,0.037026,,0.007519,,0,9785,whole run with --record in the working checkout: SIGNOFF PASS 30 passed; power 80.510 mW; mutants 27 of 30 and 20 of 20; bench 16 of 16 and gatesim 24 of 24 with reset_accept
 2026-12-26,koper_fma_eco2,6d47463,drc_seeds,,,,,0,,drc alone with seeds 8 14 5 and 4 on the change's GDS and the record run's draw: 122 windows each and 0 markers; 23 of the 24 windows that hold the changed wires judged and 1 unchecked
+2026-12-26,all,b6a1ad2,make_signoff,0.037026,,0.007519,,0,9785,ECO 2 from a clean clone beside the working checkout: every level built with DEFs byte-identical to the working build's; SIGNOFF PASS fma_slot and koper_fma under the release bars; stopped in ECO 1's run (layout as its own release run) to fit the session; then koper_fma_eco2 whole under the release bars SIGNOFF PASS 31 passed with record 22 of 22; its own checks and the hand-off of both revisions pass
